@@ -1,0 +1,221 @@
+===================================
+Bareilly-CEQ interface specification
+===================================
+
+1 Ports
+=======
+
+All ports are scalars or packed vectors. Inputs are sampled on the rising
+edge of the clock given in the table, and outputs change after it.
+
+1.1 Port list
+-------------
+
+The block has the ports below, grouped by interface and by the die edge
+that they are placed on.
+
+=========================  =====  =====  ==========  =====  ==========================================
+Port                       Dir    Width  Clock       Edge   Function
+=========================  =====  =====  ==========  =====  ==========================================
+``clk``                    in     1      --          west   core clock, 120 MHz
+``rst_n``                  in     1      async       west   core reset, active low
+``s_carrier_a_tvalid``     in     1      ``clk``     west   branch A carrier valid
+``s_carrier_a_tdata``      in     24     ``clk``     west   branch A carrier, I in 11:0, Q in 23:12
+``s_carrier_a_tuser``      in     1      ``clk``     west   branch A first carrier of a symbol
+``s_carrier_b_tvalid``     in     1      ``clk``     west   branch B carrier valid
+``s_carrier_b_tdata``      in     24     ``clk``     west   branch B carrier, I in 11:0, Q in 23:12
+``s_carrier_b_tuser``      in     1      ``clk``     west   branch B first carrier of a symbol
+``m_llr_tvalid``           out    1      ``clk``     east   LLR beat valid
+``m_llr_tdata``            out    40     ``clk``     east   LLR beat (specification, section 8.3)
+``m_llr_tuser``            out    1      ``clk``     east   first LLR beat of a symbol
+``axil_clk``               in     1      --          north  register clock, 60 MHz, ``clk`` divided by 2
+``axil_rst_n``             in     1      async       north  register reset, active low
+``s_axil_awvalid``         in     1      ``axil``    north  write address valid
+``s_axil_awready``         out    1      ``axil``    north  write address ready
+``s_axil_awaddr``          in     12     ``axil``    north  write byte address
+``s_axil_awprot``          in     3      ``axil``    north  not used
+``s_axil_wvalid``          in     1      ``axil``    north  write data valid
+``s_axil_wready``          out    1      ``axil``    north  write data ready
+``s_axil_wdata``           in     32     ``axil``    north  write data
+``s_axil_wstrb``           in     4      ``axil``    north  write byte strobes
+``s_axil_bvalid``          out    1      ``axil``    north  write response valid
+``s_axil_bready``          in     1      ``axil``    north  write response ready
+``s_axil_bresp``           out    2      ``axil``    north  write response, always OKAY
+``s_axil_arvalid``         in     1      ``axil``    north  read address valid
+``s_axil_arready``         out    1      ``axil``    north  read address ready
+``s_axil_araddr``          in     12     ``axil``    north  read byte address
+``s_axil_arprot``          in     3      ``axil``    north  not used
+``s_axil_rvalid``          out    1      ``axil``    north  read data valid
+``s_axil_rready``          in     1      ``axil``    north  read data ready
+``s_axil_rdata``           out    32     ``axil``    north  read data
+``s_axil_rresp``           out    2      ``axil``    north  read response, always OKAY
+``test_clk``               in     1      --          south  test clock, 100 MHz
+``test_rst_n``             in     1      async       south  test reset, active low
+``test_mode``              in     1      static      south  test mode
+``test_group``             in     2      static      south  capture group
+``scan_en``                in     1      ``test``    south  scan shift enable
+``scan_in``                in     8      ``test``    south  scan chain inputs
+``scan_out``               out    8      ``test``    south  scan chain outputs
+``mbist_start``            in     1      async       south  memory BIST request, rising edge
+``mbist_done``             out    1      ``clk``     south  memory BIST finished
+``mbist_fail``             out    1      ``clk``     south  memory BIST found a fault
+=========================  =====  =====  ==========  =====  ==========================================
+
+2 Carrier streams
+=================
+
+2.1 Normal operation
+--------------------
+
+Both carrier streams are AXI4-Stream without ``tready``. During a burst,
+both branches are valid together on every second cycle, and ``tuser`` is
+high on both for the first carrier of a symbol. A symbol holds exactly
+``Nc`` carriers of the applied mode. Between bursts both ``tvalid`` are
+low for any number of cycles, and a new symbol can start two cycles after
+the last carrier of the previous one (symbols back to back).
+
+2.2 Contract errors
+-------------------
+
+The block checks the contract and sets the sticky bit
+``STATUS.CONTRACT_ERROR`` on any of the following:
+
+==================================  ===========================================
+Error                               Seen when
+==================================  ===========================================
+Branches out of step                ``tvalid`` or, on a valid beat, ``tuser``
+                                    differs between the branches
+Too fast                            a valid beat follows a valid beat directly
+Gap inside a symbol                 a symbol's next carrier does not arrive
+                                    two cycles after the previous one
+Short symbol                        ``tuser`` arrives before the symbol's
+                                    carrier ``Nc - 1``
+Long symbol                         a valid beat without ``tuser`` follows
+                                    carrier ``Nc - 1``
+==================================  ===========================================
+
+After an error the symbol in progress is abandoned and produces no more LLR
+beats, carriers are dropped until the next ``tuser``, and the phase logic
+enters ACQUIRE with an empty history. The carrier index saturates at
+``Nc - 1``, so no bank is addressed beyond word 468.
+
+3 LLR stream
+============
+
+``m_llr_*`` is AXI4-Stream without ``tready``. One beat leaves for every
+data carrier of an emitting symbol, 48 ``clk`` cycles after the carrier was
+sampled at the input. ``m_llr_tvalid`` is low in every other cycle, for
+pilot, TMCC and AC carriers, and for symbols that emit no LLRs.
+``m_llr_tuser`` is high only together with ``m_llr_tvalid``, on the first
+data-carrier beat of each symbol, whatever its carrier index. A receiver
+that needs the time of carrier 0 takes it as 48 cycles after the input
+symbol start, or from the beat's carrier order. ``m_llr_tdata`` is 0 when
+``m_llr_tvalid`` is low.
+
+4 Register interface
+====================
+
+4.1 AXI4-Lite
+-------------
+
+The slave accepts one write and one read at a time. A write completes when
+both address and data have been taken, in either order, and its response
+is always OKAY. A read returns OKAY with the register's value, or 0 for an
+unmapped address. ``wstrb`` selects the bytes written. ``awprot`` and
+``arprot`` are ignored. The low two address bits are ignored.
+
+When a read and a write of the same register complete their address
+handshakes in the same cycle, the read returns the value from before the
+write.
+
+4.2 Register map
+----------------
+
+The registers are listed below. Reserved bits read 0 and ignore writes.
+
+=======  ===============  ====  ========================================
+Offset   Register         Kind  Fields
+=======  ===============  ====  ========================================
+0x000    ``ID``           RO    31:0 ``0x43455101``
+0x004    ``CTRL``         RW    1:0 ``MODE`` (reset 3), 3:2 ``GUARD``
+                                (reset 0), 4 ``PHASE_FORCE`` (reset 0),
+                                6:5 ``PHASE_VALUE`` (reset 0)
+0x008    ``LAYER_A``      RW    3:0 ``SEGMENTS`` (reset 13), 5:4
+                                ``MODULATION`` (reset 2), 10:8
+                                ``LLR_SHIFT`` (reset 3)
+0x00C    ``LAYER_B``      RW    3:0 ``SEGMENTS`` (reset 0), 5:4
+                                ``MODULATION`` (reset 2), 10:8
+                                ``LLR_SHIFT`` (reset 3)
+0x010    ``LAYER_C``      RW    5:4 ``MODULATION`` (reset 2), 10:8
+                                ``LLR_SHIFT`` (reset 3)
+0x014    ``ESTIMATION``   RW    4:0 ``ICI_SHIFT`` (reset 8), 31:16
+                                ``TAP_THRESHOLD`` (reset 0x0040)
+0x018    ``STATUS``       RO,   0 ``LOCKED``, 2:1 ``PHASE`` (of the last
+                        W1C   started symbol), 3 ``EMITTING``, 8
+                                ``CONTRACT_ERROR`` (W1C), 9
+                                ``PHASE_LOST`` (W1C), 16 ``MBIST_DONE``,
+                                17 ``MBIST_FAIL``, 18 ``MBIST_BUSY``
+0x01C    ``TAPS_A``       RO    9:0 main tap, 20:10 picked count, 21
+                                beyond guard, 23:22 filter chosen
+0x020    ``TAPS_B``       RO    as ``TAPS_A`` for branch B
+0x024    ``SYMBOLS``      RO    15:0 symbols started since core reset
+0x028    ``IR_CYCLES``    RO    15:0 cycles from the last carrier of the
+                                latest snapshot symbol to its filter choice
+=======  ===============  ====  ========================================
+
+``MODE`` 1 to 3 selects the mode; 0 stops the datapath, which then drops
+every carrier. ``GUARD`` 0 to 3 is 1/32, 1/16, 1/8 and 1/4 of the useful
+symbol. ``MODULATION`` 0 to 2 is QPSK, 16QAM and 64QAM; 3 acts as 64QAM.
+
+4.3 Settings against symbol start
+---------------------------------
+
+The core copies ``CTRL``, ``LAYER_*`` and ``ESTIMATION`` at each symbol
+start into the shadow set of that symbol. A symbol uses the values that
+the register file held at the ``clk`` edge that sampled its first carrier.
+A write whose response ``bvalid`` rises at least two ``clk`` cycles before
+that edge is always seen by the symbol; one whose ``bvalid`` rises later
+is seen by the next symbol. In the two cycles between, either outcome may
+occur, and the whole write is seen by one symbol or by the other, never in
+part.
+
+5 Resets
+========
+
+Every domain has its own reset synchronizer, which is asserted and released
+synchronously, and every register that feeds another domain has a
+synchronous clear. A reset therefore changes state only on clock edges of
+its own domain, and each clock must run while its reset is held.
+
+======================  =========================================  ===========
+Reset                   Clears                                     Minimum
+======================  =========================================  ===========
+``rst_n``               the core: carrier pipelines, phase logic,  8 ``clk``
+                        bank write counts, transform engine, BIST
+                        controller, status and ``SYMBOLS``
+``axil_rst_n``          the register file and the AXI4-Lite        4
+                        handshake state                            ``axil_clk``
+``test_rst_n``          the shift phase counter; in test mode,     4
+                        every internal reset                       ``test_clk``
+======================  =========================================  ===========
+
+The reset takes effect at the second rising edge of its clock after the pin
+is sampled low, and ends at the second rising edge after the pin is sampled
+high. While ``rst_n`` is in effect, carriers are dropped and no LLR beat
+leaves; after it ends the block waits for a ``tuser`` and enters ACQUIRE.
+The register file keeps its settings, and reads return the status reset
+values. While ``axil_rst_n`` is in effect, ``awready``, ``wready``,
+``arready``, ``bvalid`` and ``rvalid`` are low, so no transfer is accepted;
+a transfer offered in the first cycle after it ends is accepted and
+completes normally. The core keeps running on its shadow sets, and the
+next symbol start takes the register file's reset values. The SRAM
+contents survive every reset; the write counts make them unused until
+rewritten.
+
+6 Memory BIST
+=============
+
+``mbist_start`` is asynchronous and synchronized in the ``clk`` domain.
+Its rising edge requests a march, which starts when no symbol is in
+progress. ``mbist_done`` and ``mbist_fail`` are static levels, also in
+``STATUS``, cleared by the core reset and at the next request.

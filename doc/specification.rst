@@ -1,0 +1,572 @@
+==========================================
+Bareilly-CEQ channel estimator and demapper
+==========================================
+
+1 Function
+==========
+
+Bareilly-CEQ is the two-branch channel estimator and soft demapper of an
+ISDB-T receiver. It sits between the two-branch FFT and the time
+deinterleaver. It takes the carriers of both antenna branches, estimates
+each branch's channel from the scattered pilots, combines the branches by
+maximal ratio and emits 5-bit log-likelihood ratios (LLRs) for every data
+carrier, a fixed 48 core cycles after the carrier arrived.
+
+The block is one flat hard macro (``bareilly_ceq``) on IHP SG13G2 with ten
+single-port SRAM macros, clocked at 120 MHz. Its ports, registers and reset
+behaviour are specified in the interface specification. This document
+specifies the signal processing bit-exactly, the pipeline, the memories and
+the clock structure. The reference model (``model/``) implements sections 2
+to 8 and is the arbiter wherever the RTL and this text are compared.
+
+All arithmetic is on two's complement integers. ``x >> n`` is an
+arithmetic shift right (floor division by 2^n). ``sat_w(x)`` clips ``x`` to
+the range of a ``w``-bit signed integer. ``round_n(x)`` is
+``(x + 2^(n-1)) >> n`` for ``n >= 1``.
+
+2 Carrier structure
+===================
+
+2.1 Modes and carriers
+----------------------
+
+The active mode ``M`` (1, 2 or 3) is a register setting. The block uses the
+numbers in the table below.
+
+======  ===============  ======================  ============  ==============
+Mode    Carriers ``Nc``  Segment width ``S``     Grid ``G``    Data carriers
+======  ===============  ======================  ============  ==============
+1       1,405            108                     469           1,248
+2       2,809            216                     937           2,496
+3       5,617            432                     1,873         4,992
+======  ===============  ======================  ============  ==============
+
+Carriers are numbered ``k = 0 .. Nc-1`` from the lowest frequency, in the
+order in which they arrive. Grid carriers are those with ``k mod 3 = 0``;
+grid index ``g = k / 3`` runs from 0 to ``Gmax = G - 1``.
+
+2.2 Symbols and the symbol counter
+----------------------------------
+
+A symbol starts with a carrier whose ``tuser`` is high and contains exactly
+``Nc`` carriers, one every second cycle. The block keeps a 2-bit symbol
+counter ``n``, cleared by the core reset and incremented at every symbol
+start; the first symbol after reset has ``n = 1``. A full symbol counter of
+16 bits is readable in the ``SYMBOLS`` register.
+
+2.3 Carrier classes
+-------------------
+
+Every carrier belongs to exactly one class, decided in this order:
+
+1. ``SP``, scattered pilot: ``k mod 12 = 3 p`` where ``p`` is the symbol's
+   pilot phase (section 3). This includes ``k = Nc - 1`` when ``p = 0``.
+2. ``CP``, continual pilot: ``k = Nc - 1`` in the other phases.
+3. ``TMCC`` or ``AC``: the positions of section 2.4.
+4. ``DATA``: every other carrier.
+
+Only ``DATA`` carriers produce LLR beats.
+
+2.4 Carrier map
+---------------
+
+Segment position ``s = k div S`` (0 to 12, from the lowest frequency) holds
+segment number ``SEG[s]``, with ``SEG = [11, 9, 7, 5, 3, 1, 0, 2, 4, 6, 8,
+10, 12]``, following the frequency arrangement of ARIB STD-B31
+(Transmission System for Digital Terrestrial Television Broadcasting),
+section 3.12. The carrier ``k = Nc - 1`` lies above segment position 12 and
+is segment number 12 for layer purposes.
+
+Within a segment, ``r = k mod S`` and ``r' = r mod 108``. A carrier is
+``TMCC`` or ``AC`` when ``r'`` is in the row of its segment number below.
+The mode-1 positions are those of ARIB STD-B31, section 3.13, for
+synchronous modulation segments, typed from the standard's table. In modes
+2 and 3 the mode-1 pattern repeats in every 108-carrier part of the
+segment, which gives the standard's counts of 4 and 8 AC carriers and 2
+and 4 TMCC carriers a segment. The repeated positions could not be checked
+against the standard's mode-2 and mode-3 tables, and the mode-1 positions
+could not be re-checked against a copy of the standard while this design
+was written; the carrier map is one constant table in ``ceq_carrier_in``
+and in the model, and both must be corrected together if they differ.
+
+=======  =============  =============  ======
+Segment  AC1 first      AC1 second     TMCC
+=======  =============  =============  ======
+0        10             28             70
+1        53             83             25
+2        61             100            17
+3        11             101            86
+4        20             40             44
+5        74             100            47
+6        35             79             49
+7        76             97             31
+8        4              89             83
+9        40             89             61
+10       8              64             85
+11       7              89             101
+12       98             101            23
+=======  =============  =============  ======
+
+No listed position is a multiple of 3, so no ``TMCC`` or ``AC`` carrier is
+ever a grid carrier.
+
+2.5 Layers
+----------
+
+Layer A holds the segment numbers below ``SEGMENTS_A``, layer B those from
+``SEGMENTS_A`` to ``SEGMENTS_A + SEGMENTS_B - 1``, and layer C the rest.
+Each layer has its own modulation (QPSK, 16QAM or 64QAM) and LLR shift.
+
+2.6 Pilot polarity
+------------------
+
+The scattered pilot on carrier ``k`` is transmitted as ``(4/3)(1 - 2 w_k)``
+where ``w_k`` is the output of the PRBS ``x^11 + x^9 + 1``. The block uses
+one sequence over the whole band: the 11-bit register starts at all ones
+for ``k = 0`` and advances once a carrier, ``w_k`` being the register's
+last stage before the step. ARIB STD-B31, section 3.13, states the PRBS as
+initial values per segment; that these equal one continuous sequence over
+the frequency order is this design's reading and was not checked against
+the standard's table.
+
+In terms of the register ``R[10:0]`` (``R[0]`` is the first stage):
+``w_k = R[10]``, then ``R <= {R[9:0], R[10] ^ R[8]}``.
+
+3 Pilot phase
+=============
+
+3.1 Class sums
+--------------
+
+For each symbol the block accumulates, over both branches, four class sums
+
+``C[c] = sum over k with k mod 12 = 3c and k <= Nc - 25 of
+((yI_A^2 + yQ_A^2) >> 8) + ((yI_B^2 + yQ_B^2) >> 8)``
+
+for ``c = 0 .. 3``. The last 24 carriers are left out so that the decision
+is ready before the next symbol starts. A symbol closes when its carrier
+``Nc - 25`` has been added. The sums of the four most recent closed
+symbols are kept as ``H[j][c]``, ``j = 0`` being the newest.
+
+3.2 Hypotheses
+--------------
+
+Hypothesis ``h`` (0 to 3) states that symbol ``n`` carries its pilots in
+class ``(h + n) mod 4``. When symbol ``n`` closes, each hypothesis is scored
+over the last four symbols:
+
+``score[h] = sum over j = 0..3 of H[j][(h + n - j) mod 4]``
+
+and ``h*`` is the hypothesis with the greatest score, the lowest ``h`` among
+equals. Every hypothesis sums each class exactly once, so an echo that
+gives the four classes different gains (an echo delay of ``Tu/12``, for
+example) cannot favour a wrong hypothesis.
+
+3.3 Acquisition and tracking
+----------------------------
+
+The phase logic has two states.
+
+=========  =========================================================
+State      Behaviour
+=========  =========================================================
+ACQUIRE    Closed symbols are counted. When the fourth closes (symbol
+           ``n``), the block locks with ``h = h*``. Symbol ``n`` is the
+           acquisition symbol ``a``.
+LOCKED     Symbol ``n`` has pilot phase ``p = (h + n) mod 4``. When a
+           symbol ``n`` closes with ``h* != h``, the block sets the sticky
+           status bit ``PHASE_LOST``, takes ``h = h*`` at once and makes
+           ``n`` the new acquisition symbol.
+=========  =========================================================
+
+The block enters ACQUIRE with an empty history after the core reset, a
+change of the applied mode, a stream contract error and the end of memory
+BIST. A forced phase (``PHASE_FORCE = 1``) sets ``h = PHASE_VALUE``; the
+symbol before the first symbol that applies a new forced setting is the
+acquisition symbol, and class sums are still kept but do not act.
+
+3.4 What follows acquisition
+----------------------------
+
+With acquisition symbol ``a``:
+
+- pilots are written to the banks from symbol ``a + 1``;
+- each bank's write count (0, 1 or 2, saturating) is cleared at acquisition
+  and counts the symbols that wrote the bank;
+- LLR beats are emitted for symbols ``n >= a + 8``, the first symbol in which
+  every change-power code is valid;
+- the transform takes a snapshot after symbols ``a + 4 + j I``
+  (``j = 0, 1, ...``; ``I`` = 1, 2, 4 in modes 3, 2, 1), and the filter
+  chosen from the snapshot after symbol ``m`` is used from symbol
+  ``m + 2 I`` on. Before that every carrier uses the widest filter (3).
+
+Symbols are counted with the full symbol count, not the 2-bit ``n``.
+
+4 Pilot extraction and the pilot banks
+======================================
+
+4.1 Stripped pilots
+-------------------
+
+For an ``SP`` carrier of branch ``b`` with input ``y = (yI, yQ)``, the
+stripped pilot is ``P = sat_12(y)`` if ``w_k = 0`` and ``P = sat_12(-y)``
+otherwise, component by component. ``P`` is 4/3 times the channel, and all
+later scaling allows for that factor.
+
+4.2 Bank contents
+-----------------
+
+Bank ``p`` of a branch holds grid carrier ``k = 12 q + 3 p`` at address
+``q`` (0 to 468). Its 32-bit word is ``{code[7:0], PQ[11:0], PI[11:0]}``
+(``code`` in bits 31 to 24).
+
+4.3 Change-power code
+---------------------
+
+When pilot ``P`` replaces the old word ``(P', code')`` of the same grid
+carrier, the change ``D = P - P'`` (13-bit components) gives
+``x = DI^2 + DQ^2`` (25 bits, unsigned). Its code is
+
+- 0 if ``x = 0``;
+- otherwise ``8 e + m``, where ``e = floor(log2 x) + 1`` (1 to 25) and ``m``
+  is the three bits of ``x`` just below its leading one, zeros filling
+  below bit 0 when ``x < 8``.
+
+If the bank's write count is 0 when the symbol starts, the code written is
+0 whatever ``x`` is. The same encoder ``enc(x)`` is used in section 7.
+
+The code stands for the power ``dec(8 e + m) = (8 + m) 2^(e - 1) / 8``; its
+reciprocal is used through the table ``RCP[m] = round(2048 / (8 + m))``,
+which is ``[256, 228, 205, 186, 171, 158, 146, 137]`` (halves round up).
+
+4.4 Latest estimate
+-------------------
+
+``E_b[g]`` denotes, for branch ``b`` and grid index ``g``, the stripped
+pilot and code most recently written for ``g``, including the current
+symbol's pilots. The interpolator never reads a value older than this:
+pilots of the current symbol reach its window directly from the extractor,
+and the other classes come from the three banks that the current symbol
+does not write.
+
+5 Frequency interpolation
+=========================
+
+5.1 Window
+----------
+
+With ``T = INTERP_TAPS`` (4 to 8, a synthesis parameter), carrier ``k`` is
+interpolated from grid indices
+
+``g_i = clamp(ceil(k / 3) - floor(T / 2) + i, 0, Gmax)``, ``i = 0 .. T-1``.
+
+Clamping is the edge rule: at both band edges the nearest grid carrier is
+repeated, so no carrier waits for carriers that never come. The furthest
+look-ahead is ``3 ceil(T/2) - 1`` carriers.
+
+5.2 Filters
+-----------
+
+There are four filters ``f = 0 .. 3``, each with three phase sets
+``r = k mod 3`` of ``T`` complex coefficients ``c[f][r][i] = (cR, cI)``,
+12-bit signed with 10 fractional bits. Filter ``f`` passes delays ``d``
+(in transform taps, section 6) for which ``(d + 32) mod 1024 < W[f]``, with
+``W = [128, 256, 512, 1024]``. The coefficients are the regularized
+least-squares fit of the fractional shift over the passband, quantized;
+``model/coefficients.py`` computes them and writes the table
+``rtl/ceq_interp_coef_pkg.sv`` for every ``T``, and that table is the
+definition.
+
+5.3 Output
+----------
+
+The estimate is
+
+``HR = sat_12(round_10(sum_i (cR_i ER_i - cI_i EI_i)))``
+``HI = sat_12(round_10(sum_i (cR_i EI_i + cI_i ER_i)))``
+
+where ``(ER_i, EI_i)`` is the pilot part of ``E_b[g_i]``. The carrier's noise
+code is the code part of ``E_b[round(k/3)]``, ``round(k/3) = floor((k +
+1)/3)``.
+
+The filter of each branch applies for a whole symbol; it is the one in use
+when the symbol starts (section 3.4).
+
+6 Transform and filter choice
+=============================
+
+6.1 Input
+---------
+
+At each snapshot (section 3.4) the engine copies, for each branch, 1,024
+grid estimates into its work bank as 16-bit complex samples ``X[i]``
+(pilot part sign-extended, without shift):
+
+- mode 3: ``X[i] = E[i + 424]``, the central 1,024 of the 1,873;
+- modes 1 and 2: ``X[i] = E[i]`` for ``i < G`` and 0 above.
+
+The copy reflects the bank contents at the end of the snapshot symbol.
+
+6.2 Radix-4 passes
+------------------
+
+The engine computes the 1,024-point inverse DFT in five in-place radix-4
+decimation-in-frequency passes. In pass ``s`` (0 to 4) the block length is
+``L = 4^(5 - s)`` and the stride ``Q = L / 4``. For each block base ``B``
+(a multiple of ``L``) and ``j = 0 .. Q-1``, with ``a, b, c, d`` the samples
+at ``B + j``, ``B + j + Q``, ``B + j + 2Q`` and ``B + j + 3Q``:
+
+==============  ============================================
+Output place    Butterfly ``t`` and twiddle exponent ``e``
+==============  ============================================
+``B + j``       ``t = a + b + c + d``, ``e = 0``
+``B + j + Q``   ``t = a + jb - c - jd``, ``e = j``
+``B + j + 2Q``  ``t = a - b + c - d``, ``e = 2j``
+``B + j + 3Q``  ``t = a - jb - c + jd``, ``e = 3j``
+==============  ============================================
+
+Here ``jb`` is ``(-bI, bR)``. The output is
+``sat_16(round_16(t W))`` per component, where ``W = (WR, WI)`` with
+``WR = round(16384 cos(2 pi e' / 1024))`` and ``WI = round(16384 sin(2 pi
+e' / 1024))``, ``e' = e 4^s``, and ``t W`` is the exact complex product.
+The shift of 16 takes out the twiddle's 14 fractional bits and scales each
+pass by 1/4. After five passes, place ``i`` holds tap ``d = rev4(i)``, the
+base-4 digit reversal of ``i``.
+
+6.3 Tap search
+--------------
+
+The tap power is ``Pd = hR^2 + hI^2`` (unsigned). The main tap is the tap
+with the greatest power, the lowest ``d`` among equals. A tap is picked
+when ``Pd >> 12 >= TAP_THRESHOLD``; the main tap is always picked.
+
+The engine reports, per branch, the main tap, the number of taps with
+``Pd >> 12 >= TAP_THRESHOLD``, and whether a picked tap lies beyond the
+guard interval, that is ``d >= 96 * 2^GUARD`` and ``d < 992``.
+
+The filter chosen is the narrowest ``f`` whose passband (section 5.2)
+contains every picked tap. Filter 3 contains every tap, so one is always
+chosen. Because passbands are stated in absolute delay with wrap-around,
+a channel whose only path lies far from delay zero gets a filter that
+passes that delay, never one that merely matches the small spread.
+
+6.4 Cycle budget
+----------------
+
+The engine interleaves the branches butterfly by butterfly on W0 and W1.
+Each work bank moves two samples a word, so a pass reads and writes 512
+words, 1,024 cycles a pass. The budget from the last carrier of the
+snapshot symbol to the filter choice is below.
+
+===========================================  =========
+Step                                         Cycles
+===========================================  =========
+Snapshot copy, 1,024 samples a branch        1,024
+Copy stalls on bank ports (at most 1 in 24)  43
+Five passes of 1,024 cycles                  5,120
+Pipeline fill and drain, 6 transitions       60
+Tap search (inside the last pass)            0
+Filter choice and status                     4
+Total                                        6,251
+===========================================  =========
+
+This is within the 9,000 cycles planned and the 11,234 cycles of a mode-3
+symbol. The measured figure is ``IR_CYCLES`` (section 10) and the
+testbench's ``FIGURE ir_cycles``.
+
+7 Combining and normalization
+=============================
+
+For each carrier the combiner takes, per branch ``b``, the data
+``y_b = (yI, yQ)``, the estimate ``H_b = (HR, HI)`` and the noise code
+``code_b``.
+
+7.1 CSI derated for ICI
+-----------------------
+
+``A_b = HR^2 + HI^2`` (24 bits). The noise code is raised to the ICI floor
+and to a floor of one:
+
+``c_b = max(code_b, enc(A_b >> ICI_SHIFT), 8)``, ``e_b = c_b >> 3``,
+``m_b = c_b mod 8``.
+
+7.2 Maximal-ratio weights and sum
+---------------------------------
+
+``E = min(e_A, e_B)``, ``w_b = RCP[m_b] >> (e_b - E)`` (0 when the shift is
+9 or more).
+
+``pR_b = round_8(HR yI + HI yQ)``, ``pI_b = round_8(HR yQ - HI yI)``,
+``a_b = round_8(A_b)``
+
+``zR = w_A pR_A + w_B pR_B``, ``zI = w_A pI_A + w_B pI_B``,
+``g = w_A a_A + w_B a_B``.
+
+7.3 Normalization
+-----------------
+
+If ``g = 0``, ``xR = xI = 0`` and ``csi = 0``. Otherwise, with ``lz`` the
+leading zeros of ``g`` in 26 bits and ``gn = g << lz``:
+
+=================================================  ==========================
+Step                                               Width
+=================================================  ==========================
+``t = gn[24:18]``                                  7 bits
+``y0 = round(2^24 / (257 + 2 t))``                 16 bits, table of 128
+``gq = gn[25:10]``                                 16 bits
+``q = 2^32 - gq y0``                               33 bits
+``y1 = (y0 (q >> 15)) >> 16``                      17 bits
+``xR = sat_12(round_F(zR y1))``, ``F = 32 - lz``   12 bits
+``xI = sat_12(round_F(zI y1))``                    12 bits
+``csi = gn[25:18]``                                8 bits
+=================================================  ==========================
+
+``x = (xR, xI)`` is the equalized carrier with 512 per unit of the
+transmitted constellation times 3/4, and ``csi 2^(19 - lz - E)`` is the
+combined CSI.
+
+8 Demapping and output
+======================
+
+8.1 Bit metrics
+---------------
+
+With ``u = 121`` for 16QAM and ``u = 59`` for 64QAM, the max-log metrics
+are:
+
+==========  ==================================================
+Modulation  Metrics ``psi_0 .. psi_(B-1)``
+==========  ==================================================
+QPSK        ``xR``, ``xI``
+16QAM       ``xR``, ``xI``, ``|xR| - 2u``, ``|xI| - 2u``
+64QAM       ``xR``, ``xI``, ``|xR| - 4u``, ``|xI| - 4u``,
+            ``||xR| - 4u| - 2u``, ``||xI| - 4u| - 2u``
+==========  ==================================================
+
+A positive metric favours bit 0. The bit order (``b0`` and ``b1`` the signs
+of I and Q) and the Gray labels (outer levels carry bit 0 in the second and
+third bits of each axis) follow this design's reading of the mapping of
+ARIB STD-B31, section 3.6, which was not checked against the standard's
+figures.
+
+8.2 Scaling and saturation
+--------------------------
+
+With the layer's ``LLR_SHIFT`` and ``S = lz + E + LLR_SHIFT - 12``, each LLR
+is
+
+- 0 if ``psi = 0`` or ``csi = 0``;
+- 15 if ``S <= 0`` and ``psi > 0``, -16 if ``S <= 0`` and ``psi < 0``;
+- ``sat_5(round_S(psi csi))`` otherwise.
+
+8.3 Output beat
+---------------
+
+One beat leaves for each ``DATA`` carrier of a symbol that emits LLRs
+(section 3.4), in carrier order. ``m_llr_tuser`` is high on the first beat
+of each symbol, whatever the carrier index of that beat. The beat packs:
+
+=========  ============================================================
+Bits       Contents
+=========  ============================================================
+4:0        LLR of bit 0
+9:5        LLR of bit 1
+14:10      LLR of bit 2 (0 for QPSK)
+19:15      LLR of bit 3 (0 for QPSK)
+24:20      LLR of bit 4 (0 for QPSK and 16QAM)
+29:25      LLR of bit 5 (0 for QPSK and 16QAM)
+31:30      layer (0 A, 1 B, 2 C)
+33:32      modulation (0 QPSK, 1 16QAM, 2 64QAM)
+37:34      segment number
+39:38      pilot phase ``p`` of the symbol
+=========  ============================================================
+
+9 Pipeline and latency
+======================
+
+Carrier ``k`` sampled at the clock edge ``t`` leaves as an LLR beat
+registered at edge ``t + 48``, for every mode, layer, modulation and value
+of ``INTERP_TAPS`` (limit 52). The stages are fixed as below; a tap count
+below 8 pads the look-ahead delay line, and no stage group lends cycles to
+another.
+
+=============================================  ======  ===========
+Stage group                                    Cycles  Ends at
+=============================================  ======  ===========
+Input register, class and PRBS                 3       ``t + 3``
+Interpolator look-ahead (``3 x 8 - 2``)        22      ``t + 25``
+Interpolator filter                            4       ``t + 29``
+CSI and ICI derating                           3       ``t + 32``
+Maximal-ratio weights and sum                  4       ``t + 36``
+Normalization                                  7       ``t + 43``
+Demapper and output register                   5       ``t + 48``
+=============================================  ======  ===========
+
+At ``T = 8`` the last grid value of the window (11 carriers ahead) leaves
+the PRBS stage at ``t + 25``, exactly when carrier ``k`` enters the filter.
+
+10 Settings and status
+======================
+
+Settings are registers in the ``axil_clk`` domain (interface
+specification, section on registers). The core copies them at each symbol
+start into one of two shadow sets, chosen by the symbol's parity, and every
+carrier carries that parity bit down the pipeline, so the last carriers of
+a symbol and the first of the next each see their own settings. The
+transform engine uses the shadow set of its snapshot symbol.
+
+Status registers (phase, errors, taps, ``IR_CYCLES``, BIST) are written in
+the ``clk`` domain with synchronous clears and read directly by the
+register file, because the two clocks are related.
+
+11 Clocks and test structure
+============================
+
+=====================  ===================  =========  =================
+Clock                  Source               Period     Modes
+=====================  ===================  =========  =================
+``clk``                port ``clk``         8.333 ns   func
+``axil_clk``           port ``axil_clk``    16.667 ns  func
+``test_clk``           port ``test_clk``    10 ns      shift, capture
+``shift_g0`` .. ``3``  group gates          40 ns      shift
+=====================  ===================  =========  =================
+
+``axil_clk`` is the core clock divided by two outside the block. Its rising
+edges lie within 0.4 ns of every second rising edge of ``clk``, so the two
+are timed as related clocks and the register file reaches the core without
+synchronizers.
+
+The flip-flops form four groups, each driven by its own clock root:
+
+=====  ==============================================================
+Group  Contents
+=====  ==============================================================
+0      branch A: carrier input, pilot extraction, interpolation, banks
+       A0 to A3
+1      branch B: the same for banks B0 to B3
+2      transform engine and work banks W0 and W1
+3      phase tracking, combiner, demapper, registers, BIST, resets
+=====  ==============================================================
+
+In functional mode each group root carries ``clk`` (the register file's
+carries ``axil_clk``). With ``test_mode`` high every root carries
+``test_clk`` through the group's clock gate: in shift (``scan_en`` high)
+group ``g`` pulses on the test-clock edges with phase ``g`` of a 2-bit
+counter, so each group shifts at 25 MHz and no two switch together; in
+capture only the group selected by ``test_group`` pulses. The shift phase
+counter runs on ``test_clk`` and is cleared by ``test_rst_n``.
+
+Every register with an enable sits behind a clock gate (``sg13g2_slgcp_1``)
+whose test enable is ``scan_en``. There are eight scan chains, two in each
+group, stitched by location after placement.
+
+12 Memory BIST
+==============
+
+A rising edge of the synchronized ``mbist_start`` requests a March C-
+(``up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0``) on all ten
+macros at once through their BIST ports, with solid data backgrounds. The
+request is taken only between bursts, when no symbol is in progress; during
+the march the datapath drops carriers. ``mbist_done`` rises when the march
+ends and ``mbist_fail`` shows whether any read differed; both hold until
+the next request or core reset. The block re-acquires afterwards.
