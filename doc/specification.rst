@@ -183,7 +183,8 @@ The block enters ACQUIRE with an empty history after the core reset, a
 change of the applied mode, a stream contract error and the end of memory
 BIST. A forced phase (``PHASE_FORCE = 1``) sets ``h = PHASE_VALUE``; the
 symbol before the first symbol that applies a new forced setting is the
-acquisition symbol, and class sums are still kept but do not act.
+acquisition symbol, and class sums are still kept but do not act. When the
+force is released the block stays LOCKED and the class sums act again.
 
 3.4 What follows acquisition
 ----------------------------
@@ -194,7 +195,10 @@ With acquisition symbol ``a``:
 - each bank's write count (0, 1 or 2, saturating) is cleared at acquisition
   and counts the symbols that wrote the bank;
 - LLR beats are emitted for symbols ``n >= a + 8``, the first symbol in which
-  every change-power code is valid;
+  every change-power code is valid. Whether a symbol emits, writes the banks
+  and writes first codes is decided when it starts, so a re-acquisition at
+  the close of symbol ``n`` leaves the rest of that symbol's beats as they
+  were;
 - the transform takes a snapshot after symbols ``a + 4 + j I``
   (``j = 0, 1, ...``; ``I`` = 1, 2, 4 in modes 3, 2, 1), and the filter
   chosen from the snapshot after symbol ``m`` is used from symbol
@@ -272,7 +276,10 @@ There are four filters ``f = 0 .. 3``, each with three phase sets
 12-bit signed with 10 fractional bits. Filter ``f`` passes delays ``d``
 (in transform taps, section 6) for which ``(d + 32) mod 1024 < W[f]``, with
 ``W = [128, 256, 512, 1024]``. The coefficients are the regularized
-least-squares fit of the fractional shift over the passband, quantized;
+least-squares fit of the fractional shift over the passband, quantized.
+Filter 3 passes every delay for the filter choice, but its fit covers
+only delays -32 to 767, the longest guard interval, because a fit over the
+whole circle cannot follow the direct path where the passband wraps;
 ``model/coefficients.py`` computes them and writes the table
 ``rtl/ceq_interp_coef_pkg.sv`` for every ``T``, and that table is the
 definition.

@@ -1,0 +1,155 @@
+=========================
+Bareilly-CEQ design review
+=========================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who worked concrete cases through it. A second reading of the plan and
+the requirements added the cases D1 to D4. Each row below gives the failing
+case, its severity, the fix that the specification now carries and the test
+or run that covers it. Runs named ``+test=...`` are runs of the top-level
+testbench; the others are flow and sign-off runs recorded in ``runs/``.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Phase 0 with 8 taps: carrier 13 needs grid carrier 24 of the current
+       symbol, which would come back through its bank 4 or more cycles late,
+       so the latency would become 52 to 54.
+     - high
+     - The stripped pilot enters the interpolator's window directly. The
+       interpolator reads only the three banks that the current symbol does
+       not write (specification, sections 4.4 and 9).
+     - Every LLR beat of every run is checked at exactly 48 cycles, in all
+       four pilot phases (``+test=workload``, ``mode1``, ``mode2``).
+   * - R2
+     - LLRs from symbol a+5 would use change-power codes computed against
+       power-up contents and a filter chosen from a partly written grid, so
+       random memory starts would give different LLRs.
+     - high
+     - Write count per bank, code 0 on the first write, LLRs from symbol
+       a+8, the widest filter until a snapshot of a fully written grid
+       (specification, section 3.4).
+     - Bit-exact runs after reset (``+test=workload``) and after a mode
+       change (``+test=mode2``); gate-level runs from random starts in the
+       first full pass.
+   * - R3
+     - A capture edge of all groups switches every flip-flop, four times the
+       shift load that the tester limit allows.
+     - high
+     - Capture pulses only the group that ``test_group`` selects
+       (specification, section 11).
+     - ``+test=testclk`` at RTL; scan simulation on the final netlist in the
+       first full pass.
+   * - R4
+     - ``mbist_start`` during a burst lets the march take the banks, and
+       LLRs continue from banks that hold the march pattern.
+     - high
+     - A request is taken only between bursts, carriers are dropped during
+       the march, and the block re-acquires (specification, section 12).
+     - ``+test=mbist``.
+   * - R5
+     - ``axil_clk`` lags ``clk`` by 0.1 to 0.4 ns at the pins, and both
+       crossing directions close hold with only the 50 ps uncertainty.
+     - high
+     - The integration notes require alignment within 0.4 ns, and every SDC
+       sets early and late source latency of -0.4 and +0.4 ns on
+       ``axil_clk``.
+     - SDC in every mode now; sign-off timing at both corners in the first
+       full pass.
+   * - R6
+     - Back to back, the tail of symbol n is still in the pipeline when
+       symbol n+1 loads its settings, so a modulation change demaps it with
+       the wrong constellation.
+     - medium
+     - Two shadow sets and a parity bit on every carrier; the transform
+       engine uses its snapshot symbol's set (specification, section 10).
+     - ``+test=layers``.
+   * - R7
+     - Five radix-4 passes of 1,024 cycles each, run for A and then B, need
+       at least 10,750 cycles against 9,000.
+     - medium
+     - The engine interleaves the branches butterfly by butterfly on W0 and
+       W1, and the tap search runs inside the last pass (specification,
+       section 6.4).
+     - ``FIGURE ir_cycles`` of ``+test=workload``.
+   * - R8
+     - Mode-1 and mode-2 symbols back to back are shorter than the
+       transform, so a new snapshot would overwrite one in progress.
+     - medium
+     - A snapshot every I symbols (1, 2, 4 in modes 3, 2, 1), the filter
+       taking effect at symbol m + 2I.
+     - ``+test=mode1`` and ``+test=mode2`` against the model.
+   * - R9
+     - One lost or extra ``tuser`` leaves the phase off for good, and a
+       merged burst addresses past word 511.
+     - medium
+     - Class sums in every symbol, re-acquisition with a status bit, stream
+       contract checks and a saturating carrier index.
+     - ``+test=contract``.
+   * - R10
+     - The IR check used the shift peak for shift and the workload mean for
+       the burst, both below the 1.25 times larger peak.
+     - medium
+     - The power window is the burst peak with the 1.6% limit, and the
+       shift case is scaled to the same power.
+     - Sign-off ``ir`` and the shift IR script in the first full pass.
+   * - R11
+     - The cell estimate left out about 4,000 fanout, clock and hold
+       buffers.
+     - medium
+     - Buffers are budgeted, and ``INTERP_TAPS`` is set against the placed
+       count.
+     - Counts at synthesis and placement for each tap count tried
+       (``runs/``).
+   * - R12
+     - A 7.7 ns stage misses setup by about 0.4 ns once the 5% derate and
+       the unshared clock path are counted.
+     - medium
+     - Logic is designed to 7.3 ns of underated delay a stage.
+     - Placed slack at the slow corner with derates (``runs/``).
+   * - D1
+     - An in-guard echo of 0.3 at Tu/12 gives each pilot class its own
+       gain, so a single-symbol class comparison picks a data class every
+       fourth symbol and LLRs never start.
+     - high
+     - Each phase hypothesis is scored over four symbols, so every
+       hypothesis sums every class once; LLRs count from the last of the
+       four (specification, section 3).
+     - ``+test=echo12``.
+   * - D2
+     - The filter was chosen from the spread of the picked taps alone, so a
+       single path at 200 us gets the narrowest filter, which passes only
+       delays near zero.
+     - high
+     - Passbands are stated in absolute delay with wrap-around, and the
+       narrowest filter that contains every picked tap is chosen
+       (specification, sections 5.2 and 6.3).
+     - ``+test=farpath``.
+   * - D3
+     - An asynchronous clear of the register file just before the core
+       loads a shadow set lets some bits load old and some reset values,
+       or go metastable; status read during a core reset has the same
+       fault.
+     - high
+     - Every reset is asserted and released synchronously in its own
+       domain, and registers that feed another domain have synchronous
+       clears (interface specification, section 5).
+     - ``+test=resets`` (a register reset in every cycle around symbol
+       start); sign-off timing of the crossing as related clocks.
+   * - D4
+     - With carrier 0 a pilot, a symbol marker delayed with the carrier has
+       no valid beat in every fourth symbol.
+     - medium
+     - ``m_llr_tuser`` is high with ``m_llr_tvalid`` on the first data beat
+       of each symbol (interface specification, section 3).
+     - Every bit-exact run checks ``m_llr_tuser`` on every beat.
