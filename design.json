@@ -13,7 +13,12 @@
     "rtl/ceq_carrier_in.sv",
     "rtl/ceq_symbol_ctrl.sv",
     "rtl/ceq_pilot_extract.sv",
+    "rtl/ceq_freq_interp_filter.sv",
     "rtl/ceq_freq_interp.sv",
+    "rtl/ceq_transform_multiplier.sv",
+    "rtl/ceq_transform_product.sv",
+    "rtl/ceq_transform_twiddle.sv",
+    "rtl/ceq_transform_tap_search.sv",
     "rtl/ceq_transform.sv",
     "rtl/ceq_combiner.sv",
     "rtl/ceq_demapper.sv",
@@ -38,7 +43,9 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=mode1", "+test=mode2", "+test=layers", "+test=echo12",
+                 "+test=farpath", "+test=resets", "+test=contract", "+test=registers", "+test=mbist",
+                 "+test=testclk"]
   },
   "spec": "doc/specification.rst",
   "model": "model/ceq_model.py",

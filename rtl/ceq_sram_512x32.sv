@@ -1,0 +1,43 @@
+// ============================================================================
+// ceq_sram_512x32.sv
+// Pilot bank macro wrapper
+// ============================================================================
+
+module ceq_sram_512x32 (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic        read,
+  input  logic [8:0]  address,
+  input  logic [31:0] wdata,
+  output logic [31:0] rdata,
+  input  logic        bist_enable,
+  input  logic        bist_men,
+  input  logic        bist_wen,
+  input  logic        bist_ren,
+  input  logic [8:0]  bist_address,
+  input  logic [31:0] bist_wdata,
+  input  logic [31:0] bist_mask
+);
+
+  RM_IHPSG13_1P_512x32_c2_bm_bist macro (
+    .A_CLK       (clk),
+    .A_MEN       (enable),
+    .A_WEN       (write),
+    .A_REN       (read),
+    .A_ADDR      (address),
+    .A_DIN       (wdata),
+    .A_DLY       (1'b1),
+    .A_DOUT      (rdata),
+    .A_BM        ({32{1'b1}}),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_enable),
+    .A_BIST_MEN  (bist_men),
+    .A_BIST_WEN  (bist_wen),
+    .A_BIST_REN  (bist_ren),
+    .A_BIST_ADDR (bist_address),
+    .A_BIST_DIN  (bist_wdata),
+    .A_BIST_BM   (bist_mask)
+  );
+
+endmodule

@@ -1,0 +1,19 @@
+// ============================================================================
+// ceq_sync.sv
+// Two-flop synchronizer
+// ============================================================================
+
+module ceq_sync (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic stage_1;
+
+  always_ff @(posedge clk) begin
+    stage_1 <= d;
+    q       <= stage_1;
+  end
+
+endmodule
