@@ -94,9 +94,13 @@ Long symbol                         a valid beat without ``tuser`` follows
                                     carrier ``Nc - 1``
 ==================================  ===========================================
 
-After an error the symbol in progress is abandoned and produces no more LLR
-beats, carriers are dropped until the next ``tuser``, and the phase logic
-enters ACQUIRE with an empty history. The carrier index saturates at
+After an error the symbol in progress is abandoned. No LLR beat leaves
+later than two cycles after the input cycle in which the error is seen
+(the cycle of the offending beat, or of the slot where a beat was due).
+The beats that leave earlier belong to carriers whose look-ahead window
+ends before the error, so they are correct. Carriers are dropped until the
+next ``tuser``, and the phase logic enters ACQUIRE with an empty history.
+A short symbol's early ``tuser`` starts the next symbol. The carrier index saturates at
 ``Nc - 1``, so no bank is addressed beyond word 468.
 
 3 LLR stream

@@ -511,7 +511,7 @@ class CeqModel:
         self.applied_mode = mode
 
         force = (settings.phase_force, settings.phase_value) if settings.phase_force else None
-        if force is not None and force != self.forced:
+        if force is not None and (force != self.forced or not self.locked):
             self._acquire(number - 1, settings.phase_value)
         self.forced = force
 

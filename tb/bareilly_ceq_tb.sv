@@ -1854,7 +1854,6 @@ module bareilly_ceq_tb;
   endfunction
 
   task automatic run_testclk();
-    logic [31:0]  value;
     logic [15:0]  frozen;
     logic [3:0]   group_residues;
     logic [3:0]   scan_residues [8];

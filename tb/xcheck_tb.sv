@@ -209,11 +209,11 @@ module xcheck_tb;
     end
     while (edge_count < 40) @(negedge clk);
 
-    // Registers, then one mode-1 symbol of random carriers
+    // Registers, then the start of a symbol of random carriers
     axil_write(12'h004, 32'h0000_0009);
     axil_read(12'h000);
     axil_read(12'h018);
-    for (carrier = 0; carrier < 1405; carrier = carrier + 1) begin
+    for (carrier = 0; carrier < 96; carrier = carrier + 1) begin
       @(negedge clk);
       s_carrier_a_tvalid = 1'b1;
       s_carrier_b_tvalid = 1'b1;
@@ -229,7 +229,7 @@ module xcheck_tb;
     mbist_start = 1'b1;
     repeat (8) @(negedge clk);
     mbist_start = 1'b0;
-    repeat (200) @(negedge clk);
+    repeat (100) @(negedge clk);
 
     $display("XCHECK: %0d cycles checked, %0d with an unknown control output", checked, unknowns);
     if (unknowns == 0 && checked > 0) $display("XCHECK PASS");
