@@ -415,6 +415,7 @@ module bareilly_ceq
     .c43_csi        (c43_csi),
     .c43_lz         (c43_lz),
     .c43_exponent   (c43_exponent),
+    .abandon        (contract_error_set),
     .m_llr_tvalid   (m_llr_tvalid),
     .m_llr_tdata    (m_llr_tdata),
     .m_llr_tuser    (m_llr_tuser)

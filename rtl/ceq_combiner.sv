@@ -25,7 +25,7 @@ module ceq_combiner
   input  logic [23:0] i29_y_b,
   input  logic [7:0]  i29_code_b,
 
-  // Equalized carrier to the demapper, registered at t+43
+  // Equalized carrier to the demapper, valid at t+43
   output logic        c43_valid,
   output logic        c43_first,
   output logic [1:0]  c43_layer,
@@ -39,6 +39,10 @@ module ceq_combiner
   output logic [4:0]  c43_lz,
   output logic [4:0]  c43_exponent
 );
+
+  // Carriers arrive at most every second cycle, so every arithmetic unit below
+  // serves two operations of one carrier in consecutive cycles, and a register
+  // loaded once for a carrier holds its value for two cycles.
 
   // ==========================================================================
   // Reciprocal tables
@@ -83,17 +87,22 @@ module ceq_combiner
     end
   endfunction
 
-  function automatic logic [11:0] magnitude_of(input logic [11:0] value);
-    return value[11] ? 12'(-value) : value;
+  // Square of a two's complement value from its ones' complement m, as
+  // m^2 + 2 m + 1 for a negative value, which keeps the negation's carry out
+  // of the stage
+  function automatic logic [22:0] square_of(input logic [11:0] value);
+    logic [10:0] folded;
+    folded = value[10:0] ^ {11{value[11]}};
+    square_of = square({1'b0, folded}) + (value[11] ? 23'({folded, 1'b1}) : 23'd0);
   endfunction
 
   // Multipliers are recoded to radix-4 Booth digits one stage ahead of their
   // product, so the recoding and its fanout stay out of the product stage.
   // Each digit is {negative, two, one}.
-  function automatic logic [26:0] booth_digits(input logic signed [16:0] multiplier);
-    logic [18:0] padded;
-    padded = {multiplier[16], multiplier, 1'b0};
-    for (int digit = 0; digit < 9; digit++) begin
+  function automatic logic [44:0] booth_digits(input logic signed [28:0] multiplier);
+    logic [30:0] padded;
+    padded = {multiplier[28], multiplier, 1'b0};
+    for (int digit = 0; digit < 15; digit++) begin
       case (padded[2 * digit +: 3])
         3'b001, 3'b010: booth_digits[3 * digit +: 3] = 3'b001;
         3'b011:         booth_digits[3 * digit +: 3] = 3'b010;
@@ -104,30 +113,45 @@ module ceq_combiner
     end
   endfunction
 
-  function automatic logic [26:0] booth_negate(input logic [26:0] digits);
+  function automatic logic [44:0] booth_negate(input logic [44:0] digits);
     booth_negate = digits;
-    for (int digit = 0; digit < 9; digit++) begin
+    for (int digit = 0; digit < 15; digit++) begin
       booth_negate[3 * digit + 2] = ~digits[3 * digit + 2] & (digits[3 * digit + 1] | digits[3 * digit]);
     end
   endfunction
 
-  // Product of a signed value of the given width and a recoded multiplier,
-  // as one sum of rows. Each row is offset by 2^width to make it positive,
-  // so no row is sign-extended into the sum, and one constant removes the
-  // offsets (87381 is the sum of 4^digit over the nine digits).
-  function automatic logic signed [45:0] booth_product(input logic signed [28:0] value, input logic [26:0] digits, input int width);
+  // Product of a signed value of the given width and the first count digits
+  // of a recoded multiplier, as one sum of rows. Each row is offset by
+  // 2^width to make it positive, so no row is sign-extended into the sum,
+  // and one constant, the sum of 4^digit over the digits, removes the offsets.
+  function automatic logic signed [45:0] booth_product(input logic signed [28:0] value, input logic [44:0] digits, input int width, input int count);
     logic signed [29:0] row;
     logic               positive;
     logic [45:0]        offset_row;
+    logic [45:0]        offsets;
     booth_product = 46'sd0;
-    for (int digit = 0; digit < 9; digit++) begin
-      row = digits[3 * digit + 1] ? (30'(value) <<< 1) : digits[3 * digit] ? 30'(value) : 30'sd0;
-      row = digits[3 * digit + 2] ? ~row : row;
-      positive = ~row[width];
-      offset_row = (46'(row) & ((46'd1 << width) - 46'd1)) | (46'(positive) << width);
-      booth_product = booth_product + $signed(offset_row << (2 * digit)) + $signed(46'(digits[3 * digit + 2]) << (2 * digit));
+    offsets = 46'd0;
+    for (int digit = 0; digit < 15; digit++) begin
+      if (digit < count) begin
+        row = digits[3 * digit + 1] ? (30'(value) <<< 1) : digits[3 * digit] ? 30'(value) : 30'sd0;
+        row = digits[3 * digit + 2] ? ~row : row;
+        positive = ~row[width];
+        offset_row = (46'(row) & ((46'd1 << width) - 46'd1)) | (46'(positive) << width);
+        booth_product = booth_product + $signed(offset_row << (2 * digit)) + $signed(46'(digits[3 * digit + 2]) << (2 * digit));
+        offsets = offsets + (46'd1 << (2 * digit + width));
+      end
     end
-    booth_product = booth_product - $signed(46'd87381 << width);
+    booth_product = booth_product - $signed(offsets);
+  endfunction
+
+  function automatic logic [11:0] saturate_12(input logic signed [13:0] value);
+    if (value > 14'sd2047) begin
+      saturate_12 = 12'h7FF;
+    end else if (value < -14'sd2048) begin
+      saturate_12 = 12'h800;
+    end else begin
+      saturate_12 = 12'(value);
+    end
   endfunction
 
   // ==========================================================================
@@ -135,7 +159,6 @@ module ceq_combiner
   // ==========================================================================
 
   logic [43:30] valid;
-  logic [13:0]  carried [30:43];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -145,93 +168,174 @@ module ceq_combiner
     end
   end
 
+  // Every shared unit needs the cycle after a carrier, so carriers in two
+  // consecutive cycles would collide
   always_ff @(posedge clk) begin
-    if (i29_valid) begin
-      carried[30] <= {i29_first, i29_layer, i29_segment, i29_phase, i29_modulation, i29_llr_shift};
-    end
-    for (int stage = 31; stage <= 43; stage++) begin
-      if (valid[stage - 1]) begin
-        carried[stage] <= carried[stage - 1];
-      end
+    if (!rst) begin
+      assert (!(i29_valid && valid[30]));
     end
   end
 
   assign c43_valid = valid[43];
-  assign {c43_first, c43_layer, c43_segment, c43_phase, c43_modulation, c43_llr_shift} = carried[43];
+
+  // Fields move every second cycle, joined by the exponent at t+34 and by
+  // csi and lz at t+36
+  logic [13:0] carried_30;
+  logic [13:0] carried_32;
+  logic [18:0] carried_34;
+  logic [31:0] carried_36;
+  logic [31:0] carried_38;
+  logic [31:0] carried_40;
+  logic [31:0] carried_42;
+
+  logic [4:0]  s33_exponent;
+  logic [15:0] s35_normal;
+  logic [4:0]  s35_lz;
+
+  always_ff @(posedge clk) begin
+    if (i29_valid) begin
+      carried_30 <= {i29_first, i29_layer, i29_segment, i29_phase, i29_modulation, i29_llr_shift};
+    end
+    if (valid[31]) begin
+      carried_32 <= carried_30;
+    end
+    if (valid[33]) begin
+      carried_34 <= {carried_32, s33_exponent};
+    end
+    if (valid[35]) begin
+      carried_36 <= {carried_34, s35_normal[15:8], s35_lz};
+    end
+    if (valid[37]) begin
+      carried_38 <= carried_36;
+    end
+    if (valid[39]) begin
+      carried_40 <= carried_38;
+    end
+    if (valid[41]) begin
+      carried_42 <= carried_40;
+    end
+  end
+
+  assign {c43_first, c43_layer, c43_segment, c43_phase, c43_modulation, c43_llr_shift, c43_exponent, c43_csi, c43_lz} = carried_42;
 
   // ==========================================================================
-  // CSI derated for ICI, t+30 to t+32
+  // Powers and matched filter, t+30 to t+32
   // ==========================================================================
 
-  // Powers and recoded data
-  logic [23:0]        s30_power_a;
-  logic [23:0]        s30_power_b;
+  // Estimates and codes
   logic signed [11:0] s30_h_real_a;
   logic signed [11:0] s30_h_imag_a;
   logic signed [11:0] s30_h_real_b;
   logic signed [11:0] s30_h_imag_b;
-  logic [17:0]        s30_y_real_a;
-  logic [17:0]        s30_y_imag_a;
-  logic [17:0]        s30_y_real_b;
-  logic [17:0]        s30_y_imag_b;
   logic [7:0]         s30_code_a;
   logic [7:0]         s30_code_b;
   logic [4:0]         s30_ici_shift;
 
   always_ff @(posedge clk) begin
     if (i29_valid) begin
-      s30_power_a   <= 24'(square(magnitude_of(i29_h_a[11:0]))) + 24'(square(magnitude_of(i29_h_a[23:12])));
-      s30_power_b   <= 24'(square(magnitude_of(i29_h_b[11:0]))) + 24'(square(magnitude_of(i29_h_b[23:12])));
       s30_h_real_a  <= i29_h_a[11:0];
       s30_h_imag_a  <= i29_h_a[23:12];
       s30_h_real_b  <= i29_h_b[11:0];
       s30_h_imag_b  <= i29_h_b[23:12];
-      s30_y_real_a  <= 18'(booth_digits(17'($signed(i29_y_a[11:0]))));
-      s30_y_imag_a  <= 18'(booth_digits(17'($signed(i29_y_a[23:12]))));
-      s30_y_real_b  <= 18'(booth_digits(17'($signed(i29_y_b[11:0]))));
-      s30_y_imag_b  <= 18'(booth_digits(17'($signed(i29_y_b[23:12]))));
       s30_code_a    <= i29_code_a;
       s30_code_b    <= i29_code_b;
       s30_ici_shift <= i29_ici_shift;
     end
   end
 
-  // Matched-filter products conj(H) y, rounded by 8 bits
-  logic signed [24:0] match_real_a;
-  logic signed [24:0] match_imag_a;
-  logic signed [24:0] match_real_b;
-  logic signed [24:0] match_imag_b;
+  // Digits of the data that multiply HR and HI, set at t+30 for the imaginary
+  // product HR yQ - HI yI and swapped at t+31 for the real product HR yI + HI yQ
+  logic [17:0] s30_digits_real_a;
+  logic [17:0] s30_digits_imag_a;
+  logic [17:0] s30_digits_real_b;
+  logic [17:0] s30_digits_imag_b;
 
-  assign match_real_a = 25'(booth_product(29'(s30_h_real_a), 27'(s30_y_real_a), 12) + booth_product(29'(s30_h_imag_a), 27'(s30_y_imag_a), 12) + 46'sd128);
-  assign match_imag_a = 25'(booth_product(29'(s30_h_real_a), 27'(s30_y_imag_a), 12) + booth_product(29'(s30_h_imag_a), booth_negate(27'(s30_y_real_a)), 12) + 46'sd128);
-  assign match_real_b = 25'(booth_product(29'(s30_h_real_b), 27'(s30_y_real_b), 12) + booth_product(29'(s30_h_imag_b), 27'(s30_y_imag_b), 12) + 46'sd128);
-  assign match_imag_b = 25'(booth_product(29'(s30_h_real_b), 27'(s30_y_imag_b), 12) + booth_product(29'(s30_h_imag_b), booth_negate(27'(s30_y_real_b)), 12) + 46'sd128);
+  always_ff @(posedge clk) begin
+    if (valid[30]) begin
+      s30_digits_real_a <= 18'(booth_negate(45'(s30_digits_imag_a)));
+      s30_digits_imag_a <= s30_digits_real_a;
+      s30_digits_real_b <= 18'(booth_negate(45'(s30_digits_imag_b)));
+      s30_digits_imag_b <= s30_digits_real_b;
+    end else if (i29_valid) begin
+      s30_digits_real_a <= 18'(booth_digits(29'($signed(i29_y_a[23:12]))));
+      s30_digits_imag_a <= 18'(booth_negate(booth_digits(29'($signed(i29_y_a[11:0])))));
+      s30_digits_real_b <= 18'(booth_digits(29'($signed(i29_y_b[23:12]))));
+      s30_digits_imag_b <= 18'(booth_negate(booth_digits(29'($signed(i29_y_b[11:0])))));
+    end
+  end
 
-  logic [7:0]         s31_code_a;
-  logic [7:0]         s31_code_b;
-  logic [7:0]         s31_ici_code_a;
-  logic [7:0]         s31_ici_code_b;
-  logic [15:0]        s31_power_a;
-  logic [15:0]        s31_power_b;
-  logic signed [16:0] s31_real_a;
-  logic signed [16:0] s31_imag_a;
-  logic signed [16:0] s31_real_b;
-  logic signed [16:0] s31_imag_b;
+  // Power of branch A at t+30 and of branch B at t+31. The select is its own
+  // copy of valid[30], whose fanout would otherwise lengthen this stage.
+  logic        estimate_b;
+  logic [23:0] estimate;
+  logic [23:0] s30_power;
+
+  always_ff @(posedge clk) begin
+    estimate_b <= i29_valid;
+  end
+
+  assign estimate = estimate_b ? {s30_h_imag_b, s30_h_real_b} : i29_h_a;
+
+  always_ff @(posedge clk) begin
+    if (i29_valid | valid[30]) begin
+      s30_power <= 24'(square_of(estimate[11:0])) + 24'(square_of(estimate[23:12]));
+    end
+  end
+
+  // ICI codes and rounded powers, A at t+31 and B at t+32
+  logic [7:0]  ici_code;
+  logic [15:0] gain;
+
+  assign ici_code = power_code(25'(s30_power >> s30_ici_shift));
+  assign gain     = 16'((s30_power + 24'd128) >> 8);
+
+  logic [7:0]  s31_code_a;
+  logic [7:0]  s31_ici_code_a;
+  logic [15:0] s31_gain_a;
+  logic [7:0]  s32_code_b;
+  logic [7:0]  s32_ici_code_b;
+  logic [15:0] s32_gain_b;
 
   always_ff @(posedge clk) begin
     if (valid[30]) begin
       s31_code_a     <= s30_code_a;
-      s31_code_b     <= s30_code_b;
-      s31_ici_code_a <= power_code(25'(s30_power_a >> s30_ici_shift));
-      s31_ici_code_b <= power_code(25'(s30_power_b >> s30_ici_shift));
-      s31_power_a    <= 16'((s30_power_a + 24'd128) >> 8);
-      s31_power_b    <= 16'((s30_power_b + 24'd128) >> 8);
-      s31_real_a     <= 17'(match_real_a >>> 8);
-      s31_imag_a     <= 17'(match_imag_a >>> 8);
-      s31_real_b     <= 17'(match_real_b >>> 8);
-      s31_imag_b     <= 17'(match_imag_b >>> 8);
+      s31_ici_code_a <= ici_code;
+      s31_gain_a     <= gain;
+    end
+    if (valid[31]) begin
+      s32_code_b     <= s30_code_b;
+      s32_ici_code_b <= ici_code;
+      s32_gain_b     <= gain;
     end
   end
+
+  // Matched products conj(H) y rounded by 8 bits, imaginary at t+31 and real
+  // at t+32
+  logic signed [24:0] match_a;
+  logic signed [24:0] match_b;
+
+  assign match_a = 25'(booth_product(29'(s30_h_real_a), 45'(s30_digits_real_a), 12, 6) + booth_product(29'(s30_h_imag_a), 45'(s30_digits_imag_a), 12, 6) + 46'sd128);
+  assign match_b = 25'(booth_product(29'(s30_h_real_b), 45'(s30_digits_real_b), 12, 6) + booth_product(29'(s30_h_imag_b), 45'(s30_digits_imag_b), 12, 6) + 46'sd128);
+
+  logic signed [16:0] s31_imag_a;
+  logic signed [16:0] s31_imag_b;
+  logic signed [16:0] s32_real_a;
+  logic signed [16:0] s32_real_b;
+
+  always_ff @(posedge clk) begin
+    if (valid[30]) begin
+      s31_imag_a <= 17'(match_a >>> 8);
+      s31_imag_b <= 17'(match_b >>> 8);
+    end
+    if (valid[31]) begin
+      s32_real_a <= 17'(match_a >>> 8);
+      s32_real_b <= 17'(match_b >>> 8);
+    end
+  end
+
+  // ==========================================================================
+  // Maximal-ratio weights and sum, t+33 to t+35
+  // ==========================================================================
 
   // Noise code raised to the ICI floor and to one, then weights against the
   // smaller exponent
@@ -244,83 +348,138 @@ module ceq_combiner
   logic [8:0] weight_b;
 
   assign raised_a = (s31_code_a > s31_ici_code_a) ? s31_code_a : s31_ici_code_a;
-  assign raised_b = (s31_code_b > s31_ici_code_b) ? s31_code_b : s31_ici_code_b;
+  assign raised_b = (s32_code_b > s32_ici_code_b) ? s32_code_b : s32_ici_code_b;
   assign floor_a  = (raised_a > 8'd8) ? raised_a : 8'd8;
   assign floor_b  = (raised_b > 8'd8) ? raised_b : 8'd8;
   assign exponent = (floor_a[7:3] < floor_b[7:3]) ? floor_a[7:3] : floor_b[7:3];
   assign weight_a = code_reciprocal(floor_a[2:0]) >> (floor_a[7:3] - exponent);
   assign weight_b = code_reciprocal(floor_b[2:0]) >> (floor_b[7:3] - exponent);
 
-  logic [14:0]        s32_weight_a;
-  logic [14:0]        s32_weight_b;
-  logic [4:0]         s32_exponent;
-  logic [15:0]        s32_power_a;
-  logic [15:0]        s32_power_b;
-  logic signed [16:0] s32_real_a;
-  logic signed [16:0] s32_imag_a;
-  logic signed [16:0] s32_real_b;
-  logic signed [16:0] s32_imag_b;
-
-  always_ff @(posedge clk) begin
-    if (valid[31]) begin
-      s32_weight_a <= 15'(booth_digits({8'd0, weight_a}));
-      s32_weight_b <= 15'(booth_digits({8'd0, weight_b}));
-      s32_exponent <= exponent;
-      s32_power_a  <= s31_power_a;
-      s32_power_b  <= s31_power_b;
-      s32_real_a   <= s31_real_a;
-      s32_imag_a   <= s31_imag_a;
-      s32_real_b   <= s31_real_b;
-      s32_imag_b   <= s31_imag_b;
-    end
-  end
-
-  // ==========================================================================
-  // Maximal-ratio sum, t+33 to t+36
-  // ==========================================================================
-
-  logic signed [25:0] s33_real;
-  logic signed [25:0] s33_imag;
-  logic [24:0]        s33_gain;
-  logic [4:0]         s33_exponent;
+  logic [14:0]        s33_weight_a;
+  logic [14:0]        s33_weight_b;
+  logic signed [16:0] s33_imag_b;
 
   always_ff @(posedge clk) begin
     if (valid[32]) begin
-      s33_real     <= 26'(booth_product(29'(s32_real_a), 27'(s32_weight_a), 17) + booth_product(29'(s32_real_b), 27'(s32_weight_b), 17));
-      s33_imag     <= 26'(booth_product(29'(s32_imag_a), 27'(s32_weight_a), 17) + booth_product(29'(s32_imag_b), 27'(s32_weight_b), 17));
-      s33_gain     <= 25'(booth_product(29'(s32_power_a), 27'(s32_weight_a), 17) + booth_product(29'(s32_power_b), 27'(s32_weight_b), 17));
-      s33_exponent <= s32_exponent;
+      s33_weight_a <= 15'(booth_digits({20'd0, weight_a}));
+      s33_weight_b <= 15'(booth_digits({20'd0, weight_b}));
+      s33_exponent <= exponent;
+      s33_imag_b   <= s31_imag_b;
     end
   end
 
+  // Operands of the two sums. The pair of products takes the gains at t+33
+  // and the real products at t+34. The single product takes the imaginary
+  // products of A and then of B, and accumulates.
+  logic signed [16:0] s33_operand_a;
+  logic signed [16:0] s33_operand_b;
+  logic signed [16:0] s33_operand_imag;
+  logic [14:0]        s33_weight_imag;
+
+  always_ff @(posedge clk) begin
+    if (valid[33]) begin
+      s33_operand_a    <= s32_real_a;
+      s33_operand_b    <= s32_real_b;
+      s33_operand_imag <= s33_imag_b;
+      s33_weight_imag  <= s33_weight_b;
+    end else if (valid[32]) begin
+      s33_operand_a    <= $signed({1'b0, s31_gain_a});
+      s33_operand_b    <= $signed({1'b0, s32_gain_b});
+      s33_operand_imag <= s31_imag_a;
+      s33_weight_imag  <= 15'(booth_digits({20'd0, weight_a}));
+    end
+  end
+
+  // Gain g at t+34 and zR at t+35 from the pair, zI at t+35
+  logic signed [25:0] pair_sum;
+  logic signed [25:0] single_sum;
+  logic signed [25:0] s34_pair;
+  logic signed [25:0] s34_single;
+
+  assign pair_sum   = 26'(booth_product(29'(s33_operand_a), 45'(s33_weight_a), 17, 5) + booth_product(29'(s33_operand_b), 45'(s33_weight_b), 17, 5));
+  assign single_sum = 26'(booth_product(29'(s33_operand_imag), 45'(s33_weight_imag), 17, 5) + (valid[34] ? 46'(s34_single) : 46'sd0));
+
+  always_ff @(posedge clk) begin
+    if (valid[33] | valid[34]) begin
+      s34_pair   <= pair_sum;
+      s34_single <= single_sum;
+    end
+  end
+
+  // ==========================================================================
+  // Normalization, t+35 to t+43
+  // ==========================================================================
+
   // Leading zeros of the gain in 26 bits, 0 for a zero gain
+  logic [24:0] gain_sum;
   logic [4:0]  leading_zeros;
-  logic [15:0] normal;
+
+  assign gain_sum = s34_pair[24:0];
 
   always_comb begin
     leading_zeros = 5'd0;
     for (int index = 0; index < 25; index++) begin
-      if (s33_gain[index]) begin
+      if (gain_sum[index]) begin
         leading_zeros = 5'(25 - index);
       end
     end
   end
 
-  assign normal = 16'(({1'b0, s33_gain} << leading_zeros) >> 10);
+  always_ff @(posedge clk) begin
+    if (valid[34]) begin
+      s35_normal <= 16'(({1'b0, gain_sum} << leading_zeros) >> 10);
+      s35_lz     <= leading_zeros;
+    end
+  end
 
-  logic [15:0]        s34_normal;
-  logic [4:0]         s34_lz;
-  logic [4:0]         s34_exponent;
-  logic signed [25:0] s34_real;
-  logic signed [25:0] s34_imag;
+  // Seed, twist and the recoded remainder r = gn[17:10], negated for the
+  // subtraction
+  logic [15:0] s36_seed;
+  logic [14:0] s36_twist;
+  logic [14:0] s36_digits;
+
+  // Newton step on one multiplier. Its first pass, registered at t+37, forms
+  // q - 2^31 = 256 twist - r y0 and recodes delta = (q >> 15) - 2^16. Its
+  // second pass, registered at t+38, adds y0 2^16 to y0 delta, which gives
+  // y1 = y0 + (y0 delta) >> 16 in the upper bits.
+  logic signed [45:0] newton;
+
+  assign newton = booth_product(29'({1'b0, s36_seed}), 45'(s36_digits), 17, 5) + (valid[37] ? $signed({14'd0, s36_seed, 16'd0}) : $signed({23'd0, s36_twist, 8'd0}));
 
   always_ff @(posedge clk) begin
-    if (valid[33]) begin
-      s34_normal   <= normal;
-      s34_lz       <= leading_zeros;
-      s34_exponent <= s33_exponent;
-      s34_real     <= s33_real;
-      s34_imag     <= s33_imag;
+    if (valid[35]) begin
+      s36_seed  <= SEED[s35_normal[14:8]];
+      s36_twist <= TWIST[s35_normal[14:8]];
+    end
+    if (valid[36]) begin
+      s36_digits <= 15'(booth_digits(29'($signed(newton[24:15]))));
+    end else if (valid[35]) begin
+      s36_digits <= 15'(booth_negate(booth_digits({21'd0, s35_normal[7:0]})));
+    end
+  end
+
+  logic [15:0] s38_reciprocal;
+
+  always_ff @(posedge clk) begin
+    if (valid[37]) begin
+      s38_reciprocal <= 16'(newton >>> 16);
+    end
+  end
+
+  // Sums held for the shift, which takes zR at t+37 and zI at t+38
+  logic signed [25:0] s36_real;
+  logic signed [25:0] s36_imag;
+  logic signed [25:0] s37_sum;
+
+  always_ff @(posedge clk) begin
+    if (valid[35]) begin
+      s36_real <= s34_pair;
+      s36_imag <= s34_single;
+    end
+    if (valid[37]) begin
+      s37_sum <= s36_imag;
+    end else if (valid[36]) begin
+      s37_sum <= s36_real;
     end
   end
 
@@ -329,168 +488,53 @@ module ceq_combiner
   // the clipped value still saturates the 12-bit result. A zero gain forces
   // a zero numerator, because round_8 can leave the matched-filter sum
   // nonzero where every power rounds to zero.
-  logic signed [50:0] shifted_real;
-  logic signed [50:0] shifted_imag;
-  logic signed [28:0] scaled_real;
-  logic signed [28:0] scaled_imag;
-  logic               clip_real;
-  logic               clip_imag;
+  logic [4:0]         shift;
   logic               zero_gain;
+  logic signed [50:0] shifted;
+  logic               clip;
+  logic signed [28:0] numerator;
 
-  assign zero_gain    = ~s34_normal[15];
-  assign shifted_real = 51'(s34_real) <<< s34_lz;
-  assign shifted_imag = 51'(s34_imag) <<< s34_lz;
-  assign clip_real    = (shifted_real[50:28] != {23{shifted_real[50]}});
-  assign clip_imag    = (shifted_imag[50:28] != {23{shifted_imag[50]}});
-  assign scaled_real  = clip_real ? {shifted_real[50], {28{~shifted_real[50]}}} : shifted_real[28:0];
-  assign scaled_imag  = clip_imag ? {shifted_imag[50], {28{~shifted_imag[50]}}} : shifted_imag[28:0];
+  assign shift     = valid[38] ? carried_38[4:0] : carried_36[4:0];
+  assign zero_gain = valid[38] ? ~carried_38[12] : ~carried_36[12];
+  assign shifted   = 51'(s37_sum) <<< shift;
+  assign clip      = (shifted[50:28] != {23{shifted[50]}});
+  assign numerator = zero_gain ? 29'sd0 : clip ? {shifted[50], {28{~shifted[50]}}} : shifted[28:0];
 
-  // Seed table and the recoded remainder r = gn[17:10], negated for the
-  // subtraction
-  logic [15:0]        s35_seed;
-  logic [14:0]        s35_twist;
-  logic [14:0]        s35_remainder;
-  logic [7:0]         s35_csi;
-  logic [4:0]         s35_lz;
-  logic [4:0]         s35_exponent;
-  logic signed [28:0] s35_real;
-  logic signed [28:0] s35_imag;
+  logic [44:0] s38_numerator;
 
   always_ff @(posedge clk) begin
-    if (valid[34]) begin
-      s35_seed      <= SEED[s34_normal[14:8]];
-      s35_twist     <= TWIST[s34_normal[14:8]];
-      s35_remainder <= 15'(booth_negate(booth_digits({9'd0, s34_normal[7:0]})));
-      s35_csi       <= s34_normal[15:8];
-      s35_lz        <= s34_lz;
-      s35_exponent  <= s34_exponent;
-      s35_real      <= zero_gain ? 29'sd0 : scaled_real;
-      s35_imag      <= zero_gain ? 29'sd0 : scaled_imag;
+    if (valid[37] | valid[38]) begin
+      s38_numerator <= booth_digits(numerator);
     end
   end
 
-  // ==========================================================================
-  // Normalization, t+37 to t+43
-  // ==========================================================================
+  // Quotient rounded at bit 32, real at t+39 and imaginary at t+40
+  logic signed [13:0] quotient;
+  logic signed [13:0] s39_quotient;
 
-  // Newton step, delta = (q >> 15) - 2^16 from q - 2^31 = 256 twist - r y0
-  logic signed [24:0] error;
-
-  assign error = 25'(booth_product(29'({1'b0, s35_seed}), 27'(s35_remainder), 17) + $signed({23'd0, s35_twist, 8'd0}));
-
-  logic [15:0]        s36_seed;
-  logic [14:0]        s36_delta;
-  logic [7:0]         s36_csi;
-  logic [4:0]         s36_lz;
-  logic [4:0]         s36_exponent;
-  logic signed [28:0] s36_real;
-  logic signed [28:0] s36_imag;
+  assign quotient = 14'((booth_product(29'({1'b0, s38_reciprocal}), s38_numerator, 17, 15) + (46'sd1 <<< 31)) >>> 32);
 
   always_ff @(posedge clk) begin
-    if (valid[35]) begin
-      s36_seed     <= s35_seed;
-      s36_delta    <= 15'(booth_digits(17'(error >>> 15)));
-      s36_csi      <= s35_csi;
-      s36_lz       <= s35_lz;
-      s36_exponent <= s35_exponent;
-      s36_real     <= s35_real;
-      s36_imag     <= s35_imag;
+    if (valid[38] | valid[39]) begin
+      s39_quotient <= quotient;
     end
   end
 
-  logic signed [24:0] correction;
-
-  assign correction = 25'(booth_product(29'({1'b0, s36_seed}), 27'(s36_delta), 17));
-
-  logic [15:0]        s37_seed;
-  logic signed [8:0]  s37_correction;
-  logic [7:0]         s37_csi;
-  logic [4:0]         s37_lz;
-  logic [4:0]         s37_exponent;
-  logic signed [28:0] s37_real;
-  logic signed [28:0] s37_imag;
-
-  always_ff @(posedge clk) begin
-    if (valid[36]) begin
-      s37_seed       <= s36_seed;
-      s37_correction <= 9'(correction >>> 16);
-      s37_csi        <= s36_csi;
-      s37_lz         <= s36_lz;
-      s37_exponent   <= s36_exponent;
-      s37_real       <= s36_real;
-      s37_imag       <= s36_imag;
-    end
-  end
-
-  // Refined reciprocal y1 = y0 + (y0 delta) >> 16, recoded for the quotient
-  logic [15:0] reciprocal;
-
-  assign reciprocal = s37_seed + 16'(s37_correction);
-
-  logic [26:0]        s38_reciprocal;
-  logic [7:0]         s38_csi;
-  logic [4:0]         s38_lz;
-  logic [4:0]         s38_exponent;
-  logic signed [28:0] s38_real;
-  logic signed [28:0] s38_imag;
-
-  always_ff @(posedge clk) begin
-    if (valid[37]) begin
-      s38_reciprocal <= booth_digits({1'b0, reciprocal});
-      s38_csi        <= s37_csi;
-      s38_lz         <= s37_lz;
-      s38_exponent   <= s37_exponent;
-      s38_real       <= s37_real;
-      s38_imag       <= s37_imag;
-    end
-  end
-
-  // Quotient rounded at bit 32
-  logic signed [13:0] quotient_real;
-  logic signed [13:0] quotient_imag;
-
-  assign quotient_real = 14'((booth_product(s38_real, s38_reciprocal, 29) + (46'sd1 <<< 31)) >>> 32);
-  assign quotient_imag = 14'((booth_product(s38_imag, s38_reciprocal, 29) + (46'sd1 <<< 31)) >>> 32);
-
-  logic signed [13:0] s39_quotient_real;
-  logic signed [13:0] s39_quotient_imag;
-  logic [7:0]         s39_csi;
-  logic [4:0]         s39_lz;
-  logic [4:0]         s39_exponent;
-
-  always_ff @(posedge clk) begin
-    if (valid[38]) begin
-      s39_quotient_real <= quotient_real;
-      s39_quotient_imag <= quotient_imag;
-      s39_csi           <= s38_csi;
-      s39_lz            <= s38_lz;
-      s39_exponent      <= s38_exponent;
-    end
-  end
-
-  // Saturation to 12 bits, then delay to the fixed latency
-  localparam logic signed [13:0] X_MAX = 14'sd2047;
-  localparam logic signed [13:0] X_MIN = -14'sd2048;
-
-  logic [41:0] equalized [40:43];
+  // Saturation to 12 bits, held to t+43
+  logic [11:0] s40_x_real;
+  logic [11:0] s41_x_imag;
 
   always_ff @(posedge clk) begin
     if (valid[39]) begin
-      equalized[40] <= {
-        (s39_quotient_real > X_MAX) ? 12'(X_MAX) : (s39_quotient_real < X_MIN) ? 12'(X_MIN) : 12'(s39_quotient_real),
-        (s39_quotient_imag > X_MAX) ? 12'(X_MAX) : (s39_quotient_imag < X_MIN) ? 12'(X_MIN) : 12'(s39_quotient_imag),
-        s39_csi,
-        s39_lz,
-        s39_exponent
-      };
+      s40_x_real <= saturate_12(s39_quotient);
     end
-    for (int stage = 41; stage <= 43; stage++) begin
-      if (valid[stage - 1]) begin
-        equalized[stage] <= equalized[stage - 1];
-      end
+    if (valid[40]) begin
+      s41_x_imag <= saturate_12(s39_quotient);
+    end
+    if (valid[41]) begin
+      c43_x_real <= s40_x_real;
+      c43_x_imag <= s41_x_imag;
     end
   end
-
-  assign {c43_x_real, c43_x_imag, c43_csi, c43_lz, c43_exponent} = equalized[43];
 
 endmodule

@@ -9,7 +9,7 @@ module ceq_demapper
   input  logic        clk,
   input  logic        rst,
 
-  // Equalized carrier from the combiner, registered at t+43
+  // Equalized carrier from the combiner, valid at t+43
   input  logic        c43_valid,
   input  logic        c43_first,
   input  logic [1:0]  c43_layer,
@@ -23,11 +23,18 @@ module ceq_demapper
   input  logic [4:0]  c43_lz,
   input  logic [4:0]  c43_exponent,
 
+  // Stream contract error, one cycle after the offending input beat
+  input  logic        abandon,
+
   // LLR stream, registered at t+48
   output logic        m_llr_tvalid,
   output logic [39:0] m_llr_tdata,
   output logic        m_llr_tuser
 );
+
+  // The real axis is demapped one cycle ahead of the imaginary axis on the
+  // same product, metric and rounding logic, because carriers arrive at most
+  // every second cycle.
 
   // ==========================================================================
   // Valid and carried fields
@@ -39,7 +46,8 @@ module ceq_demapper
   assign modulation = (c43_modulation == 2'd3) ? MOD_64QAM : c43_modulation;
 
   logic [47:44] valid;
-  logic [10:0]  carried [44:47];
+  logic [10:0]  carried_44;
+  logic [10:0]  carried_46;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -51,20 +59,18 @@ module ceq_demapper
 
   always_ff @(posedge clk) begin
     if (c43_valid) begin
-      carried[44] <= {c43_first, c43_layer, c43_segment, c43_phase, modulation};
+      carried_44 <= {c43_first, c43_layer, c43_segment, c43_phase, modulation};
     end
-    for (int stage = 45; stage <= 47; stage++) begin
-      if (valid[stage - 1]) begin
-        carried[stage] <= carried[stage - 1];
-      end
+    if (valid[45]) begin
+      carried_46 <= carried_44;
     end
   end
 
   logic [1:0] modulation_44;
-  logic [1:0] modulation_45;
+  logic [1:0] modulation_46;
 
-  assign modulation_44 = carried[44][1:0];
-  assign modulation_45 = carried[45][1:0];
+  assign modulation_44 = carried_44[1:0];
+  assign modulation_46 = carried_46[1:0];
 
   // ==========================================================================
   // Magnitudes and scale, t+44
@@ -99,76 +105,72 @@ module ceq_demapper
   end
 
   // ==========================================================================
-  // CSI products, t+45
+  // CSI products, real at t+45 and imaginary at t+46
   // ==========================================================================
 
   // Every metric times csi is built from |x| csi and 2u csi, because csi is
-  // never negative, so two multipliers serve all six metrics
+  // never negative
   logic [15:0] spacing_16qam;
   logic [15:0] spacing_64qam;
+  logic [11:0] magnitude;
 
   assign spacing_16qam = (16'(s44_csi) << 8) - (16'(s44_csi) << 4) + (16'(s44_csi) << 1);
   assign spacing_64qam = (16'(s44_csi) << 7) - (16'(s44_csi) << 3) - (16'(s44_csi) << 1);
+  assign magnitude     = valid[45] ? s44_magnitude_imag : s44_magnitude_real;
 
-  logic [18:0] s45_product_real;
-  logic [18:0] s45_product_imag;
+  logic [18:0] s45_product;
+  logic        s45_negative;
   logic [15:0] s45_spacing;
-  logic        s45_negative_real;
-  logic        s45_negative_imag;
-  logic        s45_saturate;
-  logic [4:0]  s45_shift;
 
   always_ff @(posedge clk) begin
+    if (valid[44] | valid[45]) begin
+      s45_product  <= magnitude * s44_csi;
+      s45_negative <= valid[45] ? s44_negative_imag : s44_negative_real;
+    end
     if (valid[44]) begin
-      s45_product_real  <= s44_magnitude_real * s44_csi;
-      s45_product_imag  <= s44_magnitude_imag * s44_csi;
-      s45_spacing       <= (modulation_44 == MOD_16QAM) ? spacing_16qam : spacing_64qam;
-      s45_negative_real <= s44_negative_real;
-      s45_negative_imag <= s44_negative_imag;
-      s45_saturate      <= s44_saturate;
-      s45_shift         <= s44_shift;
+      s45_spacing <= (modulation_44 == MOD_16QAM) ? spacing_16qam : spacing_64qam;
     end
   end
 
   // ==========================================================================
-  // Bit metrics times csi, t+46
+  // Bit metrics times csi, real at t+46 and imaginary at t+47
   // ==========================================================================
 
-  logic signed [19:0] product_real;
-  logic signed [19:0] product_imag;
+  logic [1:0]         modulation_metric;
+  logic signed [19:0] product;
   logic signed [19:0] spacing;
-  logic signed [19:0] outer_real;
-  logic signed [19:0] outer_imag;
-  logic signed [19:0] folded_real;
-  logic signed [19:0] folded_imag;
+  logic signed [19:0] outer;
+  logic signed [19:0] folded;
 
-  assign product_real = $signed({1'b0, s45_product_real});
-  assign product_imag = $signed({1'b0, s45_product_imag});
-  assign spacing      = $signed({4'b0000, s45_spacing});
-  assign outer_real   = product_real - ((modulation_45 == MOD_16QAM) ? spacing : spacing <<< 1);
-  assign outer_imag   = product_imag - ((modulation_45 == MOD_16QAM) ? spacing : spacing <<< 1);
-  assign folded_real  = (outer_real < 0) ? -outer_real : outer_real;
-  assign folded_imag  = (outer_imag < 0) ? -outer_imag : outer_imag;
+  assign modulation_metric = valid[46] ? modulation_46 : modulation_44;
+  assign product           = $signed({1'b0, s45_product});
+  assign spacing           = $signed({4'b0000, s45_spacing});
+  assign outer             = product - ((modulation_metric == MOD_16QAM) ? spacing : spacing <<< 1);
+  assign folded            = (outer < 0) ? -outer : outer;
 
-  logic signed [19:0] s46_metric [6];
-  logic               s46_saturate;
-  logic [4:0]         s46_shift;
+  logic signed [19:0] s46_metric [3];
+
+  always_ff @(posedge clk) begin
+    if (valid[45] | valid[46]) begin
+      s46_metric[0] <= s45_negative ? -product : product;
+      s46_metric[1] <= outer;
+      s46_metric[2] <= folded - spacing;
+    end
+  end
+
+  // Scale held for the rounding of both axes
+  logic       s46_saturate;
+  logic [4:0] s46_shift;
 
   always_ff @(posedge clk) begin
     if (valid[45]) begin
-      s46_metric[0] <= s45_negative_real ? -product_real : product_real;
-      s46_metric[1] <= s45_negative_imag ? -product_imag : product_imag;
-      s46_metric[2] <= outer_real;
-      s46_metric[3] <= outer_imag;
-      s46_metric[4] <= folded_real - spacing;
-      s46_metric[5] <= folded_imag - spacing;
-      s46_saturate  <= s45_saturate;
-      s46_shift     <= s45_shift;
+      s46_saturate <= s44_saturate;
+      s46_shift    <= s44_shift;
     end
   end
 
   // ==========================================================================
-  // Rounding and saturation, t+47
+  // Rounding and saturation, real at t+47 and imaginary at t+48
   // ==========================================================================
 
   // round_S(v) is ((v >> (S - 1)) + 1) >> 1, and sat_5 of it is reached by
@@ -195,28 +197,27 @@ module ceq_demapper
     end
   endfunction
 
-  logic [1:0]  modulation_46;
-  logic [29:0] llrs;
-
-  assign modulation_46 = carried[46][1:0];
+  // LLRs of one axis, bits 0, 2 and 4 for the real axis and 1, 3 and 5 for
+  // the imaginary axis
+  logic [14:0] llrs;
 
   always_comb begin
-    for (int bit_index = 0; bit_index < 6; bit_index++) begin
-      llrs[5 * bit_index +: 5] = llr_of(s46_metric[bit_index], s46_saturate, s46_shift);
+    for (int index = 0; index < 3; index++) begin
+      llrs[5 * index +: 5] = llr_of(s46_metric[index], s46_saturate, s46_shift);
     end
     if (modulation_46 == MOD_QPSK) begin
-      llrs[29:10] = '0;
+      llrs[14:5] = '0;
     end
     if (modulation_46 != MOD_64QAM) begin
-      llrs[29:20] = '0;
+      llrs[14:10] = '0;
     end
   end
 
-  logic [29:0] s47_llrs;
+  logic [14:0] s47_llrs_real;
 
   always_ff @(posedge clk) begin
     if (valid[46]) begin
-      s47_llrs <= llrs;
+      s47_llrs_real <= llrs;
     end
   end
 
@@ -224,13 +225,33 @@ module ceq_demapper
   // Output beat, t+48
   // ==========================================================================
 
-  logic       first_47;
-  logic [1:0] layer_47;
-  logic [3:0] segment_47;
-  logic [1:0] phase_47;
-  logic [1:0] modulation_47;
+  logic       first_46;
+  logic [1:0] layer_46;
+  logic [3:0] segment_46;
+  logic [1:0] phase_46;
 
-  assign {first_47, layer_47, segment_47, phase_47, modulation_47} = carried[47];
+  assign {first_46, layer_46, segment_46, phase_46} = carried_46[10:2];
+
+  // Abandoned symbol
+  // Carriers still in flight at a contract error are dropped at the output.
+  // Their look-ahead windows can reach the dropped carriers after the error,
+  // and a new symbol cannot emit within 48 cycles, because it re-acquires.
+  logic [5:0] abandon_count;
+  logic       abandoned;
+  logic       beat_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      abandon_count <= 6'd0;
+    end else if (abandon) begin
+      abandon_count <= 6'd46;
+    end else if (abandon_count != 6'd0) begin
+      abandon_count <= abandon_count - 6'd1;
+    end
+  end
+
+  assign abandoned  = abandon || (abandon_count != 6'd0);
+  assign beat_valid = valid[47] && !abandoned;
 
   // Data and user are cleared with valid, so an idle cycle shows all zeros
   always_ff @(posedge clk) begin
@@ -239,9 +260,12 @@ module ceq_demapper
       m_llr_tuser  <= 1'b0;
       m_llr_tdata  <= '0;
     end else begin
-      m_llr_tvalid <= valid[47];
-      m_llr_tuser  <= valid[47] & first_47;
-      m_llr_tdata  <= valid[47] ? {phase_47, segment_47, modulation_47, layer_47, s47_llrs} : 40'd0;
+      m_llr_tvalid <= beat_valid;
+      m_llr_tuser  <= beat_valid & first_46;
+      m_llr_tdata  <= beat_valid ? {phase_46, segment_46, modulation_46, layer_46,
+                                   llrs[14:10], s47_llrs_real[14:10],
+                                   llrs[9:5], s47_llrs_real[9:5],
+                                   llrs[4:0], s47_llrs_real[4:0]} : 40'd0;
     end
   end
 

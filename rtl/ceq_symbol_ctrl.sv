@@ -82,7 +82,7 @@ module ceq_symbol_ctrl
 
   logic [12:0] carrier_before_last;
   logic [12:0] carrier_before_close;
-  logic [3:0]  snapshot_spacing;
+  logic [3:0]  result_delay;
   logic [1:0]  snapshot_mask;
 
   always_comb begin
@@ -90,19 +90,19 @@ module ceq_symbol_ctrl
       2'd1: begin
         carrier_before_last  = 13'd1403;
         carrier_before_close = 13'd1379;
-        snapshot_spacing     = 4'd8;
+        result_delay         = 4'd8;
         snapshot_mask        = 2'b11;
       end
       2'd2: begin
         carrier_before_last  = 13'd2807;
         carrier_before_close = 13'd2783;
-        snapshot_spacing     = 4'd4;
+        result_delay         = 4'd4;
         snapshot_mask        = 2'b01;
       end
       default: begin
         carrier_before_last  = 13'd5615;
         carrier_before_close = 13'd5591;
-        snapshot_spacing     = 4'd2;
+        result_delay         = 4'd2;
         snapshot_mask        = 2'b00;
       end
     endcase
@@ -306,11 +306,11 @@ module ceq_symbol_ctrl
   // Class sums
   // --------------------------------------------------------------------------
 
-  logic [15:0] power_a;
-  logic [15:0] power_b;
-  logic [16:0] power_pair;
+  logic [15:0]      power_a;
+  logic [15:0]      power_b;
+  logic [16:0]      power_pair;
   logic [3:0][24:0] class_sum;
-  logic        close_pending;
+  logic             close_pending;
 
   always_ff @(posedge clk) begin
     power_a    <= a_power;
@@ -365,8 +365,8 @@ module ceq_symbol_ctrl
 
   // The scores are formed one history entry per cycle, hypotheses in
   // ascending order, and each complete score is compared in the following
-  // cycle. The decision is ready 19 cycles after the close, well inside the
-  // 50 cycles before the next symbol needs its phase.
+  // cycle. The decision is applied 21 cycles after the close, and a back to
+  // back symbol forms its start fields 47 cycles after it at the earliest.
   logic        scoring;
   logic [3:0]  score_step;
   logic [24:0] score_term;
@@ -530,17 +530,17 @@ module ceq_symbol_ctrl
   // A result waits in a slot until the start of symbol m + 2I. With gaps
   // between bursts the next snapshot can finish before that, so two slots
   // are kept.
-  logic       clear_schedule;
-  logic       inflight;
-  logic [3:0] inflight_count;
+  logic            clear_schedule;
+  logic            inflight;
+  logic [3:0]      inflight_count;
   logic [1:0]      slot_valid;
   logic [1:0][3:0] slot_count;
   logic [1:0][1:0] slot_filter_a;
   logic [1:0][1:0] slot_filter_b;
-  logic [1:0] filter_a;
-  logic [1:0] filter_b;
-  logic       slot_due;
-  logic       widest;
+  logic [1:0]      filter_a;
+  logic [1:0]      filter_b;
+  logic            slot_due;
+  logic            widest;
 
   assign clear_schedule = to_acquire || acquire || (start_cycle && forced_new);
   assign slot_due       = slot_valid[0] && (slot_count[0] <= 4'd1);
@@ -549,8 +549,8 @@ module ceq_symbol_ctrl
   assign start_filter_a = widest ? 2'd3 : (slot_due ? slot_filter_a[0] : filter_a);
   assign start_filter_b = widest ? 2'd3 : (slot_due ? slot_filter_b[0] : filter_b);
 
-  logic       next_inflight;
-  logic [3:0] next_inflight_count;
+  logic            next_inflight;
+  logic [3:0]      next_inflight_count;
   logic [1:0]      next_slot_valid;
   logic [1:0][3:0] next_slot_count;
   logic [1:0][1:0] next_slot_filter_a;
@@ -602,7 +602,7 @@ module ceq_symbol_ctrl
     // New snapshot, which also restarts a busy engine
     if (snapshot) begin
       next_inflight       = 1'b1;
-      next_inflight_count = snapshot_spacing;
+      next_inflight_count = result_delay;
     end
   end
 
