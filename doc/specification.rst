@@ -504,13 +504,17 @@ Input register, class and PRBS                 3       ``t + 3``
 Interpolator look-ahead (``3 x 8 - 2``)        22      ``t + 25``
 Interpolator filter                            4       ``t + 29``
 CSI and ICI derating                           3       ``t + 32``
-Maximal-ratio weights and sum                  4       ``t + 36``
-Normalization                                  7       ``t + 43``
+Maximal-ratio weights and sum                  3       ``t + 35``
+Normalization (two stages hold the result)     8       ``t + 43``
 Demapper and output register                   5       ``t + 48``
 =============================================  ======  ===========
 
 At ``T = 8`` the last grid value of the window (11 carriers ahead) leaves
 the PRBS stage at ``t + 25``, exactly when carrier ``k`` enters the filter.
+Carriers are never closer than two cycles at any stage, because a beat
+that follows a beat directly is a contract error and is dropped, so the
+combiner and demapper compute two products on each multiplier per
+carrier.
 
 10 Settings and status
 ======================

@@ -6,6 +6,7 @@
 
 import argparse
 import pathlib
+import re
 import sys
 from dataclasses import dataclass, field
 
@@ -200,6 +201,12 @@ class Vectors:
     filters: list
 
 
+# The tap count is the top level's INTERP_TAPS
+def top_taps():
+    text = (ROOT / "rtl" / "bareilly_ceq.sv").read_text()
+    return int(re.search(r"parameter\s+int\s+INTERP_TAPS\s*=\s*(\d+)", text).group(1))
+
+
 def simulate(scenario, taps=6):
     rng = np.random.default_rng(scenario.seed)
     ceq = model.CeqModel(taps)
@@ -280,7 +287,7 @@ def histogram(llrs):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--check", action="store_true")
-    parser.add_argument("--taps", type=int, default=6)
+    parser.add_argument("--taps", type=int, default=top_taps())
     args = parser.parse_args()
 
     expected = {}

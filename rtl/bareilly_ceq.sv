@@ -6,7 +6,7 @@
 module bareilly_ceq
   import ceq_pkg::*;
 #(
-  parameter int INTERP_TAPS = 6
+  parameter int INTERP_TAPS = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
