@@ -46,19 +46,14 @@ module ceq_transform (
   // Schedule
   // ==========================================================================
 
-  // A pass reads and writes 512 words a branch. Branch A reads in slots 0 to 3
-  // of every 8 cycles and branch B in slots 4 to 7. A word is written back
-  // WRITE_DELAY cycles after it was read, which puts the writes of each bank
-  // into the slots in which the other bank reads.
-  localparam int            PASS_WORDS  = 1024;
-  localparam int            WRITE_DELAY = 12;
-  localparam logic [10:0]   PASS_LAST   = 11'(PASS_WORDS + WRITE_DELAY - 1);
-
-  localparam logic [10:0]   CAPTURE_DELAY   = 11'd2;
-  localparam logic [10:0]   HOLD_DELAY      = 11'd3;
-  localparam logic [10:0]   TWIDDLE_DELAY   = 11'd6;
-  localparam logic [10:0]   BUTTERFLY_DELAY = 11'd7;
-  localparam logic [10:0]   RESULT_DELAY    = 11'd11;
+  // One complex product unit serves both branches. A group is four words of
+  // one branch, and a period holds a group of branch A and one of branch B,
+  // 12 cycles in passes 0 to 3 (six products a group) and 11 cycles in pass 4
+  // (no twiddles). Each table below lists, by phase of the period, the events
+  // of the groups that started in this period and those of the groups of the
+  // period before. Bank requests and the twiddle exponent are valid during
+  // the phase, every other action takes effect at its end.
+  localparam logic [6:0] LAST_GROUP = 7'd127;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -68,32 +63,602 @@ module ceq_transform (
     FINISH
   } state_t;
 
-  typedef struct packed {
-    logic       valid;
-    logic       branch;
-    logic [6:0] group;
-    logic [1:0] slot;
-  } slot_t;
+  typedef enum logic [1:0] {
+    FIRST,
+    MIDDLE,
+    LAST
+  } kind_t;
+
+  typedef enum logic [1:0] {
+    OPERAND_KEEP,
+    OPERAND_PAIR,
+    OPERAND_SINGLE,
+    OPERAND_SHIFT
+  } operand_t;
+
+  typedef enum logic [1:0] {
+    HALF_KEEP,
+    HALF_RESULT,
+    HALF_TRIVIAL
+  } half_t;
 
   typedef struct packed {
-    logic signed [16:0] re;
-    logic signed [16:0] im;
-  } partial_t;
+    logic       read_a;
+    logic       write_a;
+    logic [1:0] word_a;
+    logic       read_b;
+    logic       write_b;
+    logic [1:0] word_b;
+    logic       capture;
+    logic       capture_branch;
+    logic [1:0] capture_slot;
+    logic       hold_ac;
+    logic       hold_bd;
+    logic       hold_branch;
+    logic       single;
+    logic       pair_bd;
+    logic       pair_direct;
+    operand_t   operand;
+    logic       round;
+    logic [1:0] place_x;
+    logic [1:0] place_y;
+    half_t      low_a;
+    half_t      high_a;
+    half_t      low_b;
+    half_t      high_b;
+    logic       twiddle;
+    logic [1:0] twiddle_place;
+    logic       twiddle_second;
+    logic       tap;
+    logic       tap_branch;
+    logic [1:0] tap_slot;
+  } event_t;
 
-  typedef struct packed {
-    partial_t sum_ac;
-    partial_t sum_bd;
-    partial_t diff_ac;
-    partial_t diff_bd;
-  } butterfly_t;
+  function automatic kind_t kind_of(input logic [2:0] pass);
+    case (pass)
+      3'd0:    kind_of = FIRST;
+      3'd4:    kind_of = LAST;
+      default: kind_of = MIDDLE;
+    endcase
+  endfunction
 
-  function automatic slot_t schedule(input logic [10:0] cycle, input logic [10:0] delay);
-    logic [10:0] index;
-    index           = cycle - delay;
-    schedule.valid  = cycle >= delay && index < 11'(PASS_WORDS);
-    schedule.branch = index[2];
-    schedule.group  = index[9:3];
-    schedule.slot   = index[1:0];
+  // Events of the groups that start in this period
+  function automatic event_t current_events(input kind_t kind, input logic [3:0] phase);
+    event_t action;
+    action = '0;
+    case (kind)
+
+      // Pass 0: each group holds two butterflies of two words each
+      FIRST: begin
+        case (phase)
+          4'd0: begin
+            action.read_a         = 1'b1;
+            action.word_a         = 2'd0;
+          end
+          4'd2: begin
+            action.read_a         = 1'b1;
+            action.word_a         = 2'd2;
+            action.capture        = 1'b1;
+            action.capture_branch = 1'b0;
+            action.capture_slot   = 2'd0;
+          end
+          4'd3: begin
+            action.read_a         = 1'b1;
+            action.word_a         = 2'd1;
+          end
+          4'd4: begin
+            action.hold_ac        = 1'b1;
+            action.hold_bd        = 1'b1;
+            action.hold_branch    = 1'b0;
+            action.single         = 1'b1;
+          end
+          4'd5: begin
+            action.read_a         = 1'b1;
+            action.word_a         = 2'd3;
+            action.capture        = 1'b1;
+            action.capture_branch = 1'b0;
+            action.capture_slot   = 2'd0;
+            action.operand        = OPERAND_SINGLE;
+            action.place_x        = 2'd2;
+            action.twiddle        = 1'b1;
+            action.twiddle_place  = 2'd2;
+          end
+          4'd6: begin
+            action.read_b         = 1'b1;
+            action.word_b         = 2'd0;
+            action.operand        = OPERAND_PAIR;
+            action.place_x        = 2'd1;
+            action.place_y        = 2'd3;
+            action.twiddle        = 1'b1;
+            action.twiddle_place  = 2'd1;
+          end
+          4'd7: begin
+            action.hold_ac        = 1'b1;
+            action.hold_bd        = 1'b1;
+            action.hold_branch    = 1'b0;
+            action.single         = 1'b1;
+            action.operand        = OPERAND_SHIFT;
+            action.place_x        = 2'd0;
+            action.low_a          = HALF_TRIVIAL;
+            action.high_a         = HALF_RESULT;
+            action.twiddle        = 1'b1;
+            action.twiddle_place  = 2'd3;
+          end
+          4'd8: begin
+            action.write_a        = 1'b1;
+            action.word_a         = 2'd0;
+            action.read_b         = 1'b1;
+            action.word_b         = 2'd2;
+            action.capture        = 1'b1;
+            action.capture_branch = 1'b1;
+            action.capture_slot   = 2'd0;
+            action.operand        = OPERAND_SINGLE;
+            action.place_x        = 2'd2;
+            action.low_a          = HALF_RESULT;
+            action.twiddle        = 1'b1;
+            action.twiddle_place  = 2'd2;
+            action.twiddle_second = 1'b1;
+          end
+          4'd9: begin
+            action.read_b         = 1'b1;
+            action.word_b         = 2'd1;
+            action.operand        = OPERAND_PAIR;
+            action.place_x        = 2'd1;
+            action.place_y        = 2'd3;
+            action.high_a         = HALF_RESULT;
+            action.twiddle        = 1'b1;
+            action.twiddle_place  = 2'd1;
+            action.twiddle_second = 1'b1;
+          end
+          4'd10: begin
+            action.write_a        = 1'b1;
+            action.word_a         = 2'd2;
+            action.hold_ac        = 1'b1;
+            action.hold_bd        = 1'b1;
+            action.hold_branch    = 1'b1;
+            action.single         = 1'b1;
+            action.operand        = OPERAND_SHIFT;
+            action.place_x        = 2'd0;
+            action.low_a          = HALF_TRIVIAL;
+            action.high_a         = HALF_RESULT;
+            action.twiddle        = 1'b1;
+            action.twiddle_place  = 2'd3;
+            action.twiddle_second = 1'b1;
+          end
+          4'd11: begin
+            action.write_a        = 1'b1;
+            action.word_a         = 2'd1;
+            action.read_b         = 1'b1;
+            action.word_b         = 2'd3;
+            action.capture        = 1'b1;
+            action.capture_branch = 1'b1;
+            action.capture_slot   = 2'd0;
+            action.operand        = OPERAND_SINGLE;
+            action.place_x        = 2'd2;
+            action.low_a          = HALF_RESULT;
+            action.twiddle        = 1'b1;
+            action.twiddle_place  = 2'd2;
+          end
+          default: begin
+          end
+        endcase
+      end
+
+      // Passes 1 to 3: each group holds two butterflies across four words
+      MIDDLE: begin
+        case (phase)
+          4'd0: begin
+            action.read_a         = 1'b1;
+            action.word_a         = 2'd0;
+          end
+          4'd2: begin
+            action.read_a         = 1'b1;
+            action.word_a         = 2'd1;
+            action.capture        = 1'b1;
+            action.capture_branch = 1'b0;
+            action.capture_slot   = 2'd0;
+          end
+          4'd4: begin
+            action.read_a         = 1'b1;
+            action.word_a         = 2'd2;
+            action.capture        = 1'b1;
+            action.capture_branch = 1'b0;
+            action.capture_slot   = 2'd1;
+          end
+          4'd6: begin
+            action.read_a         = 1'b1;
+            action.word_a         = 2'd3;
+            action.read_b         = 1'b1;
+            action.word_b         = 2'd0;
+            action.capture        = 1'b1;
+            action.capture_branch = 1'b0;
+            action.capture_slot   = 2'd2;
+          end
+          4'd7: begin
+            action.hold_ac        = 1'b1;
+          end
+          4'd8: begin
+            action.read_b         = 1'b1;
+            action.word_b         = 2'd1;
+            action.capture        = 1'b1;
+            action.capture_branch = 1'b1;
+            action.capture_slot   = 2'd0;
+            action.hold_bd        = 1'b1;
+            action.hold_branch    = 1'b0;
+          end
+          4'd9: begin
+            action.operand        = OPERAND_PAIR;
+            action.place_x        = 2'd1;
+            action.place_y        = 2'd1;
+            action.twiddle        = 1'b1;
+            action.twiddle_place  = 2'd1;
+          end
+          4'd10: begin
+            action.read_b         = 1'b1;
+            action.word_b         = 2'd2;
+            action.capture        = 1'b1;
+            action.capture_branch = 1'b1;
+            action.capture_slot   = 2'd1;
+            action.operand        = OPERAND_SHIFT;
+            action.place_x        = 2'd0;
+            action.place_y        = 2'd0;
+            action.low_a          = HALF_TRIVIAL;
+            action.high_a         = HALF_TRIVIAL;
+            action.twiddle        = 1'b1;
+            action.twiddle_place  = 2'd1;
+          end
+          4'd11: begin
+            action.write_a        = 1'b1;
+            action.word_a         = 2'd0;
+            action.operand        = OPERAND_PAIR;
+            action.place_x        = 2'd2;
+            action.place_y        = 2'd2;
+            action.low_a          = HALF_RESULT;
+            action.twiddle        = 1'b1;
+            action.twiddle_place  = 2'd2;
+          end
+          default: begin
+          end
+        endcase
+      end
+
+      // Pass 4: every twiddle is 1, and the taps are squared for their power.
+      // Words 0 and 2 are read first, so that a + c and a - c are ready a
+      // cycle before b + d and b - d.
+      default: begin
+        case (phase)
+          4'd0: begin
+            action.read_a         = 1'b1;
+            action.word_a         = 2'd0;
+          end
+          4'd1: begin
+            action.read_a         = 1'b1;
+            action.word_a         = 2'd2;
+          end
+          4'd2: begin
+            action.read_a         = 1'b1;
+            action.word_a         = 2'd1;
+            action.capture        = 1'b1;
+            action.capture_branch = 1'b0;
+            action.capture_slot   = 2'd0;
+          end
+          4'd3: begin
+            action.read_a         = 1'b1;
+            action.word_a         = 2'd3;
+            action.capture        = 1'b1;
+            action.capture_branch = 1'b0;
+            action.capture_slot   = 2'd2;
+          end
+          4'd4: begin
+            action.capture        = 1'b1;
+            action.capture_branch = 1'b0;
+            action.capture_slot   = 2'd1;
+            action.hold_ac        = 1'b1;
+          end
+          4'd5: begin
+            action.read_b         = 1'b1;
+            action.word_b         = 2'd0;
+            action.hold_bd        = 1'b1;
+            action.hold_branch    = 1'b0;
+          end
+          4'd6: begin
+            action.read_b         = 1'b1;
+            action.word_b         = 2'd2;
+            action.operand        = OPERAND_PAIR;
+            action.round          = 1'b1;
+            action.place_x        = 2'd0;
+            action.place_y        = 2'd0;
+            action.low_a          = HALF_TRIVIAL;
+            action.high_a         = HALF_TRIVIAL;
+          end
+          4'd7: begin
+            action.read_b         = 1'b1;
+            action.word_b         = 2'd1;
+            action.write_a        = 1'b1;
+            action.word_a         = 2'd0;
+            action.capture        = 1'b1;
+            action.capture_branch = 1'b1;
+            action.capture_slot   = 2'd0;
+            action.operand        = OPERAND_PAIR;
+            action.round          = 1'b1;
+            action.place_x        = 2'd1;
+            action.place_y        = 2'd1;
+            action.low_a          = HALF_TRIVIAL;
+            action.high_a         = HALF_TRIVIAL;
+          end
+          4'd8: begin
+            action.read_b         = 1'b1;
+            action.word_b         = 2'd3;
+            action.write_a        = 1'b1;
+            action.word_a         = 2'd1;
+            action.capture        = 1'b1;
+            action.capture_branch = 1'b1;
+            action.capture_slot   = 2'd2;
+            action.operand        = OPERAND_PAIR;
+            action.round          = 1'b1;
+            action.place_x        = 2'd2;
+            action.place_y        = 2'd2;
+            action.low_a          = HALF_TRIVIAL;
+            action.high_a         = HALF_TRIVIAL;
+            action.tap            = 1'b1;
+            action.tap_branch     = 1'b0;
+            action.tap_slot       = 2'd0;
+          end
+          4'd9: begin
+            action.write_a        = 1'b1;
+            action.word_a         = 2'd2;
+            action.capture        = 1'b1;
+            action.capture_branch = 1'b1;
+            action.capture_slot   = 2'd1;
+            action.hold_ac        = 1'b1;
+            action.operand        = OPERAND_PAIR;
+            action.round          = 1'b1;
+            action.place_x        = 2'd3;
+            action.place_y        = 2'd3;
+            action.low_a          = HALF_TRIVIAL;
+            action.high_a         = HALF_TRIVIAL;
+            action.tap            = 1'b1;
+            action.tap_branch     = 1'b0;
+            action.tap_slot       = 2'd1;
+          end
+          4'd10: begin
+            action.write_a        = 1'b1;
+            action.word_a         = 2'd3;
+            action.hold_bd        = 1'b1;
+            action.hold_branch    = 1'b1;
+            action.tap            = 1'b1;
+            action.tap_branch     = 1'b0;
+            action.tap_slot       = 2'd2;
+          end
+          default: begin
+          end
+        endcase
+      end
+    endcase
+    return action;
+  endfunction
+
+  // Events of the groups that started in the period before
+  function automatic event_t previous_events(input kind_t kind, input logic [3:0] phase);
+    event_t action;
+    action = '0;
+    case (kind)
+
+      FIRST: begin
+        case (phase)
+          4'd0: begin
+            action.operand        = OPERAND_PAIR;
+            action.place_x        = 2'd1;
+            action.place_y        = 2'd3;
+            action.high_a         = HALF_RESULT;
+            action.twiddle        = 1'b1;
+            action.twiddle_place  = 2'd1;
+          end
+          4'd1: begin
+            action.write_a        = 1'b1;
+            action.word_a         = 2'd3;
+            action.hold_ac        = 1'b1;
+            action.hold_bd        = 1'b1;
+            action.hold_branch    = 1'b1;
+            action.single         = 1'b1;
+            action.operand        = OPERAND_SHIFT;
+            action.place_x        = 2'd0;
+            action.low_b          = HALF_TRIVIAL;
+            action.high_b         = HALF_RESULT;
+            action.twiddle        = 1'b1;
+            action.twiddle_place  = 2'd3;
+          end
+          4'd2: begin
+            action.write_b        = 1'b1;
+            action.word_b         = 2'd0;
+            action.operand        = OPERAND_SINGLE;
+            action.place_x        = 2'd2;
+            action.low_b          = HALF_RESULT;
+            action.twiddle        = 1'b1;
+            action.twiddle_place  = 2'd2;
+            action.twiddle_second = 1'b1;
+          end
+          4'd3: begin
+            action.operand        = OPERAND_PAIR;
+            action.place_x        = 2'd1;
+            action.place_y        = 2'd3;
+            action.high_b         = HALF_RESULT;
+            action.twiddle        = 1'b1;
+            action.twiddle_place  = 2'd1;
+            action.twiddle_second = 1'b1;
+          end
+          4'd4: begin
+            action.write_b        = 1'b1;
+            action.word_b         = 2'd2;
+            action.operand        = OPERAND_SHIFT;
+            action.place_x        = 2'd0;
+            action.low_b          = HALF_TRIVIAL;
+            action.high_b         = HALF_RESULT;
+            action.twiddle        = 1'b1;
+            action.twiddle_place  = 2'd3;
+            action.twiddle_second = 1'b1;
+          end
+          4'd5: begin
+            action.write_b        = 1'b1;
+            action.word_b         = 2'd1;
+            action.low_b          = HALF_RESULT;
+          end
+          4'd6: begin
+            action.high_b         = HALF_RESULT;
+          end
+          4'd7: begin
+            action.write_b        = 1'b1;
+            action.word_b         = 2'd3;
+          end
+          default: begin
+          end
+        endcase
+      end
+
+      MIDDLE: begin
+        case (phase)
+          4'd0: begin
+            action.read_b         = 1'b1;
+            action.word_b         = 2'd3;
+            action.capture        = 1'b1;
+            action.capture_branch = 1'b1;
+            action.capture_slot   = 2'd2;
+            action.operand        = OPERAND_SHIFT;
+            action.high_a         = HALF_RESULT;
+            action.twiddle        = 1'b1;
+            action.twiddle_place  = 2'd2;
+          end
+          4'd1: begin
+            action.write_a        = 1'b1;
+            action.word_a         = 2'd1;
+            action.hold_ac        = 1'b1;
+            action.operand        = OPERAND_PAIR;
+            action.place_x        = 2'd3;
+            action.place_y        = 2'd3;
+            action.low_a          = HALF_RESULT;
+            action.twiddle        = 1'b1;
+            action.twiddle_place  = 2'd3;
+          end
+          4'd2: begin
+            action.hold_bd        = 1'b1;
+            action.hold_branch    = 1'b1;
+            action.operand        = OPERAND_SHIFT;
+            action.high_a         = HALF_RESULT;
+            action.twiddle        = 1'b1;
+            action.twiddle_place  = 2'd3;
+          end
+          4'd3: begin
+            action.write_a        = 1'b1;
+            action.word_a         = 2'd2;
+            action.operand        = OPERAND_PAIR;
+            action.place_x        = 2'd1;
+            action.place_y        = 2'd1;
+            action.low_a          = HALF_RESULT;
+            action.twiddle        = 1'b1;
+            action.twiddle_place  = 2'd1;
+          end
+          4'd4: begin
+            action.operand        = OPERAND_SHIFT;
+            action.place_x        = 2'd0;
+            action.place_y        = 2'd0;
+            action.low_b          = HALF_TRIVIAL;
+            action.high_b         = HALF_TRIVIAL;
+            action.high_a         = HALF_RESULT;
+            action.twiddle        = 1'b1;
+            action.twiddle_place  = 2'd1;
+          end
+          4'd5: begin
+            action.write_a        = 1'b1;
+            action.word_a         = 2'd3;
+            action.write_b        = 1'b1;
+            action.word_b         = 2'd0;
+            action.operand        = OPERAND_PAIR;
+            action.place_x        = 2'd2;
+            action.place_y        = 2'd2;
+            action.low_b          = HALF_RESULT;
+            action.twiddle        = 1'b1;
+            action.twiddle_place  = 2'd2;
+          end
+          4'd6: begin
+            action.operand        = OPERAND_SHIFT;
+            action.high_b         = HALF_RESULT;
+            action.twiddle        = 1'b1;
+            action.twiddle_place  = 2'd2;
+          end
+          4'd7: begin
+            action.write_b        = 1'b1;
+            action.word_b         = 2'd1;
+            action.operand        = OPERAND_PAIR;
+            action.place_x        = 2'd3;
+            action.place_y        = 2'd3;
+            action.low_b          = HALF_RESULT;
+            action.twiddle        = 1'b1;
+            action.twiddle_place  = 2'd3;
+          end
+          4'd8: begin
+            action.operand        = OPERAND_SHIFT;
+            action.high_b         = HALF_RESULT;
+            action.twiddle        = 1'b1;
+            action.twiddle_place  = 2'd3;
+          end
+          4'd9: begin
+            action.write_b        = 1'b1;
+            action.word_b         = 2'd2;
+            action.low_b          = HALF_RESULT;
+          end
+          4'd10: begin
+            action.high_b         = HALF_RESULT;
+          end
+          4'd11: begin
+            action.write_b        = 1'b1;
+            action.word_b         = 2'd3;
+          end
+          default: begin
+          end
+        endcase
+      end
+
+      default: begin
+        case (phase)
+          4'd0, 4'd1, 4'd2, 4'd3: begin
+            action.operand        = OPERAND_PAIR;
+            action.round          = 1'b1;
+            action.place_x        = 2'(phase);
+            action.place_y        = 2'(phase);
+            action.low_b          = HALF_TRIVIAL;
+            action.high_b         = HALF_TRIVIAL;
+            if (phase != 4'd0) begin
+              action.write_b        = 1'b1;
+              action.word_b         = 2'(phase - 4'd1);
+            end
+            if (phase == 4'd0) begin
+              action.tap            = 1'b1;
+              action.tap_branch     = 1'b0;
+              action.tap_slot       = 2'd3;
+            end else if (phase != 4'd1) begin
+              action.tap            = 1'b1;
+              action.tap_branch     = 1'b1;
+              action.tap_slot       = 2'(phase - 4'd2);
+            end
+          end
+          4'd4: begin
+            action.write_b        = 1'b1;
+            action.word_b         = 2'd3;
+            action.tap            = 1'b1;
+            action.tap_branch     = 1'b1;
+            action.tap_slot       = 2'd2;
+          end
+          4'd5: begin
+            action.tap            = 1'b1;
+            action.tap_branch     = 1'b1;
+            action.tap_slot       = 2'd3;
+          end
+          default: begin
+          end
+        endcase
+      end
+    endcase
+    return action;
   endfunction
 
   // Word address of a slot: the slot number is inserted into the group
@@ -110,6 +675,27 @@ module ceq_transform (
     endcase
   endfunction
 
+  // Twiddle exponent e 4^s of a butterfly output. In pass 0 the second
+  // butterfly of a group has j = group + 128.
+  function automatic logic [9:0] exponent_of(input logic [6:0] group,
+                                             input logic       second,
+                                             input logic [1:0] place,
+                                             input logic [2:0] pass);
+    logic [9:0] base;
+    case (pass)
+      3'd0:    base = {2'b00, second, group};
+      3'd1:    base = {2'b00, group[5:0], 2'b00};
+      3'd2:    base = {2'b00, group[3:0], 4'b0000};
+      default: base = {2'b00, group[1:0], 6'b000000};
+    endcase
+    case (place)
+      2'd1:    exponent_of = base;
+      2'd2:    exponent_of = base << 1;
+      2'd3:    exponent_of = base + (base << 1);
+      default: exponent_of = '0;
+    endcase
+  endfunction
+
   // ==========================================================================
   // Control
   // ==========================================================================
@@ -118,8 +704,17 @@ module ceq_transform (
   state_t      state_next;
   logic [2:0]  pass;
   logic [2:0]  pass_next;
-  logic [10:0] cycle;
-  logic [10:0] cycle_next;
+  logic [3:0]  phase;
+  logic [3:0]  phase_next;
+  logic [7:0]  period;
+  logic [7:0]  period_next;
+  logic [2:0]  previous_pass;
+  logic [2:0]  previous_pass_next;
+  logic [6:0]  previous_group;
+  logic [6:0]  previous_group_next;
+  logic        previous_valid;
+  logic        previous_valid_next;
+  logic [1:0]  drain;
   logic        copy_advance;
   logic        copy_last;
   logic [9:0]  copy_element;
@@ -130,67 +725,84 @@ module ceq_transform (
   logic [15:0] threshold;
   logic [1:0]  first_bank;
 
+  logic        period_end;
+
+  assign period_end = phase == (pass == 3'd4 ? 4'd10 : 4'd11);
+
   always_comb begin
-    state_next = state;
-    pass_next  = pass;
-    cycle_next = cycle + 11'd1;
+    state_next          = state;
+    pass_next           = pass;
+    phase_next          = phase;
+    period_next         = period;
+    previous_pass_next  = previous_pass;
+    previous_group_next = previous_group;
+    previous_valid_next = previous_valid;
     case (state)
       COPY: begin
-        cycle_next = '0;
         if (copy_advance && copy_last) begin
           state_next = DRAIN;
         end
       end
       DRAIN: begin
-        if (cycle == 11'd2) begin
-          state_next = PASS;
-          pass_next  = 3'd0;
-          cycle_next = '0;
+        if (drain == 2'd2) begin
+          state_next          = PASS;
+          pass_next           = 3'd0;
+          phase_next          = '0;
+          period_next         = '0;
+          previous_valid_next = 1'b0;
         end
       end
       PASS: begin
-        if (cycle == PASS_LAST) begin
-          cycle_next = '0;
-          if (pass == 3'd4) begin
-            state_next = FINISH;
-          end else begin
-            pass_next = pass + 3'd1;
+        phase_next = phase + 4'd1;
+        if (period_end) begin
+          phase_next          = '0;
+          previous_pass_next  = pass;
+          previous_group_next = period[6:0];
+          previous_valid_next = !period[7];
+          period_next         = period + 8'd1;
+          if (period == 8'(LAST_GROUP) && pass < 3'd3) begin
+            pass_next   = pass + 3'd1;
+            period_next = '0;
           end
+          if (period[7] && pass == 3'd3) begin
+            pass_next   = 3'd4;
+            period_next = '0;
+          end
+        end
+        if (pass == 3'd4 && period[7] && phase == 4'd6) begin
+          state_next = FINISH;
         end
       end
       FINISH: begin
-        if (cycle == 11'd1) begin
-          state_next = IDLE;
-        end
+        state_next = IDLE;
       end
       default: begin
-        cycle_next = '0;
       end
     endcase
     if (snap_req) begin
       state_next = COPY;
-      cycle_next = '0;
     end
   end
 
-  logic first_pass;
-  logic last_pass;
-
-  // The pass flags fan out to every butterfly and product, so they are
-  // decoded ahead and registered
   always_ff @(posedge clk) begin
     if (rst) begin
-      state      <= IDLE;
-      pass       <= '0;
-      cycle      <= '0;
-      first_pass <= 1'b1;
-      last_pass  <= 1'b0;
+      state          <= IDLE;
+      pass           <= '0;
+      phase          <= '0;
+      period         <= '0;
+      previous_pass  <= '0;
+      previous_group <= '0;
+      previous_valid <= 1'b0;
+      drain          <= '0;
     end else begin
-      state      <= state_next;
-      pass       <= pass_next;
-      cycle      <= cycle_next;
-      first_pass <= pass_next == 3'd0;
-      last_pass  <= pass_next == 3'd4;
+      state          <= state_next;
+      pass           <= pass_next;
+      phase          <= phase_next;
+      period         <= period_next;
+      previous_pass  <= previous_pass_next;
+      previous_group <= previous_group_next;
+      previous_valid <= previous_valid_next;
+      drain          <= state == DRAIN ? drain + 2'd1 : 2'd0;
     end
   end
 
@@ -328,42 +940,118 @@ module ceq_transform (
   end
 
   // ==========================================================================
-  // Pass datapath
+  // Event decode
   // ==========================================================================
 
-  // Each stage uses only some fields of its slot
+  // Events are decoded from the next counter values and registered, so each
+  // acts in the phase that its table gives.
+  event_t      current_next;
+  event_t      previous_next;
+  event_t      events_next;
+  // Bank fields act from events_next, the others from events
   // verilator lint_off UNUSEDSIGNAL
-  slot_t capture_slot;
-  slot_t hold_slot;
-  slot_t twiddle_slot;
-  slot_t result_slot;
+  event_t      events;
   // verilator lint_on UNUSEDSIGNAL
+  logic [6:0]  group_a;
+  logic [2:0]  pass_a;
+  logic [6:0]  group_b;
+  logic [2:0]  pass_b;
+  logic [6:0]  twiddle_group;
+  logic [2:0]  twiddle_pass;
+  logic [6:0]  tap_group;
+  logic [9:0]  tap_place;
+  logic [9:0]  tap_next;
+  logic [9:0]  tap_lo;
 
-  // Stage slots are decoded one cycle ahead from the next cycle count
-  always_ff @(posedge clk) begin
-    capture_slot   <= schedule(cycle_next, CAPTURE_DELAY);
-    hold_slot      <= schedule(cycle_next, HOLD_DELAY);
-    twiddle_slot   <= schedule(cycle_next, TWIDDLE_DELAY);
-    result_slot    <= schedule(cycle_next, RESULT_DELAY);
+  always_comb begin
+    current_next  = '0;
+    previous_next = '0;
+    if (state_next == PASS && !period_next[7]) begin
+      current_next = current_events(kind_of(pass_next), phase_next);
+    end
+    if (state_next == PASS && previous_valid_next) begin
+      previous_next = previous_events(kind_of(previous_pass_next), phase_next);
+    end
+    events_next             = current_next | previous_next;
+    events_next.pair_bd     = events_next.hold_bd && !events_next.single;
+    events_next.pair_direct = events_next.hold_bd || events_next.single;
   end
 
-  // Read words
-  logic [63:0] read_word;
-  logic [63:0] staged [3];
-
-  always_ff @(posedge clk) begin
-    read_word <= capture_slot.branch ? work_rdata_b : work_rdata_a;
+  always_comb begin
+    if (current_next.read_a || current_next.write_a) begin
+      group_a = period_next[6:0];
+      pass_a  = pass_next;
+    end else begin
+      group_a = previous_group_next;
+      pass_a  = previous_pass_next;
+    end
+    if (current_next.read_b || current_next.write_b) begin
+      group_b = period_next[6:0];
+      pass_b  = pass_next;
+    end else begin
+      group_b = previous_group_next;
+      pass_b  = previous_pass_next;
+    end
+    if (current_next.twiddle) begin
+      twiddle_group = period_next[6:0];
+      twiddle_pass  = pass_next;
+    end else begin
+      twiddle_group = previous_group_next;
+      twiddle_pass  = previous_pass_next;
+    end
+    tap_group = current_next.tap ? period_next[6:0] : previous_group_next;
   end
 
+  // Place i of the last pass holds tap rev4(i). The two halves of a word are
+  // places i and i + 512, which are taps d and d + 2.
+  assign tap_place = {1'b0, tap_group, events_next.tap_slot};
+  assign tap_next  = {tap_place[1:0], tap_place[3:2], tap_place[5:4], tap_place[7:6], tap_place[9:8]};
+
   always_ff @(posedge clk) begin
-    if (state == PASS && hold_slot.valid && hold_slot.slot != 2'd3) begin
-      staged[hold_slot.slot] <= read_word;
+    if (rst || snap_req) begin
+      events <= '0;
+    end else begin
+      events <= events_next;
     end
   end
 
-  // First butterfly level. In pass 0 the two halves of a word (samples i and
-  // i + 512) belong to one butterfly; in later passes each half of the four
-  // words forms a butterfly of its own.
+  always_ff @(posedge clk) begin
+    tap_lo <= tap_next;
+  end
+
+  // The tables of two periods never claim one resource in the same phase
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!((current_next.read_a || current_next.write_a) && (previous_next.read_a || previous_next.write_a)));
+      assert (!((current_next.read_b || current_next.write_b) && (previous_next.read_b || previous_next.write_b)));
+      assert (!(current_next.capture && previous_next.capture));
+      assert (!((current_next.hold_ac || current_next.hold_bd) && (previous_next.hold_ac || previous_next.hold_bd)));
+      assert (!(current_next.operand != OPERAND_KEEP && previous_next.operand != OPERAND_KEEP));
+      assert (!(current_next.twiddle && previous_next.twiddle));
+      assert (!(current_next.tap && previous_next.tap));
+      assert (!((current_next.low_a != HALF_KEEP || current_next.high_a != HALF_KEEP)
+                && (previous_next.low_a != HALF_KEEP || previous_next.high_a != HALF_KEEP)));
+      assert (!((current_next.low_b != HALF_KEEP || current_next.high_b != HALF_KEEP)
+                && (previous_next.low_b != HALF_KEEP || previous_next.high_b != HALF_KEEP)));
+    end
+  end
+
+  // ==========================================================================
+  // Staging and first butterfly level
+  // ==========================================================================
+
+  typedef struct packed {
+    logic signed [16:0] re;
+    logic signed [16:0] im;
+  } partial_t;
+
+  typedef struct packed {
+    partial_t sum_ac;
+    partial_t sum_bd;
+    partial_t diff_ac;
+    partial_t diff_bd;
+  } butterfly_t;
+
   function automatic partial_t add_samples(input logic [31:0] x, input logic [31:0] y);
     add_samples.re = 17'(signed'(x[15:0])) + 17'(signed'(y[15:0]));
     add_samples.im = 17'(signed'(x[31:16])) + 17'(signed'(y[31:16]));
@@ -374,67 +1062,97 @@ module ceq_transform (
     subtract_samples.im = 17'(signed'(x[31:16])) - 17'(signed'(y[31:16]));
   endfunction
 
-  function automatic butterfly_t first_level(input logic [31:0] a, input logic [31:0] b,
-                                             input logic [31:0] c, input logic [31:0] d);
-    first_level.sum_ac  = add_samples(a, c);
-    first_level.sum_bd  = add_samples(b, d);
-    first_level.diff_ac = subtract_samples(a, c);
-    first_level.diff_bd = subtract_samples(b, d);
+  typedef struct packed {
+    partial_t sum;
+    partial_t difference;
+  } pair_t;
+
+  function automatic pair_t pair_of(input logic [31:0] x, input logic [31:0] y);
+    pair_of.sum        = add_samples(x, y);
+    pair_of.difference = subtract_samples(x, y);
   endfunction
 
-  logic [63:0] word0;
-  logic [63:0] word1;
-  logic [63:0] word2;
-  logic [63:0] word3;
-  butterfly_t  hold_first;
-  butterfly_t  hold_second;
+  // Both banks can deliver a word in the same cycle, one to the staging
+  // registers and one straight into the first level.
+  logic [63:0] captured_word;
+  logic [63:0] direct_word;
+  logic [63:0] staged [3];
 
-  assign word0 = staged[0];
-  assign word1 = staged[1];
-  assign word2 = staged[2];
-  assign word3 = read_word;
+  assign captured_word = events.capture_branch ? work_rdata_b : work_rdata_a;
+  assign direct_word   = events.hold_branch ? work_rdata_b : work_rdata_a;
 
   always_ff @(posedge clk) begin
-    if (state == PASS && hold_slot.valid && hold_slot.slot == 2'd3) begin
-      if (first_pass) begin
-        hold_first  <= first_level(word0[31:0], word2[31:0], word0[63:32], word2[63:32]);
-        hold_second <= first_level(word1[31:0], word3[31:0], word1[63:32], word3[63:32]);
-      end else begin
-        hold_first  <= first_level(word0[31:0], word1[31:0], word2[31:0], word3[31:0]);
-        hold_second <= first_level(word0[63:32], word1[63:32], word2[63:32], word3[63:32]);
-      end
+    if (events.capture) begin
+      staged[events.capture_slot] <= captured_word;
     end
   end
 
-  // Second butterfly level, output k of one butterfly
+  // In passes 1 to 4 the low halves of the four words form one butterfly and
+  // the high halves another. Their a + c and a - c are formed a cycle before
+  // b + d and b - d by the same adders. In pass 0 the two halves of two words
+  // form one butterfly, whose four partials are formed at once and taken by
+  // both hold registers, so that each lane reads its own register.
+  butterfly_t  hold_first;
+  butterfly_t  hold_second;
+  logic [31:0] low_x;
+  logic [31:0] low_y;
+  logic [31:0] high_x;
+  logic [31:0] high_y;
+  pair_t       low_pair;
+  pair_t       high_pair;
+
+  // Each input select is a register of its own to keep its fanout direct
+  assign low_x  = events.pair_bd ? staged[1][31:0] : staged[0][31:0];
+  assign high_y = events.pair_direct ? direct_word[63:32] : staged[2][63:32];
+
+  always_comb begin
+    if (events.single) begin
+      low_y  = staged[0][63:32];
+      high_x = direct_word[31:0];
+    end else if (events.pair_bd) begin
+      low_y  = direct_word[31:0];
+      high_x = staged[1][63:32];
+    end else begin
+      low_y  = staged[2][31:0];
+      high_x = staged[0][63:32];
+    end
+  end
+
+  assign low_pair  = pair_of(low_x, low_y);
+  assign high_pair = pair_of(high_x, high_y);
+
+  always_ff @(posedge clk) begin
+    if (events.hold_ac) begin
+      hold_first.sum_ac   <= low_pair.sum;
+      hold_first.diff_ac  <= low_pair.difference;
+      hold_second.sum_ac  <= events.single ? low_pair.sum : high_pair.sum;
+      hold_second.diff_ac <= events.single ? low_pair.difference : high_pair.difference;
+    end
+    if (events.hold_bd) begin
+      hold_first.sum_bd   <= events.single ? high_pair.sum : low_pair.sum;
+      hold_first.diff_bd  <= events.single ? high_pair.difference : low_pair.difference;
+      hold_second.sum_bd  <= high_pair.sum;
+      hold_second.diff_bd <= high_pair.difference;
+    end
+  end
+
+  // ==========================================================================
+  // Second butterfly level
+  // ==========================================================================
+
   typedef struct packed {
     logic signed [17:0] re;
     logic signed [17:0] im;
-  } butterfly_out_t;
+  } value_t;
 
   // Output k takes the sums for even k and the differences, with b - d
   // turned by j, for odd k
-  typedef struct packed {
-    logic second;
-    logic odd;
-    logic subtract_re;
-    logic subtract_im;
-  } select_t;
-
-  function automatic select_t output_select(input logic second, input logic [1:0] k);
-    output_select.second      = second;
-    output_select.odd         = k[0];
-    output_select.subtract_re = k[1] ^ k[0];
-    output_select.subtract_im = k[1];
-  endfunction
-
-  function automatic butterfly_out_t second_level(input butterfly_t x, input logic odd,
-                                                 input logic subtract_re, input logic subtract_im);
+  function automatic value_t second_level(input butterfly_t x, input logic [1:0] place);
     logic signed [17:0] base_re;
     logic signed [17:0] base_im;
     logic signed [17:0] other_re;
     logic signed [17:0] other_im;
-    if (odd) begin
+    if (place[0]) begin
       base_re  = 18'(x.diff_ac.re);
       base_im  = 18'(x.diff_ac.im);
       other_re = 18'(x.diff_bd.im);
@@ -445,178 +1163,120 @@ module ceq_transform (
       other_re = 18'(x.sum_bd.re);
       other_im = 18'(x.sum_bd.im);
     end
-    second_level.re = subtract_re ? base_re - other_re : base_re + other_re;
-    second_level.im = subtract_im ? base_im - other_im : base_im + other_im;
+    second_level.re = (place[1] ^ place[0]) ? base_re - other_re : base_re + other_re;
+    second_level.im = place[1] ? base_im - other_im : base_im + other_im;
   endfunction
 
-  // Pass 0 writes outputs 0 and 2 of one butterfly, then 1 and 3, into a word;
-  // later passes write output k of both butterflies. The selects fan out
-  // widely, so they are decoded a cycle ahead.
+  // A twiddle of 1 leaves sat_16(round_16(t 16384)), which is t / 4 rounded
+  function automatic logic signed [15:0] saturate(input logic signed [17:0] x);
+    if (x > 18'sd32767) begin
+      return 16'sh7fff;
+    end else if (x < -18'sd32768) begin
+      return 16'sh8000;
+    end else begin
+      return x[15:0];
+    end
+  endfunction
+
   // verilator lint_off UNUSEDSIGNAL
-  slot_t          butterfly_next;
+  function automatic logic [31:0] trivial(input value_t t);
+    logic signed [18:0] re;
+    logic signed [18:0] im;
+    re = (19'(t.re) + 19'sd2) >>> 2;
+    im = (19'(t.im) + 19'sd2) >>> 2;
+    return {saturate(im[17:0]), saturate(re[17:0])};
+  endfunction
   // verilator lint_on UNUSEDSIGNAL
-  select_t        select_lo;
-  select_t        select_hi;
-  butterfly_out_t butterfly_lo;
-  butterfly_out_t butterfly_hi;
 
-  assign butterfly_next = schedule(cycle_next, BUTTERFLY_DELAY);
+  value_t      lane_x;
+  value_t      lane_y;
+  logic [31:0] trivial_x;
+  logic [31:0] trivial_y;
 
+  assign lane_x    = second_level(hold_first, events.place_x);
+  assign lane_y    = second_level(hold_second, events.place_y);
+  assign trivial_x = trivial(lane_x);
+  assign trivial_y = trivial(lane_y);
+
+  // ==========================================================================
+  // Twiddle and product
+  // ==========================================================================
+
+  logic [9:0]  exponent;
+  logic [14:0] twiddle_re;
+  logic [14:0] twiddle_im;
+  logic        twiddle_re_negative;
+  logic        twiddle_im_negative;
+
+  // The exponent is valid in the cycle in which its operand is taken
   always_ff @(posedge clk) begin
-    if (pass_next == 3'd0) begin
-      select_lo <= output_select(butterfly_next.slot[0], {1'b0, butterfly_next.slot[1]});
-      select_hi <= output_select(butterfly_next.slot[0], {1'b1, butterfly_next.slot[1]});
-    end else begin
-      select_lo <= output_select(1'b0, butterfly_next.slot);
-      select_hi <= output_select(1'b1, butterfly_next.slot);
+    if (events_next.twiddle) begin
+      exponent <= exponent_of(twiddle_group, events_next.twiddle_second,
+                              events_next.twiddle_place, twiddle_pass);
     end
   end
 
-  always_ff @(posedge clk) begin
-    butterfly_lo <= second_level(select_lo.second ? hold_second : hold_first,
-                                 select_lo.odd, select_lo.subtract_re, select_lo.subtract_im);
-    butterfly_hi <= second_level(select_hi.second ? hold_second : hold_first,
-                                 select_hi.odd, select_hi.subtract_re, select_hi.subtract_im);
-  end
-
-  // Twiddle exponents
-  logic [9:0] exponent_lo;
-  logic [9:0] exponent_hi;
-
-  always_ff @(posedge clk) begin
-    logic [9:0] j;
-    logic [9:0] stride;
-    j = {3'b000, twiddle_slot.group};
-    case (pass)
-      3'd1:    stride = {2'b00, twiddle_slot.group[5:0], 2'b00};
-      3'd2:    stride = {2'b00, twiddle_slot.group[3:0], 4'b0000};
-      3'd3:    stride = {2'b00, twiddle_slot.group[1:0], 6'b000000};
-      default: stride = '0;
-    endcase
-    if (first_pass) begin
-      case (twiddle_slot.slot)
-        2'd0: begin
-          exponent_lo <= '0;
-          exponent_hi <= j << 1;
-        end
-        2'd1: begin
-          exponent_lo <= '0;
-          exponent_hi <= (j << 1) + 10'd256;
-        end
-        2'd2: begin
-          exponent_lo <= j;
-          exponent_hi <= j + (j << 1);
-        end
-        default: begin
-          exponent_lo <= j + 10'd128;
-          exponent_hi <= j + (j << 1) + 10'd384;
-        end
-      endcase
-    end else begin
-      case (twiddle_slot.slot)
-        2'd0: begin
-          exponent_lo <= '0;
-          exponent_hi <= '0;
-        end
-        2'd1: begin
-          exponent_lo <= stride;
-          exponent_hi <= stride;
-        end
-        2'd2: begin
-          exponent_lo <= stride << 1;
-          exponent_hi <= stride << 1;
-        end
-        default: begin
-          exponent_lo <= stride + (stride << 1);
-          exponent_hi <= stride + (stride << 1);
-        end
-      endcase
-    end
-  end
-
-  logic [14:0] twiddle_re_lo;
-  logic [14:0] twiddle_im_lo;
-  logic        twiddle_re_negative_lo;
-  logic        twiddle_im_negative_lo;
-  logic [14:0] twiddle_re_hi;
-  logic [14:0] twiddle_im_hi;
-  logic        twiddle_re_negative_hi;
-  logic        twiddle_im_negative_hi;
-
-  ceq_transform_twiddle twiddle_lo (
-    .clk            (clk),
-    .exponent       (exponent_lo),
-    .real_magnitude (twiddle_re_lo),
-    .imag_magnitude (twiddle_im_lo),
-    .real_negative  (twiddle_re_negative_lo),
-    .imag_negative  (twiddle_im_negative_lo)
+  ceq_transform_twiddle twiddle (
+    .exponent       (exponent),
+    .real_magnitude (twiddle_re),
+    .imag_magnitude (twiddle_im),
+    .real_negative  (twiddle_re_negative),
+    .imag_negative  (twiddle_im_negative)
   );
 
-  ceq_transform_twiddle twiddle_hi (
-    .clk            (clk),
-    .exponent       (exponent_hi),
-    .real_magnitude (twiddle_re_hi),
-    .imag_magnitude (twiddle_im_hi),
-    .real_negative  (twiddle_re_negative_hi),
-    .imag_negative  (twiddle_im_negative_hi)
-  );
-
-  // Complex products, one for each half of the written word
-  logic [63:0] product_word;
+  logic [31:0] result;
   logic [31:0] power_lo;
   logic [31:0] power_hi;
 
-  ceq_transform_product product_lo (
-    .clk           (clk),
-    .last_pass     (last_pass),
-    .value_re      (butterfly_lo.re),
-    .value_im      (butterfly_lo.im),
-    .twiddle_re    (twiddle_re_lo),
-    .twiddle_im    (twiddle_im_lo),
-    .negate_re     (twiddle_re_negative_lo),
-    .negate_im     (twiddle_im_negative_lo),
-    .result        (product_word[31:0]),
-    .power         (power_lo)
-  );
-
-  ceq_transform_product product_hi (
-    .clk           (clk),
-    .last_pass     (last_pass),
-    .value_re      (butterfly_hi.re),
-    .value_im      (butterfly_hi.im),
-    .twiddle_re    (twiddle_re_hi),
-    .twiddle_im    (twiddle_im_hi),
-    .negate_re     (twiddle_re_negative_hi),
-    .negate_im     (twiddle_im_negative_hi),
-    .result        (product_word[63:32]),
-    .power         (power_hi)
+  ceq_transform_product product (
+    .clk          (clk),
+    .operand      (events.operand),
+    .square       (events.round),
+    .lane_x_re    (lane_x.re),
+    .lane_x_im    (lane_x.im),
+    .lane_y_re    (lane_y.re),
+    .lane_y_im    (lane_y.im),
+    .tap_x        (trivial_x),
+    .tap_y        (trivial_y),
+    .twiddle_re   (twiddle_re),
+    .twiddle_im   (twiddle_im),
+    .negative_re  (twiddle_re_negative),
+    .negative_im  (twiddle_im_negative),
+    .result       (result),
+    .power_first  (power_lo),
+    .power_second (power_hi)
   );
 
   // ==========================================================================
   // Work bank requests
   // ==========================================================================
 
-  slot_t read_slot;
-  slot_t write_slot;
-  logic  read_a;
-  logic  read_b;
-  logic  write_a;
-  logic  write_b;
-  logic  copy_write;
-  logic  [8:0] read_address;
-  logic  [8:0] write_address;
-  logic  [1:0] copy_mask;
+  // The write data registers of the ports also pair the halves of a word:
+  // each half is loaded when its sample is ready, and the word is written in
+  // the phase after the second.
+  function automatic logic [31:0] half_data(input half_t source, input logic [31:0] kept,
+                                            input logic [31:0] product_result,
+                                            input logic [31:0] rounded);
+    case (source)
+      HALF_RESULT:  half_data = product_result;
+      HALF_TRIVIAL: half_data = rounded;
+      default:      half_data = kept;
+    endcase
+  endfunction
 
-  assign read_slot     = schedule(cycle_next, 11'd0);
-  assign write_slot    = result_slot;
-  assign read_a        = state_next == PASS && read_slot.valid && !read_slot.branch;
-  assign read_b        = state_next == PASS && read_slot.valid && read_slot.branch;
-  assign write_a       = state == PASS && write_slot.valid && !write_slot.branch;
-  assign write_b       = state == PASS && write_slot.valid && write_slot.branch;
-  assign copy_write    = copy_captured.valid;
-  assign read_address  = word_address(read_slot.group, read_slot.slot, pass_next);
-  assign write_address = word_address(write_slot.group, write_slot.slot, pass);
-  assign copy_mask     = copy_captured.sample[9] ? 2'b10 : 2'b01;
+  logic       copy_write;
+  logic [1:0] copy_mask;
+  logic       read_a;
+  logic       read_b;
+  logic       write_a;
+  logic       write_b;
+
+  assign copy_write = copy_captured.valid;
+  assign copy_mask  = copy_captured.sample[9] ? 2'b10 : 2'b01;
+  assign read_a     = events_next.read_a;
+  assign read_b     = events_next.read_b;
+  assign write_a    = events_next.write_a;
+  assign write_b    = events_next.write_b;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -638,15 +1298,23 @@ module ceq_transform (
       work_addr_b  <= copy_captured.sample[8:0];
       work_wmask_a <= copy_mask;
       work_wmask_b <= copy_mask;
+    end else begin
+      work_addr_a  <= word_address(group_a, events_next.word_a, pass_a);
+      work_addr_b  <= word_address(group_b, events_next.word_b, pass_b);
+      work_wmask_a <= 2'b11;
+      work_wmask_b <= 2'b11;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (copy_write) begin
       work_wdata_a <= {copy_sample_a, copy_sample_a};
       work_wdata_b <= {copy_sample_b, copy_sample_b};
     end else begin
-      work_addr_a  <= read_a ? read_address : write_address;
-      work_addr_b  <= read_b ? read_address : write_address;
-      work_wmask_a <= 2'b11;
-      work_wmask_b <= 2'b11;
-      work_wdata_a <= product_word;
-      work_wdata_b <= product_word;
+      work_wdata_a <= {half_data(events.high_a, work_wdata_a[63:32], result, trivial_y),
+                       half_data(events.low_a, work_wdata_a[31:0], result, trivial_x)};
+      work_wdata_b <= {half_data(events.high_b, work_wdata_b[63:32], result, trivial_y),
+                       half_data(events.low_b, work_wdata_b[31:0], result, trivial_x)};
     end
   end
 
@@ -654,60 +1322,21 @@ module ceq_transform (
   // Tap search and filter choice
   // ==========================================================================
 
-  // Place i of the last pass holds tap rev4(i). The two halves of a word are
-  // places i and i + 512, which are taps d and d + 2.
-  logic [9:0]  place;
-  logic [9:0]  tap;
-  logic        search_a;
-  logic        search_b;
   logic [23:0] search_taps_a;
   logic [23:0] search_taps_b;
 
-  logic        search_valid;
-  logic        search_branch;
-  logic [8:0]  search_word;
-
-  // The tap power follows the written word by one cycle
-  always_ff @(posedge clk) begin
-    if (rst || snap_req) begin
-      search_valid <= 1'b0;
-    end else begin
-      search_valid <= state == PASS && last_pass && result_slot.valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    search_branch <= result_slot.branch;
-    search_word   <= {result_slot.group, result_slot.slot};
-  end
-
-  assign place    = {1'b0, search_word};
-  assign tap      = {place[1:0], place[3:2], place[5:4], place[7:6], place[9:8]};
-  assign search_a = search_valid && !search_branch;
-  assign search_b = search_valid && search_branch;
-
-  ceq_transform_tap_search tap_search_a (
+  ceq_transform_tap_search tap_search (
     .clk       (clk),
     .clear     (snap_req),
-    .valid     (search_a),
+    .valid     (events.tap),
+    .branch    (events.tap_branch),
     .power_lo  (power_lo),
     .power_hi  (power_hi),
-    .tap_lo    (tap),
+    .tap_lo    (tap_lo),
     .threshold (threshold),
     .guard     (guard),
-    .taps      (search_taps_a)
-  );
-
-  ceq_transform_tap_search tap_search_b (
-    .clk       (clk),
-    .clear     (snap_req),
-    .valid     (search_b),
-    .power_lo  (power_lo),
-    .power_hi  (power_hi),
-    .tap_lo    (tap),
-    .threshold (threshold),
-    .guard     (guard),
-    .taps      (search_taps_b)
+    .taps_a    (search_taps_a),
+    .taps_b    (search_taps_b)
   );
 
   // Results
@@ -721,7 +1350,7 @@ module ceq_transform (
       ir_cycles    <= '0;
     end else begin
       tap_done <= 1'b0;
-      if (state == FINISH && cycle == 11'd1 && !snap_req) begin
+      if (state == FINISH && !snap_req) begin
         tap_done     <= 1'b1;
         taps_a       <= search_taps_a;
         taps_b       <= search_taps_b;

@@ -4,7 +4,6 @@
 // ============================================================================
 
 module ceq_transform_twiddle (
-  input  logic        clk,
   input  logic [9:0]  exponent,
   output logic [14:0] real_magnitude,
   output logic [14:0] imag_magnitude,
@@ -295,11 +294,9 @@ module ceq_transform_twiddle (
   assign cosine_value = cosine(index);
   assign sine_value   = sine(index);
 
-  always_ff @(posedge clk) begin
-    real_magnitude <= swap ? sine_value : cosine_value;
-    imag_magnitude <= swap ? cosine_value : sine_value;
-    real_negative  <= octant[2] ^ octant[1];
-    imag_negative  <= octant[2];
-  end
+  assign real_magnitude = swap ? sine_value : cosine_value;
+  assign imag_magnitude = swap ? cosine_value : sine_value;
+  assign real_negative  = octant[2] ^ octant[1];
+  assign imag_negative  = octant[2];
 
 endmodule
