@@ -83,6 +83,7 @@ proc check_macros {} {
   set middle [expr {([$core yMin] + [$core yMax]) / 2}]
   set halo [dbu $macro_halo]
   set macros {}
+  set keepouts {}
   foreach inst [[block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
       lappend macros $inst
@@ -101,19 +102,31 @@ proc check_macros {} {
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
       fail "macros: $name leaves the core"
     }
-    set keepout [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    lappend keepouts $name [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+
+  foreach {name keepout} $keepouts {
+    foreach other $macros {
+      set box [$other getBBox]
+      set zone [list [expr {[lindex $keepout 0] + $halo}] [expr {[lindex $keepout 1] + $halo}] [expr {[lindex $keepout 2] - $halo}] [expr {[lindex $keepout 3] - $halo}]]
+      if {[$other getName] ne $name && [overlaps $zone [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+        fail "macros: [$other getName] overlaps $name"
+      }
+    }
     foreach row [[block] getRows] {
-      set bbox [$row getBBox]
-      if {[overlaps $keepout [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]} {
+      set box [$row getBBox]
+      if {[overlaps $keepout [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
         fail "macros: row [$row getName] lies in the halo of $name"
       }
     }
-    foreach other [[block] getInsts] {
-      if {$other eq $inst} continue
-      set obox [$other getBBox]
-      set zone [expr {[[$other getMaster] isBlock] ? [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] : $keepout}]
-      if {[overlaps $zone [$obox xMin] [$obox yMin] [$obox xMax] [$obox yMax]]} {
-        fail "macros: [$other getName] lies in the keep-out of $name"
+  }
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set cell [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    foreach {name keepout} $keepouts {
+      if {[overlaps $keepout {*}$cell]} {
+        fail "macros: [$inst getName] lies in the keep-out of $name"
       }
     }
   }

@@ -39,9 +39,13 @@ foreach inst [[block] getInsts] {
     set macro $inst
   }
 }
+$macro setPlacementStatus PLACED
 $macro setOrient MX
+$macro setPlacementStatus FIRM
 expect "mirrored north macro" "macros: * is MX in the north half"
+$macro setPlacementStatus PLACED
 $macro setOrient R0
+$macro setPlacementStatus FIRM
 
 # A cell dropped into a macro's halo
 set cell [[lindex [[[[block] findBTerm {s_carrier_a_tvalid}] getNet] getITerms] 0] getInst]
@@ -66,10 +70,14 @@ place_pin -pin_name {s_carrier_a_tdata[0]} -layer $pin_layer -pin_size $pin_size
 # Chain 0 continued from a flop of another group
 set groups [group_flops]
 set foreign [lindex [dict get $groups 1] 0]
-set first_net [[[block] findBTerm {scan_in[0]}] getNet]
 set head ""
-foreach iterm [$first_net getITerms] {
-  if {[[$iterm getMTerm] getName] eq "SCD"} { set head $iterm }
+foreach net [buffered_nets [[[block] findBTerm {scan_in[0]}] getNet]] {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      set head $iterm
+      set first_net $net
+    }
+  }
 }
 $head disconnect
 $head connect [[$foreign findITerm Q] getNet]

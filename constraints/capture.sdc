@@ -1,0 +1,80 @@
+# ============================================================================
+# capture.sdc
+# Scan capture mode constraints
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Test mode puts test_clk on every group root through its group gate.
+set_case_analysis 1 [get_ports test_mode]
+
+# Capture takes the functional data into every flop.
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+# test_group picks the one group that pulses, and it is left free so that
+# every group, the register file too, is timed on test_clk.
+create_clock -name test_clk -period 10.0 [get_ports test_clk]
+
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold  0.05 [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Drivers, loads and derates
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.015 [all_outputs]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ----------------------------------------------------------------------------
+# Ports on test_clk
+# ----------------------------------------------------------------------------
+
+set tester [at_mean_arrival test_clk]
+
+set scan_inputs [get_ports scan_in*]
+set_input_delay {*}$tester -max 4.0 $scan_inputs
+set_input_delay {*}$tester -min 0.0 $scan_inputs
+
+set scan_outputs [get_ports scan_out*]
+set_output_delay {*}$tester -max 4.0 $scan_outputs
+set_output_delay {*}$tester -min 0.0 $scan_outputs
+
+# The tester holds the functional pins through a pattern and strobes them
+# once in it, so they are bounded by one test clock period and not timed
+# against an edge. The zero delays only start and end their paths.
+set held_inputs [get_ports {s_carrier_* s_axil_* test_group*} -filter "direction == input"]
+set_input_delay 0.0 -clock test_clk $held_inputs
+set_max_delay -ignore_clock_latency 10.0 -from $held_inputs
+set_false_path -hold -from $held_inputs
+
+# Functional outputs, strobed once a pattern
+set strobed_outputs [get_ports {m_llr_* s_axil_* mbist_done mbist_fail} -filter "direction == output"]
+set_output_delay 0.0 -clock test_clk $strobed_outputs
+set_max_delay -ignore_clock_latency 10.0 -to $strobed_outputs
+set_false_path -hold -to $strobed_outputs
+
+# ----------------------------------------------------------------------------
+# Asynchronous inputs
+# ----------------------------------------------------------------------------
+
+# Every reset and the BIST request enter through two-flop synchronizers. The
+# zero input delay only starts their paths, and the maximum delay replaces
+# the clocked check, so each first stage sees its pin within one test clock
+# period.
+set asynchronous [get_ports {rst_n axil_rst_n test_rst_n mbist_start}]
+set_input_delay 0.0 -clock test_clk $asynchronous
+set_max_delay -ignore_clock_latency 10.0 -from $asynchronous
+set_false_path -hold -from $asynchronous

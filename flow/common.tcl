@@ -1,0 +1,174 @@
+# ============================================================================
+# common.tcl
+# Procedures shared by the OpenROAD stages
+# ============================================================================
+
+source flow/settings.tcl
+set_thread_count $threads
+file mkdir $build_dir $report_dir
+
+# ----------------------------------------------------------------------------
+# Libraries and checkpoints
+# ----------------------------------------------------------------------------
+
+proc read_libraries {} {
+  global tech_lef cell_lef macro_lefs corners lib_files
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach lef $macro_lefs {
+    read_lef $lef
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $lib_files($corner) {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc load_checkpoint {stage} {
+  global build_dir
+  read_libraries
+  read_db $build_dir/$stage.odb
+}
+
+proc save_checkpoint {stage} {
+  global build_dir
+  write_db $build_dir/$stage.odb.tmp
+  file rename -force $build_dir/$stage.odb.tmp $build_dir/$stage.odb
+}
+
+proc block {} {
+  return [ord::get_db_block]
+}
+
+proc microns {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+
+proc dbu {microns} {
+  return [ord::microns_to_dbu $microns]
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# A name in the SDC that matches nothing is only a warning to OpenSTA, and
+# so is an endpoint without a clock. Both stop the flow here.
+proc read_mode {mode} {
+  global sdc
+  utl::teeStringBegin
+  read_sdc $sdc($mode)
+  set messages [utl::teeStringEnd]
+  set unmatched [regexp -all -inline -line {^.*WARNING STA-\d+.*not found.*$} $messages]
+  if {[llength $unmatched]} {
+    utl::error FLW 1 "$sdc($mode) names objects that do not exist:\n[join $unmatched \n]"
+  }
+}
+
+# A register whose clock is held constant by the mode's case analysis is left
+# out, like its data pin, because that mode never clocks it.
+proc check_mode {mode} {
+  global report_dir
+  set report $report_dir/check_setup_$mode.txt
+  check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $report
+  set file [open $report]
+  set lines [split [read $file] \n]
+  close $file
+  set problems {}
+  set section ""
+  foreach line $lines {
+    if {[regexp {^Warning: There (?:are|is) \d+ (.*)\.$} $line -> section]} continue
+    set name [string trim $line]
+    if {$name eq ""} continue
+    set clock [sta::find_pin [file dirname $name]/CLK]
+    if {$section in {"unclocked register/latch pins" "unconstrained endpoints"}
+        && $clock ne "NULL" && [sta::pin_sim_logic_value $clock] in {0 1}} continue
+    lappend problems "$section: $name"
+  }
+  if {[llength $problems]} {
+    utl::error FLW 2 "check_setup in $mode is not clean, see $report:\n[join [lrange $problems 0 30] \n]"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VDD -pin_pattern {^VDD!$}
+  add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  add_global_connection -net VSS -pin_pattern {^VSS!$}
+  global_connect
+}
+
+proc check_supplies {} {
+  set loose {}
+  foreach inst [[block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $loose]} {
+    utl::error FLW 3 "[llength $loose] supply pins are not on a supply net: [lrange $loose 0 20]"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Scan groups
+# ----------------------------------------------------------------------------
+
+# The flops of each group are found by walking forward from the group's clock
+# mux through clock gates and buffers. Flops on the raw test clock are in no
+# group.
+proc group_flops {} {
+  global group_roots clock_gate_cell
+  set found [dict create]
+  foreach {group patterns} $group_roots {
+    dict set found $group {}
+    set queue {}
+    foreach pattern $patterns {
+      foreach inst [[block] getInsts] {
+        if {![string match $pattern [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal]} {
+            lappend queue [$iterm getNet]
+          }
+        }
+      }
+    }
+    if {![llength $queue]} {
+      utl::error FLW 20 "No clock root of group $group matches $patterns."
+    }
+    set seen {}
+    while {[llength $queue]} {
+      set queue [lassign $queue net]
+      if {$net eq "NULL" || $net in $seen} continue
+      lappend seen $net
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        if {[$master getName] eq $clock_gate_cell || ![$master isSequential]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal]} {
+              lappend queue [$output getNet]
+            }
+          }
+        } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+          dict lappend found $group $inst
+        }
+      }
+    }
+  }
+  return $found
+}

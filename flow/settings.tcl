@@ -1,0 +1,142 @@
+# ============================================================================
+# settings.tcl
+# Flow settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design and kit
+# ----------------------------------------------------------------------------
+
+set top          bareilly_ceq
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set build_dir    build/flow
+set report_dir   build/flow/reports
+set netlist      build/synth/bareilly_ceq.v
+set threads      6
+
+set tech_lef     $platform_dir/lef/sg13g2_tech.lef
+set cell_lef     $platform_dir/lef/sg13g2_stdcell.lef
+set macros       {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+
+set corners      {slow fast}
+set lib_files(slow) [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set lib_files(fast) [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set lib_files(typ)  [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+set macro_lefs   {}
+foreach macro $macros {
+  lappend macro_lefs $sram_dir/lef/$macro.lef
+  lappend lib_files(slow) $sram_dir/lib/${macro}_slow_1p08V_125C.lib
+  lappend lib_files(fast) $sram_dir/lib/${macro}_fast_1p32V_m55C.lib
+  lappend lib_files(typ)  $sram_dir/lib/${macro}_typ_1p20V_25C.lib
+}
+
+set modes        {func shift capture}
+set sdc(func)    constraints/func.sdc
+set sdc(shift)   constraints/shift.sdc
+set sdc(capture) constraints/capture.sdc
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+set clock_period_ps 8333
+set clock_gate_cell sg13g2_slgcp_1
+set tie_high        {sg13g2_tiehi L_HI}
+set tie_low         {sg13g2_tielo L_LO}
+
+# Scan flops are swapped in after synthesis, and the two latch-based gates
+# serve only the clock gates that synthesis infers.
+set dont_use {
+  sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_slgcp_1
+  sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1
+  sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+  sg13g2_antennanp sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+  sg13g2_decap_4 sg13g2_decap_8
+}
+
+# The kit's default ABC flow gives slow logic here, so the delay-driven
+# mapper runs without its buffering pass and repair buffers fanout later.
+set abc_script "+strash;dch;map -B 0.9;topo;stime -c;upsize -c;dnsize -c"
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set site            CoreSite
+set utilization     0.54
+set aspect_ratio    1.6
+set core_margin     10.0
+set macro_halo      40.0
+set bank_channel    100.0
+set pin_layer_ns    Metal2
+set pin_layer_ew    Metal3
+set pin_pitch       4.0
+
+# Metal1 to Metal5 tracks on the cells' own grid
+set track_pitch_x   0.48
+set track_pitch_y   0.42
+
+# Floorplan slot of each macro, by instance name
+set macro_slots {
+  A0 u_bank_port_a0.*  A1 u_bank_port_a1.*  A2 u_bank_port_a2.*  A3 u_bank_port_a3.*
+  B0 u_bank_port_b0.*  B1 u_bank_port_b1.*  B2 u_bank_port_b2.*  B3 u_bank_port_b3.*
+  W0 u_bank_port_w0.*  W1 u_bank_port_w1.*
+}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+array set scan_twin {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_1
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+}
+set chains_per_group 2
+
+# Clock roots of the groups and the group gates, by instance name
+set group_roots {
+  0 {*u_mux_g0.*}
+  1 {*u_mux_g1.*}
+  2 {*u_mux_g2.*}
+  3 {*u_mux_g3.* *u_mux_axil.*}
+}
+set group_gates {*u_gate_g*}
+
+# First stage of every ceq_sync instance
+set sync_first_stage {*sync*.stage_1$*}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# Taps of the chip, as fractions of the block width
+set taps_north      {0.1667 0.5 0.8333}
+set taps_south      {0.25 0.75}
+set tap_size        20.0
+set tap_gap         4.0
+
+set rail_width      0.44
+set trunk_width     20.0
+set strap_tm1_width 12.0
+set strap_m4_width  2.0
+set strap_m5_width  3.0
+set strap_m5_pitch  30.24
+set macro_m5_width  4.0
+set macro_m5_pitch  20.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density   0.68
+set place_dont_use {
+  sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_slgcp_1 sg13g2_antennanp
+  sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_decap_4 sg13g2_decap_8
+}
+set min_route_layer Metal2
+set max_route_layer TopMetal1
+set setup_margin    0.0
+set slew_margin     20
+set cap_margin      20

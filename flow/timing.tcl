@@ -1,0 +1,34 @@
+# ============================================================================
+# timing.tcl
+# Constraint check and timing of one mode
+# ============================================================================
+
+source flow/common.tcl
+set stage $::env(STAGE)
+set mode  $::env(MODE)
+load_checkpoint $stage
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_route_layer-$max_route_layer
+
+# A name that matches nothing or an endpoint without a clock stops the flow.
+read_mode $mode
+check_mode $mode
+
+# ----------------------------------------------------------------------------
+# Slow corner, placement parasitics
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set report $report_dir/${stage}_$mode.txt
+report_checks -corner slow -path_delay max -group_path_count 30 -endpoint_path_count 1 \
+  -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $report
+report_checks -corner slow -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+  -format end >> $report
+
+set wns [sta::worst_slack_scene [sta::find_scene slow] max]
+set tns [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]
+set line [format "%s %s slow setup WNS %.3f ns TNS %.3f ns" $stage $mode [sta::time_sta_ui $wns] [sta::time_sta_ui $tns]]
+utl::report $line
+set file [open $report_dir/${stage}_$mode.summary w]
+puts $file $line
+close $file
