@@ -360,26 +360,28 @@ passes that delay, never one that merely matches the small spread.
 6.4 Cycle budget
 ----------------
 
-The engine interleaves the branches butterfly by butterfly on W0 and W1.
-Each work bank moves two samples a word, so a pass reads and writes 512
-words, 1,024 cycles a pass. The budget from the last carrier of the
-snapshot symbol to the filter choice is below.
+One complex-product unit serves both branches, one product a cycle, and
+the branches alternate group by group on W0 and W1. Each work bank moves
+two samples a word. Output 0 of every butterfly (twiddle 1) bypasses the
+product unit, and in the last pass the same multipliers form the tap
+powers. The budget from the snapshot request to the filter choice, with
+worst-case traffic on the pilot banks, is below.
 
-===========================================  =========
-Step                                         Cycles
-===========================================  =========
-Snapshot copy, 1,024 samples a branch        1,024
-Copy stalls on bank ports (at most 1 in 24)  43
-Five passes of 1,024 cycles                  5,120
-Pipeline fill and drain, 6 transitions       60
-Tap search (inside the last pass)            0
-Filter choice and status                     4
-Total                                        6,251
-===========================================  =========
+=============================================================  =========
+Step                                                           Cycles
+=============================================================  =========
+Snapshot copy, 1,024 samples a branch                          1,024
+Copy stalls (2 in 24 on bank p', 1 in 24 on the others)        57
+Passes 0 to 3, 4 x 128 periods of 12 cycles                    6,144
+Pass 4 with the tap search, 128 periods of 11 cycles           1,408
+Fill and drain                                                 23
+Filter choice and status                                       1
+Total                                                          8,657
+=============================================================  =========
 
 This is within the 9,000 cycles planned and the 11,234 cycles of a mode-3
-symbol. The measured figure is ``IR_CYCLES`` (section 10) and the
-testbench's ``FIGURE ir_cycles``.
+symbol. The testbench's workload reports ``FIGURE ir_cycles`` from the
+``IR_CYCLES`` register (8,600 without bank traffic).
 
 7 Combining and normalization
 =============================
