@@ -583,3 +583,37 @@ request is taken only between bursts, when no symbol is in progress; during
 the march the datapath drops carriers. ``mbist_done`` rises when the march
 ends and ``mbist_fail`` shows whether any read differed; both hold until
 the next request or core reset. The block re-acquires afterwards.
+
+13 Memories and derived sizes
+=============================
+
+13.1 Pilot and work banks
+-------------------------
+
+The block holds eight ``RM_IHPSG13_1P_512x32_c2_bm_bist`` pilot banks and
+two ``RM_IHPSG13_1P_512x64_c2_bm_bist`` work banks. Each sits behind a bank
+port whose capture register takes ``A_DOUT`` with no logic between. The
+clock-to-``A_DOUT`` times below were read from the kit's Liberty tables
+over their whole slew and load range.
+
+=======  ==========================  ==========================
+Corner   512x32 clock to DOUT (ns)   512x64 clock to DOUT (ns)
+=======  ==========================  ==========================
+slow     6.27 to 6.69                6.31 to 6.73
+typical  3.75 to 4.01                3.77 to 4.03
+fast     2.30 to 2.46                2.32 to 2.48
+=======  ==========================  ==========================
+
+At the slow corner the read path leaves 8.333 - 6.73 x 1.05 - 0.25 = 1.01 ns
+for the wire to the capture register and its setup, plus whatever the
+macro's earlier clock tap gives. The setup and hold times of address and
+data inputs have not yet been derived from the tables; the clock tree of
+the first full pass will set the early tap against them.
+
+13.2 Die size
+-------------
+
+Run P1 (``runs/``) placed 1,014,382 um2 of cells and 937,964 um2 of macros.
+At 54% utilization this gives a core of 2,405 x 1,504 um (1.6 to 1, long
+side west to east) and a die of 2,425 x 1,524 um with a 10 um margin. The
+outline is fixed from the synthesized area at RTL freeze.

@@ -33,3 +33,10 @@ sdc  = ["constraints/shift.sdc"]
 [[mode]]
 name = "capture"
 sdc  = ["constraints/capture.sdc"]
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after synthesis and the chains are stitched after placement; scan_out is tied low in the RTL"
