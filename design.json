@@ -45,7 +45,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=mode1", "+test=mode2", "+test=layers", "+test=echo12",
                  "+test=farpath", "+test=resets", "+test=contract", "+test=registers", "+test=mbist",
-                 "+test=testclk"]
+                 "+test=testclk", "+test=reacquire"]
   },
   "spec": "doc/specification.rst",
   "model": "model/ceq_model.py",

@@ -105,6 +105,7 @@ class Scenario:
     settings: list
     idle: list
     flags: list = field(default_factory=list)
+    gains: list = field(default_factory=list)
 
 
 def polar(magnitude, degrees):
@@ -181,7 +182,24 @@ def farpath():
     return Scenario("farpath", 606, 2, channels, [base] * count, [FIRST_IDLE] + [0] * (count - 1))
 
 
-SCENARIOS = (workload, mode1, mode2, layers, echo12, farpath)
+# A gain step during acquisition, a dense echo profile near the tap threshold,
+# and a mode change right after the last snapshot
+def reacquire():
+    base = model.Settings(mode=1, guard=2, segments_a=13, modulation_a=2, llr_shift_a=7,
+                          ici_shift=24, tap_threshold=2)
+    channels = (Channel([(0.0, 1.0), (0.0184, polar(0.125, 148)), (0.0764, polar(0.426, -97)),
+                         (0.0113, polar(0.465, -71)), (0.0878, polar(0.309, -30)),
+                         (0.0047, polar(0.112, 7))], 25.0),
+                Channel([(0.0025, polar(0.9, 20)), (0.0249, polar(0.175, -156)),
+                         (0.0039, polar(0.336, 60)), (0.0678, polar(0.108, 112)),
+                         (0.0938, polar(0.315, -68)), (0.0658, polar(0.344, 69))], 25.0))
+    count = 16
+    settings = [base] * count + [base.with_changes(mode=2)]
+    gains = [1.0, 2.0] + [1.0] * (count - 1)
+    return Scenario("reacquire", 743, 1, channels, settings, [FIRST_IDLE] + [0] * count, gains=gains)
+
+
+SCENARIOS = (workload, mode1, mode2, layers, echo12, farpath, reacquire)
 
 
 # ----------------------------------------------------------------------------
@@ -223,7 +241,8 @@ def simulate(scenario, taps=6):
         number = index + 1
         phase = (scenario.phase_offset + number) % 4
         symbol, bits = transmit(rng, settings, phase)
-        received = [channel.apply(rng, symbol) for channel in scenario.channels]
+        gain = scenario.gains[index] if scenario.gains else 1.0
+        received = [channel.apply(rng, symbol * gain) for channel in scenario.channels]
         result = ceq.process_symbol(settings, received[0], received[1], bool(flags & 1))
 
         nc = len(symbol)

@@ -580,7 +580,6 @@ module bareilly_ceq_tb;
     held_response = '0;
     data          = '0;
     ticks         = 0;
-    s_axil_araddr = address;
     s_axil_arprot = 3'(random_word());
     forever begin
       bus_tick();
@@ -597,6 +596,8 @@ module bareilly_ceq_tb;
       if (ticks == 0) first_offer_edge = bus_edge();
       s_axil_arvalid = !address_taken && ticks >= address_wait;
       s_axil_rready  = ticks >= data_wait;
+      // Any address while arvalid is low, so that only the handshake cycle counts
+      s_axil_araddr  = s_axil_arvalid ? address : 12'(random_word());
       #(0.001);
       address_fire = s_axil_arvalid && s_axil_arready;
       if (s_axil_rvalid) begin
@@ -1247,6 +1248,30 @@ module bareilly_ceq_tb;
       expect_register(index, written, '1, "after a write with a concurrent read");
     end
     check(coincident > 0, "no read and write address handshakes met in one cycle");
+
+    // A read waiting for rready keeps its data while a write changes the register
+    for (int index = REG_CTRL; index <= REG_ESTIMATION; index++) begin
+      logic [31:0] written;
+      bit          read_done;
+      bit          write_done;
+      register_read(REGISTER_ADDRESS[index], old_value);
+      written = ~old_value & REGISTER_WRITABLE[index];
+      bus_claim();
+      fork
+        bus_read_timed(REGISTER_ADDRESS[index], 0, 14, 1'b0, value, read_done);
+        begin
+          repeat (3) bus_tick();
+          bus_write_timed(REGISTER_ADDRESS[index], written, 4'hF, 0, 0, 0, 1'b0, write_done);
+        end
+      join
+      bus_idle();
+      bus_release();
+      check(read_done && write_done, $sformatf("%s: stalled read and write did not complete", register_name(index)));
+      if (write_done) model_write(REGISTER_ADDRESS[index], written, 4'hF);
+      check(value == old_value, $sformatf("%s: read stalled across a write returned 0x%08h, expected 0x%08h",
+                                          register_name(index), value, old_value));
+      expect_register(index, written, '1, "after a write during a stalled read");
+    end
     $display("BENCH %s: %0d of 24 concurrent transfers had both address handshakes in one cycle", test_name, coincident);
   endtask
 
@@ -1726,8 +1751,11 @@ module bareilly_ceq_tb;
   // Memory BIST run
   // ==========================================================================
 
+  int unsigned mbist_request_edge = 0;
+
   task automatic mbist_request();
     #(1.234);
+    mbist_request_edge = edge_count;
     mbist_start = 1'b1;
     wait_edges(6);
     #(0.777);
@@ -1743,6 +1771,10 @@ module bareilly_ceq_tb;
       cycles++;
     end
     check(mbist_done, $sformatf("%s: mbist_done not high within %0d cycles", situation, cycles));
+    // March C- makes ten single-port accesses to each of 512 words
+    check(edge_count - mbist_request_edge >= 10 * 512,
+          $sformatf("%s: mbist_done %0d cycles after the request, a march needs at least %0d",
+                    situation, edge_count - mbist_request_edge, 10 * 512));
     check(!mbist_fail, $sformatf("%s: mbist_fail high", situation));
     wait_edges(4);
     read_status(status);
@@ -1853,6 +1885,30 @@ module bareilly_ceq_tb;
     return int'(value[0]) + int'(value[1]) + int'(value[2]) + int'(value[3]);
   endfunction
 
+  // One rising test_clk edge of capture for `group`, with the branch's carrier
+  // valid driven 1 ns before or after that edge; group 3 is selected again after
+  task automatic capture_valid(input int group, input bit valid, input bit late);
+    @(negedge test_clk);
+    #(1.0);
+    s_carrier_a_tuser = 1'b0;
+    s_carrier_b_tuser = 1'b0;
+    test_group = 2'(group);
+    if (!late) begin
+      if (group == 0) s_carrier_a_tvalid = valid;
+      else s_carrier_b_tvalid = valid;
+    end
+    @(posedge test_clk);
+    #(1.0);
+    if (group == 0) s_carrier_a_tvalid = valid;
+    else s_carrier_b_tvalid = valid;
+    @(negedge test_clk);
+    #(1.0);
+    test_group = 2'd3;
+    s_carrier_a_tvalid = 1'b0;
+    s_carrier_b_tvalid = 1'b0;
+    repeat (2) @(negedge test_clk);
+  endtask
+
   task automatic run_testclk();
     logic [15:0]  frozen;
     logic [3:0]   group_residues;
@@ -1881,6 +1937,23 @@ module bareilly_ceq_tb;
     register_write(REGISTER_ADDRESS[REG_CTRL], 32'h0000_0056);
     register_write(REGISTER_ADDRESS[REG_LAYER_A], 32'h0000_0415);
     expect_model("group 3 capture on test_clk");
+
+    // Groups 0 and 1 take a carrier valid on the rising test_clk edge only
+    for (int group = 0; group < 2; group++) begin
+      capture_valid(0, 1'b0, 1'b0);
+      capture_valid(1, 1'b0, 1'b0);
+      register_write(REGISTER_ADDRESS[REG_STATUS], 32'h1 << STATUS_CONTRACT_ERROR);
+      expect_register(REG_STATUS, 32'h0, 32'h1 << STATUS_CONTRACT_ERROR, "both branches idle in capture");
+      capture_valid(group, 1'b1, 1'b1);
+      expect_register(REG_STATUS, 32'h0, 32'h1 << STATUS_CONTRACT_ERROR,
+                      $sformatf("valid driven after the rising edge of a group %0d capture", group));
+      capture_valid(group, 1'b1, 1'b0);
+      expect_register(REG_STATUS, 32'h1 << STATUS_CONTRACT_ERROR, 32'h1 << STATUS_CONTRACT_ERROR,
+                      $sformatf("valid driven before the rising edge of a group %0d capture", group));
+    end
+    capture_valid(0, 1'b0, 1'b0);
+    capture_valid(1, 1'b0, 1'b0);
+    register_write(REGISTER_ADDRESS[REG_STATUS], 32'h1 << STATUS_CONTRACT_ERROR);
 
     // Another group: the register file holds
     for (int group = 0; group < 3; group++) begin
@@ -1970,7 +2043,7 @@ module bareilly_ceq_tb;
         idle_noise = 1'b0;
         run_vectors("workload", 1'b1);
       end
-      "mode1", "mode2", "layers", "echo12", "farpath": run_vectors(test_name, 1'b0);
+      "mode1", "mode2", "layers", "echo12", "farpath", "reacquire": run_vectors(test_name, 1'b0);
       "resets":    run_resets();
       "contract":  run_contract();
       "registers": run_registers();
