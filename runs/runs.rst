@@ -25,3 +25,19 @@ P1     shared back end and transform, 4 taps     placement   +0.024     0      -
 
 - ``p1_placement.rst``: size, timing and IR drop of the first placement on
   the shared-datapath RTL.
+
+3 Function checks
+=================
+
+The last sign-off run of the function checks on the landed RTL passed as
+below.
+
+=========  ===========================================================
+Check      Result
+=========  ===========================================================
+design     14 of 14 items
+bench      12 runs, every beat bit-exact, ``symbol_cycles`` 11,234,
+           ``ir_cycles`` 8,600, latency 48, spread 0
+mutants    27 of 30 over all modules (one more proved equivalent), 16 of
+           20 in control logic
+=========  ===========================================================

@@ -30,7 +30,7 @@ placement use ideal clocks and estimated wires.
 | Placed instances | about 33,000 | 68,873 | P1 (not met, see below) |
 | Utilization | 54% | 54.0% at floorplan, 55.6% placed, die 2,425 x 1,524 um | P1 |
 | Static IR drop | 2% at 1.25 x peak (1.6% at the peak) | 5.1% at 257 mW (tool default activity) | P1 (not met) |
-| Mutants caught | 85% / 70% | see `signoff/pending` | CI |
+| Mutants caught | 85% of 30 / 70% of 20 | 27 of 30 (1 more proved equivalent) / 16 of 20 | CI, `--only design,bench,mutants` |
 | Hold, routing, DRC, LVS, sign-off timing | pass | not run yet | |
 
 ## What is open
@@ -47,7 +47,8 @@ placement use ideal clocks and estimated wires.
   re-sized grid are the next work.
 - **Sign-off.** Clock tree, routing, GDS and the whole `signoff run` are the
   first full pass and have not been run. The design is not signed off.
-- `signoff/pending` lists every item that the CI sign-off run leaves open.
+- The CI sign-off run (`lock,design,bench,mutants`) passes with nothing
+  pending; every later check is still to be run.
 
 ## Using the repository
 
