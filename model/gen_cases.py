@@ -106,6 +106,7 @@ class Scenario:
     idle: list
     flags: list = field(default_factory=list)
     gains: list = field(default_factory=list)
+    phases: list = field(default_factory=list)
 
 
 def polar(magnitude, degrees):
@@ -199,7 +200,34 @@ def reacquire():
     return Scenario("reacquire", 743, 1, channels, settings, [FIRST_IDLE] + [0] * count, gains=gains)
 
 
-SCENARIOS = (workload, mode1, mode2, layers, echo12, farpath, reacquire)
+# A forced phase from the first symbol, a new forced value that the
+# transmitter follows, then release. Without an ICI floor, small layer A
+# shifts give S <= 0 on part of its carriers.
+def forced():
+    rng = np.random.default_rng(808)
+    first_value = 3
+    second_value = 1
+    settings = []
+    phases = []
+    for index in range(26):
+        number = index + 1
+        value = first_value if index < 12 else second_value
+        modulations = rng.integers(0, 4, size=3)
+        shifts = [int(rng.integers(0, 3)), int(rng.integers(5, 8)), int(rng.integers(5, 8))]
+        settings.append(model.Settings(mode=1, guard=1, phase_force=int(index < 22), phase_value=value,
+                                       segments_a=int(rng.integers(0, 7)), modulation_a=int(modulations[0]),
+                                       llr_shift_a=shifts[0],
+                                       segments_b=int(rng.integers(0, 7)), modulation_b=int(modulations[1]),
+                                       llr_shift_b=shifts[1],
+                                       modulation_c=int(modulations[2]), llr_shift_c=shifts[2],
+                                       ici_shift=24, tap_threshold=3))
+        phases.append((value + number) % 4)
+    channels = (Channel([(0.0, 1.0), (0.03, polar(0.3, 40))], 27.0),
+                Channel([(0.0, polar(0.9, 120)), (0.015, polar(0.25, -60))], 25.0))
+    return Scenario("forced", 808, first_value, channels, settings, [FIRST_IDLE] + [0] * 25, phases=phases)
+
+
+SCENARIOS = (workload, mode1, mode2, layers, echo12, farpath, reacquire, forced)
 
 
 # ----------------------------------------------------------------------------
@@ -239,7 +267,7 @@ def simulate(scenario, taps=6):
     for index, (settings, idle) in enumerate(zip(scenario.settings, scenario.idle)):
         flags = scenario.flags[index] if scenario.flags else 1
         number = index + 1
-        phase = (scenario.phase_offset + number) % 4
+        phase = scenario.phases[index] if scenario.phases else (scenario.phase_offset + number) % 4
         symbol, bits = transmit(rng, settings, phase)
         gain = scenario.gains[index] if scenario.gains else 1.0
         received = [channel.apply(rng, symbol * gain) for channel in scenario.channels]

@@ -19,6 +19,8 @@ module bareilly_ceq_tb;
   localparam int FAILURE_LIMIT    = 500;
   localparam int BUS_TIMEOUT      = 64;
   localparam int TRANSFORM_WAIT   = 12000;
+  localparam int TRANSFORM_QUIET  = 8600;
+  localparam int TRANSFORM_BUDGET = 8657;
 
   // Register indices
   localparam int REG_ID         = 0;
@@ -781,6 +783,7 @@ module bareilly_ceq_tb;
   int            play_carrier    = 0;
   bit            probe_enabled   = 1'b0;
   bit            play_from_start = 1'b0;
+  int unsigned   symbol_end_edge [MAX_SYMBOLS];
 
   // Carriers are driven at the falling edge before the rising edge that samples them
   initial begin : carrier_port
@@ -910,6 +913,7 @@ module bareilly_ceq_tb;
       settle_settings(symbol, target);
       for (int carrier = 0; carrier < symbol_count(symbol); carrier++) begin
         if (symbol == stop_symbol && carrier == stop_carrier) return;
+        if (carrier == symbol_count(symbol) - 1) symbol_end_edge[symbol] = target;
         play_symbol  = symbol;
         play_carrier = carrier;
         beat = file_beat(beat_first[symbol] + carrier, carrier == 0 && symbol_has_user(symbol));
@@ -1105,36 +1109,89 @@ module bareilly_ceq_tb;
   // Vector runs
   // ==========================================================================
 
-  task automatic run_vectors(input string name, input bit workload);
+  // Every symbol of the loaded set, checked, then the status it leaves
+  task automatic vector_pass(input string situation);
     logic [31:0] value;
     logic [31:0] taps_a;
     logic [31:0] taps_b;
-    int          symbol_cycles;
-    int          pairs;
-    load_vectors(name);
-    test_clock_run = 1'b0;
-    foreach (output_start[i]) output_start[i] = 0;
+    int          compared_before;
+    compared_before = compared_beats;
+    settings_symbol = -1;
     probe_enabled   = 1'b1;
     play_from_start = 1'b1;
     play(0, symbol_total - 1, BEATS_CHECKED);
     probe_enabled = 1'b0;
     drain();
-    check(compared_beats == expected_total, $sformatf("%0d of %0d LLR beats compared", compared_beats, expected_total));
+    check(compared_beats - compared_before == expected_total,
+          $sformatf("%s: %0d of %0d LLR beats compared", situation, compared_beats - compared_before, expected_total));
 
     // Status after the transform of the last snapshot
     wait_until_edge(last_beat_edge + TRANSFORM_WAIT);
-    expect_register(REG_SYMBOLS, 32'(started_symbols), 32'h0000_FFFF, "after the vector set");
+    expect_register(REG_SYMBOLS, 32'(started_symbols), 32'h0000_FFFF, situation);
     if (vectors_clean) begin
       read_status(value);
       check(value[STATUS_CONTRACT_ERROR] == 1'b0 && value[STATUS_PHASE_LOST] == 1'b0,
-            $sformatf("STATUS 0x%08h after clean traffic", value));
+            $sformatf("%s: STATUS 0x%08h after clean traffic", situation, value));
     end
     if (taps_present) begin
       register_read(REGISTER_ADDRESS[REG_TAPS_A], taps_a);
       register_read(REGISTER_ADDRESS[REG_TAPS_B], taps_b);
-      check(taps_a == taps_words[0][31:0], $sformatf("TAPS_A reads 0x%08h, expected 0x%08h", taps_a, taps_words[0][31:0]));
-      check(taps_b == taps_words[0][63:32], $sformatf("TAPS_B reads 0x%08h, expected 0x%08h", taps_b, taps_words[0][63:32]));
+      check(taps_a == taps_words[0][31:0],
+            $sformatf("%s: TAPS_A reads 0x%08h, expected 0x%08h", situation, taps_a, taps_words[0][31:0]));
+      check(taps_b == taps_words[0][63:32],
+            $sformatf("%s: TAPS_B reads 0x%08h, expected 0x%08h", situation, taps_b, taps_words[0][63:32]));
     end
+  endtask
+
+  // Power window of the workload. The transform of the second-last snapshot
+  // runs inside the last symbol, so for its whole span mode-3 64QAM carriers
+  // arrive back to back, LLRs leave and the engine is busy. The window runs
+  // from the edge that samples the snapshot symbol's last carrier for
+  // IR_CYCLES cycles, read before the next snapshot replaces it.
+  real burst_start_ns = 0.0;
+  real burst_end_ns   = 0.0;
+
+  task automatic burst_window(input int symbol);
+    logic [31:0] value;
+    int unsigned start_edge;
+    int unsigned read_edge;
+    real         start_time;
+    real         period;
+    check(symbol_emits(symbol) && symbol_emits(symbol + 1) && symbol_idle(symbol + 1) == 0,
+          $sformatf("power window: symbols %0d and %0d do not both emit back to back", symbol, symbol + 1));
+    for (int index = 0; index < 3; index++)
+      check(symbol_setting(symbol + 1, 0)[1:0] == 2'd3 && symbol_setting(symbol + 1, 1 + index)[5:4] >= 2'd2,
+            $sformatf("power window: symbol %0d is not mode-3 64QAM in layer %0d", symbol + 1, index));
+    wait (play_symbol == symbol && play_carrier == symbol_count(symbol) - 1);
+    start_edge = symbol_end_edge[symbol];
+    while (edge_count < start_edge) @(posedge clk);
+    start_time = $realtime;
+    while (edge_count < start_edge + TRANSFORM_BUDGET + 32) @(posedge clk);
+    read_edge = edge_count;
+    period    = ($realtime - start_time) / real'(read_edge - start_edge);
+    register_read(REGISTER_ADDRESS[REG_IR_CYCLES], value);
+    check(edge_count < start_edge + 2 * symbol_count(symbol + 1),
+          "power window: IR_CYCLES read after the last carrier of the next symbol");
+    check(value[15:0] >= 16'(TRANSFORM_QUIET) && value[15:0] <= 16'(TRANSFORM_BUDGET),
+          $sformatf("power window: IR_CYCLES %0d under traffic, expected %0d to %0d",
+                    value[15:0], TRANSFORM_QUIET, TRANSFORM_BUDGET));
+    burst_start_ns = start_time;
+    burst_end_ns   = start_time + period * real'(value[15:0]);
+  endtask
+
+  task automatic run_vectors(input string name, input bit workload);
+    logic [31:0] value;
+    int          symbol_cycles;
+    int          pairs;
+    load_vectors(name);
+    test_clock_run = 1'b0;
+    foreach (output_start[i]) output_start[i] = 0;
+    if (workload) begin
+      fork
+        burst_window(symbol_total - 2);
+      join_none
+    end
+    vector_pass("after the vector set");
 
     if (workload) begin
       register_read(REGISTER_ADDRESS[REG_IR_CYCLES], value);
@@ -1149,11 +1206,49 @@ module bareilly_ceq_tb;
         end
       end
       check(pairs > 0, "workload has no two consecutive emitting symbols");
+      check(burst_end_ns > burst_start_ns, "power window not measured");
       $display("FIGURE symbol_cycles %0d", symbol_cycles);
       $display("FIGURE ir_cycles %0d", value[15:0]);
       $display("FIGURE latency_cycles %0d", latency_maximum);
       $display("FIGURE latency_spread_cycles %0d", latency_maximum - latency_minimum);
+      $display("FIGURE burst_start_ns %0d", longint'($ceil(burst_start_ns)));
+      $display("FIGURE burst_end_ns %0d", longint'($floor(burst_end_ns)));
     end
+  endtask
+
+  // MODE 0 drops every carrier without a contract error and leaves the
+  // phase logic in ACQUIRE, so the set replayed in its own mode acquires afresh
+  task automatic stopped_mode(input int symbol, input int count);
+    logic [31:0] status;
+    int unsigned target;
+    register_write(REGISTER_ADDRESS[REG_CTRL], symbol_setting(symbol, 0) & ~32'h3);
+    settings_symbol = -1;
+    target = last_beat_edge + 2 + 64;
+    if (target < edge_count + 8) target = edge_count + 8;
+    for (int repeat_index = 0; repeat_index < count; repeat_index++) begin
+      for (int carrier = 0; carrier < symbol_count(symbol); carrier++) begin
+        plan_beat(target, file_beat(beat_first[symbol] + carrier, carrier == 0));
+        if (carrier == 0) started_symbols++;
+        target += 2;
+      end
+    end
+    drain();
+    read_status(status);
+    check(status[STATUS_LOCKED] == 1'b0 && status[STATUS_EMITTING] == 1'b0,
+          $sformatf("MODE 0: STATUS 0x%08h, expected unlocked and not emitting", status));
+    check(status[STATUS_CONTRACT_ERROR] == 1'b0 && status[STATUS_PHASE_LOST] == 1'b0,
+          $sformatf("MODE 0: STATUS 0x%08h, carriers dropped with an error flag", status));
+    expect_register(REG_SYMBOLS, 32'(started_symbols), 32'h0000_FFFF, "after symbols in MODE 0");
+  endtask
+
+  // Layers, MODE 0 and a replay, then the forced phase from a core reset
+  task automatic run_layers();
+    run_vectors("layers", 1'b0);
+    stopped_mode(symbol_total - 1, 2);
+    vector_pass("layers replayed after MODE 0");
+    core_reset_between(edge_count + 3, edge_count + 11);
+    wait_edges(4);
+    run_vectors("forced", 1'b0);
   endtask
 
   // ==========================================================================
@@ -2043,7 +2138,8 @@ module bareilly_ceq_tb;
         idle_noise = 1'b0;
         run_vectors("workload", 1'b1);
       end
-      "mode1", "mode2", "layers", "echo12", "farpath", "reacquire": run_vectors(test_name, 1'b0);
+      "mode1", "mode2", "echo12", "farpath", "reacquire": run_vectors(test_name, 1'b0);
+      "layers":    run_layers();
       "resets":    run_resets();
       "contract":  run_contract();
       "registers": run_registers();

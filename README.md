@@ -24,7 +24,8 @@ placement use ideal clocks and estimated wires.
 | Symbol of both branches, mode 3 | at most 11,234 cycles | 11,234 | bench, `+test=workload` |
 | Both impulse responses | within a symbol (plan 9,000) | 8,600 cycles | bench, `FIGURE ir_cycles` |
 | Carrier-to-LLR latency | at most 52, fixed | 48, spread 0 | bench, every beat of 11 runs |
-| Bit-exact against the model | every beat | 6 vector sets, every beat | bench |
+| Bit-exact against the model | every beat | 8 vector sets, every beat | bench |
+| RTL coverage over all runs | 90% of lines and of branches | 99.92% of lines, 99.82% of branches | `--only coverage` |
 | Setup, slow corner, func, placed | within 5% of 8.333 ns | +0.024 ns WNS | P1 |
 | Setup, slow corner, shift / capture, placed | met | +2.19 / +1.69 ns | P1 |
 | Placed instances | about 33,000 | 68,873 | P1 (not met, see below) |
