@@ -1,6 +1,6 @@
 # ============================================================================
 # Makefile
-# Flow of the flat block through placement
+# Flow of the flat block, hand-off views and sign-off
 # ============================================================================
 
 SHELL     := /bin/bash
@@ -12,13 +12,15 @@ OPENROAD  ?= openroad -exit -no_init -threads 6
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
 COMMON    := flow/settings.tcl flow/common.tcl
+ROUTE_SET := flow/settings_route.tcl
 MODES     := func shift capture
 
 export RTL_FILES
 export INTERP_TAPS
 
-.PHONY: all synth floorplan scan pdn global_place stitch place early ir check-floorplan ci clean FORCE
-all: place
+.PHONY: all synth floorplan scan pdn global_place stitch place cts hold global_route detail_route final gds views \
+        signoff early ir ir-shift check-floorplan ci clean FORCE
+all: gds views
 
 # ----------------------------------------------------------------------------
 # Stage keys
@@ -39,7 +41,15 @@ $(KEYS)/scan:         $(KEYS)/floorplan flow/scan.tcl FORCE ; $(key)
 $(KEYS)/pdn:          $(KEYS)/scan flow/pdn.tcl FORCE ; $(key)
 $(KEYS)/global_place: $(KEYS)/pdn flow/global_place.tcl constraints/func.sdc FORCE ; $(key)
 $(KEYS)/stitch:       $(KEYS)/global_place flow/stitch.tcl FORCE ; $(key)
-$(KEYS)/place:        $(KEYS)/stitch flow/place.tcl flow/timing.tcl $(SDC_FILES) FORCE ; $(key)
+$(KEYS)/place:        $(KEYS)/stitch flow/place.tcl constraints/func.sdc FORCE ; $(key)
+$(KEYS)/cts:          $(KEYS)/place flow/cts.tcl $(ROUTE_SET) constraints/func.sdc FORCE ; $(key)
+$(KEYS)/hold_shift:   $(KEYS)/cts flow/hold.tcl constraints/shift.sdc FORCE ; $(key)
+$(KEYS)/hold_capture: $(KEYS)/hold_shift constraints/capture.sdc FORCE ; $(key)
+$(KEYS)/global_route: $(KEYS)/hold_capture flow/global_route.tcl FORCE ; $(key)
+$(KEYS)/detail_route: $(KEYS)/global_route flow/detail_route.tcl FORCE ; $(key)
+$(KEYS)/final:        $(KEYS)/detail_route flow/final.tcl FORCE ; $(key)
+$(KEYS)/gds:          $(KEYS)/final scripts/stream_gds.py FORCE ; $(key)
+$(KEYS)/views:        $(KEYS)/final flow/views.tcl FORCE ; $(key)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -69,7 +79,7 @@ $(FLOW)/global_place.odb: $(KEYS)/global_place $(FLOW)/pdn.odb
 # Stitching closes the scan paths, so every mode's constraints are checked
 # from here on.
 stitch: $(FLOW)/stitch.odb
-$(FLOW)/stitch.odb: $(KEYS)/stitch $(FLOW)/global_place.odb $(SDC_FILES)
+$(FLOW)/stitch.odb: $(KEYS)/stitch $(FLOW)/global_place.odb
 	$(OPENROAD) flow/stitch.tcl > $(LOGS)/stitch.log 2>&1 || (tail -20 $(LOGS)/stitch.log; exit 1)
 	@for mode in $(MODES); do \
 	  STAGE=stitch MODE=$$mode $(OPENROAD) flow/timing.tcl > $(LOGS)/stitch_$$mode.log 2>&1 \
@@ -85,6 +95,76 @@ $(FLOW)/place.odb: $(KEYS)/place $(FLOW)/stitch.odb
 	    || { tail -20 $(LOGS)/place_$$mode.log; rm -f $@; exit 1; }; \
 	  cat $(FLOW)/reports/place_$$mode.summary; \
 	done
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and views
+# ----------------------------------------------------------------------------
+
+# Each timing report from the tree on uses propagated clocks.
+define timing_reports
+	@for mode in $(MODES); do \
+	  STAGE=$(1) MODE=$$mode $(OPENROAD) flow/timing.tcl > $(LOGS)/$(1)_$$mode.log 2>&1 \
+	    || { tail -20 $(LOGS)/$(1)_$$mode.log; exit 1; }; \
+	  cat $(FLOW)/reports/$(1)_$$mode.summary; \
+	done
+endef
+
+cts: $(FLOW)/cts.odb
+$(FLOW)/cts.odb: $(KEYS)/cts $(FLOW)/place.odb
+	$(OPENROAD) flow/cts.tcl > $(LOGS)/cts.log 2>&1 || (tail -20 $(LOGS)/cts.log; exit 1)
+
+# Shift and capture paths get their own hold repair, one mode per session.
+hold: $(FLOW)/hold_capture.odb
+$(FLOW)/hold_shift.odb: $(KEYS)/hold_shift $(FLOW)/cts.odb
+	MODE=shift PREVIOUS=cts $(OPENROAD) flow/hold.tcl > $(LOGS)/hold_shift.log 2>&1 || (tail -20 $(LOGS)/hold_shift.log; exit 1)
+$(FLOW)/hold_capture.odb: $(KEYS)/hold_capture $(FLOW)/hold_shift.odb
+	MODE=capture PREVIOUS=hold_shift $(OPENROAD) flow/hold.tcl > $(LOGS)/hold_capture.log 2>&1 || (tail -20 $(LOGS)/hold_capture.log; exit 1)
+	$(call timing_reports,hold_capture)
+
+global_route: $(FLOW)/global_route.odb
+$(FLOW)/global_route.odb: $(KEYS)/global_route $(FLOW)/hold_capture.odb
+	$(OPENROAD) flow/global_route.tcl > $(LOGS)/global_route.log 2>&1 || (tail -20 $(LOGS)/global_route.log; exit 1)
+	@grep -E 'Total|overflow' $(FLOW)/reports/congestion.rpt 2> /dev/null | tail -3 || true
+
+detail_route: $(FLOW)/detail_route.odb
+$(FLOW)/detail_route.odb: $(KEYS)/detail_route $(FLOW)/global_route.odb
+	$(OPENROAD) flow/detail_route.tcl > $(LOGS)/detail_route.log 2>&1 || (tail -20 $(LOGS)/detail_route.log; exit 1)
+
+final: build/final/bareilly_ceq.odb
+build/final/bareilly_ceq.odb: $(KEYS)/final $(FLOW)/detail_route.odb
+	$(OPENROAD) flow/final.tcl > $(LOGS)/final.log 2>&1 || (tail -20 $(LOGS)/final.log; exit 1)
+
+gds: build/final/bareilly_ceq.gds
+build/final/bareilly_ceq.gds: $(KEYS)/gds build/final/bareilly_ceq.odb
+	$(PYTHON_EXE) scripts/stream_gds.py > $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; exit 1)
+
+# Parasitics and a timing view for each corner, one corner per session.
+views: build/final/bareilly_ceq_slow.lib
+build/final/bareilly_ceq_slow.lib: $(KEYS)/views build/final/bareilly_ceq.odb
+	@for corner in fast typ slow; do \
+	  CORNER=$$corner $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
+	done
+
+# The whole sign-off of the routed block.
+signoff: build/final/bareilly_ceq.gds build/final/bareilly_ceq_slow.lib
+	signoff run signoff/bareilly_ceq.toml --out build/signoff/bareilly_ceq -j 8
+
+# ----------------------------------------------------------------------------
+# Shift IR drop
+# ----------------------------------------------------------------------------
+
+# Static drop of the shift current at 1.25 times the larger of the shift and
+# functional peaks. IR_SHIFT_ACTIVITY and IR_FUNC_ACTIVITY take a VCD or SAIF
+# of the gate-level runs. Until those exist, the script's stand-ins apply.
+IR_ODB ?= build/final/bareilly_ceq.odb
+export IR_ODB IR_SPEF IR_SHIFT_ACTIVITY IR_FUNC_ACTIVITY IR_ACTIVITY_SCOPE IR_CORNER IR_DIR
+
+.PHONY: ir-shift
+ir-shift:
+	@mkdir -p $(LOGS)
+	$(OPENROAD) scripts/ir_shift.tcl > $(LOGS)/ir_shift.log 2>&1; status=$$?; \
+	  grep -E '^(Shift|Functional|Target|VDD|VSS) |ERROR' $(LOGS)/ir_shift.log; exit $$status
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -104,4 +184,4 @@ ci:
 	bash .ci/run
 
 clean:
-	rm -rf $(FLOW) build/synth build/signoff_early
+	rm -rf $(FLOW) build/synth build/final build/signoff build/signoff_early

@@ -23,6 +23,14 @@ set_case_analysis 0 [get_ports scan_en]
 # every group, the register file too, is timed on test_clk.
 create_clock -name test_clk -period 10.0 [get_ports test_clk]
 
+# Each group gate's output carries its own copy of test_clk, so that paths
+# between groups can be told apart.
+foreach group {0 1 2 3} {
+  set gate [get_cells -filter "ref_name == sg13g2_slgcp_1" *u_gate_g$group.*]
+  create_generated_clock -name capture_g$group -source [get_ports test_clk] -combinational \
+    [get_pins -of_objects $gate -filter "direction == output"]
+}
+
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]
 
@@ -39,18 +47,42 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # ----------------------------------------------------------------------------
-# Ports on test_clk
+# Paths between groups
 # ----------------------------------------------------------------------------
 
-set tester [at_mean_arrival test_clk]
+# Only the group that test_group selects pulses in a capture cycle, so a
+# path from one group to another never launches and captures on the same
+# edge and has no hold race. Setup stays timed at the test clock period. The
+# scan shift simulation checks that no other group is clocked in capture.
+foreach launch {0 1 2 3} {
+  foreach capture {0 1 2 3} {
+    if {$launch == $capture} continue
+    set_false_path -hold -from [get_clocks capture_g$launch] -to [get_clocks capture_g$capture]
+  }
+}
 
-set scan_inputs [get_ports scan_in*]
-set_input_delay {*}$tester -max 4.0 $scan_inputs
-set_input_delay {*}$tester -min 0.0 $scan_inputs
+# ----------------------------------------------------------------------------
+# Scan ports on their group clocks
+# ----------------------------------------------------------------------------
 
-set scan_outputs [get_ports scan_out*]
-set_output_delay {*}$tester -max 4.0 $scan_outputs
-set_output_delay {*}$tester -min 0.0 $scan_outputs
+# Chains 2g and 2g + 1 lie in group g, so their budgets count from that
+# group's mean clock arrival.
+foreach group {0 1 2 3} {
+  set tester [at_mean_arrival capture_g$group]
+  set chains [list [expr {2 * $group}] [expr {2 * $group + 1}]]
+  foreach chain $chains {
+    set scan_input [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$tester -max 4.0 $scan_input
+    set_input_delay {*}$tester -min 0.0 $scan_input
+    set scan_output [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$tester -max 4.0 $scan_output
+    set_output_delay {*}$tester -min 0.0 $scan_output
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Functional pins on test_clk
+# ----------------------------------------------------------------------------
 
 # The tester holds the functional pins through a pattern and strobes them
 # once in it, so they are bounded by one test clock period and not timed

@@ -47,18 +47,28 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # ----------------------------------------------------------------------------
-# Ports on test_clk
+# Scan ports on their group clocks
 # ----------------------------------------------------------------------------
 
-set tester [at_mean_arrival test_clk]
+# Chains 2g and 2g + 1 lie in group g, so the tester drives and strobes them
+# at that group's pulse. Their budgets count from the group's mean clock
+# arrival, which lies a whole group tree after the test clock pin.
+foreach group {0 1 2 3} {
+  set tester [at_mean_arrival shift_g$group]
+  set chains [list [expr {2 * $group}] [expr {2 * $group + 1}]]
+  foreach chain $chains {
+    set scan_input [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$tester -max 4.0 $scan_input
+    set_input_delay {*}$tester -min 0.0 $scan_input
+    set scan_output [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$tester -max 4.0 $scan_output
+    set_output_delay {*}$tester -min 0.0 $scan_output
+  }
+}
 
-set scan_inputs [get_ports scan_in*]
-set_input_delay {*}$tester -max 4.0 $scan_inputs
-set_input_delay {*}$tester -min 0.0 $scan_inputs
-
-set scan_outputs [get_ports scan_out*]
-set_output_delay {*}$tester -max 4.0 $scan_outputs
-set_output_delay {*}$tester -min 0.0 $scan_outputs
+# ----------------------------------------------------------------------------
+# Functional pins on test_clk
+# ----------------------------------------------------------------------------
 
 # The tester holds the functional pins through a pattern and strobes them
 # once in it, so they are bounded by one test clock period and not timed

@@ -6,25 +6,20 @@
 source flow/common.tcl
 load_checkpoint scan
 
-set die        [[block] getDieArea]
-set core       [[block] getCoreArea]
-set die_width  [microns [$die xMax]]
-set die_height [microns [$die yMax]]
-set core_x0    [microns [$core xMin]]
-set core_y0    [microns [$core yMin]]
+set die_width  [microns [[[block] getDieArea] xMax]]
+set die_height [microns [[[block] getDieArea] yMax]]
+set core_x0    [microns [[[block] getCoreArea] xMin]]
 
-# ----------------------------------------------------------------------------
-# Tap columns
-# ----------------------------------------------------------------------------
+# pdngen places a strap by its centre line, so the VDD strap of a pair that
+# straddles a column at x lies half a gap and half a width west of it.
+proc pair_offset {x width} {
+  global tap_gap core_x0
+  return [expr {round(($x - $tap_gap / 2 - $width / 2 - $core_x0) / 0.005) * 0.005}]
+}
 
-# Each tap is a VDD and VSS pair, VDD to the west, centred at its fraction of
-# the width.
-set tap_columns {}
-foreach {edge fractions} [list north $taps_north south $taps_south] {
-  foreach fraction $fractions {
-    set centre [expr {round($fraction * $die_width / 0.01) * 0.01}]
-    lappend tap_columns $edge $centre
-  }
+proc tap_centre {fraction} {
+  global die_width
+  return [expr {round($fraction * $die_width / 0.01) * 0.01}]
 }
 
 # ----------------------------------------------------------------------------
@@ -37,45 +32,29 @@ define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 
-# TopMetal1 runs north to south in pairs at a 24th of the width. The pairs at
-# the tap columns are as wide as the taps and reach the die edge, so the
-# taps' current enters them directly. A narrow Metal4 pair under each one
-# takes the current down to the rails, because pdngen builds no via stack
-# from Metal1 to TopMetal1 past a Metal5 strap.
-set centres {}
-foreach {edge centre} $tap_columns {
-  lappend centres $centre
-}
-for {set k 1} {$k < 24} {incr k} {
-  set centre [expr {round($k * $die_width / 24.0 / 0.01) * 0.01}]
-  set trunk 0
-  foreach tap $centres {
-    if {abs($tap - $centre) < 1.0} {
-      set centre $tap
-      set trunk 1
-    }
-  }
-  if {$trunk} {
-    set width $trunk_width
-    set extend -extend_to_boundary
-  } else {
-    set width $strap_tm1_width
-    set extend {}
-  }
-  set offset [expr {$centre - $width - $tap_gap / 2 - $core_x0}]
-  add_pdn_stripe -grid core -layer TopMetal1 -width $width -spacing $tap_gap \
-    -offset $offset -pitch $die_width -number_of_straps 1 {*}$extend
-  add_pdn_stripe -grid core -layer Metal4 -width $strap_m4_width \
-    -spacing [expr {$width + $tap_gap - $strap_m4_width}] \
-    -offset [expr {$offset + ($width - $strap_m4_width) / 2}] -pitch $die_width -number_of_straps 1
-}
+add_pdn_stripe -grid core -layer Metal4 -width $strap_m4_width -spacing $tap_gap \
+  -pitch $strap_m4_pitch -offset [pair_offset $strap_m4_pitch $strap_m4_width]
 
-# Metal5 spreads current east to west between the TopMetal1 pairs, with VDD
-# and VSS evenly interleaved.
 add_pdn_stripe -grid core -layer Metal5 -width $strap_m5_width \
   -spacing [expr {$strap_m5_pitch / 2 - $strap_m5_width}] -pitch $strap_m5_pitch \
   -offset [expr {$strap_m5_pitch / 4}]
 
+# Trunks under the taps go first. A column strap that would overlap a trunk
+# is then left out by pdngen, so the columns need no gaps of their own.
+foreach fraction [concat $taps_north $taps_south] {
+  add_pdn_stripe -grid core -layer TopMetal1 -width $trunk_width -spacing $tap_gap \
+    -offset [pair_offset [tap_centre $fraction] $trunk_width] \
+    -pitch $die_width -number_of_straps 1 -extend_to_boundary
+}
+
+# The column pitch divides the width into a whole number of columns, and
+# every tap falls on one of them.
+set column_pitch [expr {round($die_width / $tm1_columns / 0.01) * 0.01}]
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_tm1_width -spacing $tap_gap \
+  -pitch $column_pitch -offset [pair_offset $column_pitch $strap_tm1_width]
+
+# pdngen builds no via stack from Metal1 to TopMetal1 past a Metal5 strap,
+# so every pair of layers is joined on its own.
 add_pdn_connect -grid core -layers {Metal1 Metal4}
 add_pdn_connect -grid core -layers {Metal4 Metal5}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
@@ -85,7 +64,7 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 # ----------------------------------------------------------------------------
 
 # The SRAMs' VDD!, VDDARRAY! and VSS! are upright Metal4 straps. Metal5
-# crosses them and meets the TopMetal1 pairs above.
+# crosses them and meets TopMetal1 above.
 define_pdn_grid -name sram -macro -cells $macros -grid_over_boundary -halo {1 1 1 1}
 add_pdn_stripe -grid sram -layer Metal5 -width $macro_m5_width -spacing $tap_gap \
   -pitch $macro_m5_pitch -offset [expr {$macro_m5_pitch / 2}]
@@ -108,16 +87,19 @@ foreach {net_name type} {VDD POWER VSS GROUND} {
   }
   $bterm setSigType $type
   $bterm setIoType INOUT
-  foreach {edge centre} $tap_columns {
-    if {$net_name eq "VDD"} {
-      set x0 [expr {$centre - $tap_gap / 2 - $tap_size}]
-    } else {
-      set x0 [expr {$centre + $tap_gap / 2}]
+  foreach {edge fractions} [list north $taps_north south $taps_south] {
+    foreach fraction $fractions {
+      if {$net_name eq "VDD"} {
+        set x0 [expr {[tap_centre $fraction] - $tap_gap / 2 - $tap_size}]
+      } else {
+        set x0 [expr {[tap_centre $fraction] + $tap_gap / 2}]
+      }
+      set y0 [expr {$edge eq "north" ? $die_height - $tap_size : 0}]
+      set pin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $pin $layer [dbu $x0] [dbu $y0] \
+        [dbu [expr {$x0 + $tap_size}]] [dbu [expr {$y0 + $tap_size}]]
+      $pin setPlacementStatus FIRM
     }
-    set y0 [expr {$edge eq "north" ? $die_height - $tap_size : 0}]
-    set pin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $pin $layer [dbu $x0] [dbu $y0] [dbu [expr {$x0 + $tap_size}]] [dbu [expr {$y0 + $tap_size}]]
-    $pin setPlacementStatus FIRM
   }
 }
 

@@ -45,7 +45,7 @@ foreach inst [[block] getInsts] {
     }
     set name tie_[incr ties]
     set tie [odb::dbInst_create [block] $master $name]
-    set tie_net [odb::dbNet_create [block] $name]
+    set tie_net [odb::dbNet_create [block] ${name}_out]
     [$tie findITerm $port] connect $tie_net
     $tie setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
     $tie setPlacementStatus PLACED

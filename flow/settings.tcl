@@ -118,11 +118,13 @@ set tap_size        20.0
 set tap_gap         4.0
 
 set rail_width      0.44
-set trunk_width     20.0
-set strap_tm1_width 12.0
-set strap_m4_width  2.0
-set strap_m5_width  3.0
+set strap_m4_width  1.0
+set strap_m4_pitch  12.63
+set strap_m5_width  6.0
 set strap_m5_pitch  30.24
+set tm1_columns     48
+set strap_tm1_width 10.0
+set trunk_width     80.0
 set macro_m5_width  4.0
 set macro_m5_pitch  20.0
 

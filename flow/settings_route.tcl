@@ -1,0 +1,35 @@
+# ============================================================================
+# settings_route.tcl
+# Flow settings from the clock tree onwards
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+# The kit's fanout limit of eight binds clock nets too.
+set cts_root_buffer      sg13g2_buf_8
+set cts_buffers          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_cluster_size     8
+set cts_cluster_diameter 60
+set cts_buffer_distance  100
+set hold_margin          0.05
+set hold_buffer_percent  20
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Metal2 carries most pin access, so it keeps the most room.
+set route_adjustment {
+  Metal2    0.65
+  Metal3    0.50
+  Metal4    0.15
+  Metal5    0.15
+  TopMetal1 0.15
+}
+set antenna_diode     sg13g2_antennanp
+set antenna_margin    30
+set antenna_rounds    1
+set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_end_iteration 64

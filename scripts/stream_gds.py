@@ -1,0 +1,74 @@
+# ============================================================================
+# stream_gds.py
+# GDS of the routed block from its DEF and the kit's layouts
+# ============================================================================
+
+import os
+import sys
+
+import klayout.db as db
+
+top = "bareilly_ceq"
+flow_home = os.environ["FLOW_HOME"]
+pdk_root = os.environ["PDK_ROOT"]
+platform = os.path.join(flow_home, "platforms", "ihp-sg13g2")
+sram = os.path.join(pdk_root, "ihp-sg13g2", "libs.ref", "sg13g2_sram")
+macros = ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"]
+
+# ----------------------------------------------------------------------------
+# Technology and DEF
+# ----------------------------------------------------------------------------
+
+# The LEF paths are given whole, because the technology file would take them
+# relative to the DEF's folder and drop the vias of any it misses.
+technology = db.Technology()
+technology.load(os.path.join(platform, "sg13g2.lyt"))
+options = technology.load_layout_options
+lefdef = options.lefdef_config
+lefdef.map_file = os.path.join(platform, "sg13g2.map")
+lefdef.lef_files = [os.path.join(platform, "lef", "sg13g2_tech.lef"),
+                    os.path.join(platform, "lef", "sg13g2_stdcell.lef")] + \
+                   [os.path.join(sram, "lef", macro + ".lef") for macro in macros]
+lefdef.read_lef_with_def = False
+
+layout = db.Layout()
+layout.read("build/final/bareilly_ceq.def", options)
+top_index = layout.cell(top).cell_index()
+
+# ----------------------------------------------------------------------------
+# Cell layouts
+# ----------------------------------------------------------------------------
+
+# The abstract views from the LEF are emptied and replaced by the kit's
+# layouts of the same names.
+for cell in layout.each_cell():
+    if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
+        cell.clear()
+layout.read(os.path.join(platform, "gds", "sg13g2_stdcell.gds"))
+for macro in macros:
+    layout.read(os.path.join(sram, "gds", macro + ".gds"))
+
+result = db.Layout()
+result.dbu = layout.dbu
+result.create_cell(top).copy_tree(layout.cell(top))
+
+# ----------------------------------------------------------------------------
+# Checks and output
+# ----------------------------------------------------------------------------
+
+errors = 0
+for cell in result.each_cell():
+    if cell.name == top:
+        continue
+    if cell.is_empty():
+        print(f"ERROR: cell {cell.name} has no layout")
+        errors += 1
+    if cell.parent_cells() == 0:
+        print(f"ERROR: cell {cell.name} is not placed under {top}")
+        errors += 1
+if errors:
+    sys.exit(1)
+
+result.write("build/final/bareilly_ceq.gds.tmp")
+os.replace("build/final/bareilly_ceq.gds.tmp", "build/final/bareilly_ceq.gds")
+print(f"Wrote build/final/bareilly_ceq.gds with {result.cells()} cells")
