@@ -36,6 +36,64 @@ clock_tree_synthesis \
 set test_clock_net [[block] findNet test_clk]
 utl::report "test_clk drives [expr {[llength [$test_clock_net getITerms]]}] pins."
 
+# ----------------------------------------------------------------------------
+# Early clock of the macros
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_mode func
+estimate_parasitics -placement
+
+# The tree builder balances each macro against the registers with a string
+# of delay buffers. Each macro's clock pin moves up its string to the last
+# buffer that is at least the early margin ahead of the registers' mean
+# arrival, and the buffers that are left without loads are removed.
+set register_mean [mean_clock_arrival clk slow]
+set macro_target [expr {$register_mean - $macro_clock_early}]
+utl::report [format "Register mean clock arrival %.3f ns, macro target %.3f ns" $register_mean $macro_target]
+
+proc output_arrival {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  return [get_property $pin arrival_max_rise]
+}
+
+set removed 0
+foreach inst [[block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set clock_pin [$inst findITerm A_CLK]
+  set net [$clock_pin getNet]
+  set chosen ""
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+    if {[output_arrival $driver] <= $macro_target} {
+      set chosen $net
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$chosen eq ""} {
+    utl::warn FLW 40 "No buffer on the clock path of [$inst getName] is early enough."
+    continue
+  }
+  set old_net [$clock_pin getNet]
+  if {$old_net eq $chosen} continue
+  $clock_pin disconnect
+  $clock_pin connect $chosen
+  utl::report [format "[$inst getName] clock moved to [$chosen getName] at %.3f ns" [output_arrival [$chosen getFirstOutput]]]
+
+  set net $old_net
+  while {$net ne $chosen && [llength [$net getITerms]] == 1} {
+    set buffer [[$net getFirstOutput] getInst]
+    set upstream [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    set net $upstream
+    incr removed
+  }
+}
+utl::report "Removed $removed clock buffers left without loads."
+
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -43,8 +101,7 @@ detailed_placement
 # ----------------------------------------------------------------------------
 
 # Port budgets count from the registers' mean clock arrival, so the
-# constraints are read again now that the tree exists.
-set ::clock_tree_built 1
+# constraints are read again now that the macros have moved.
 read_mode func
 estimate_parasitics -placement
 

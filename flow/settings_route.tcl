@@ -13,6 +13,10 @@ set cts_buffers          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_cluster_size     8
 set cts_cluster_diameter 60
 set cts_buffer_distance  100
+
+# The macros' clock pins lead the registers' mean arrival by about this much,
+# for the SRAM read path and the hold of their inputs.
+set macro_clock_early    0.5
 set hold_margin          0.05
 set hold_buffer_percent  20
 
