@@ -85,6 +85,16 @@ set_max_delay -ignore_clock_latency 10.0 -to $strobed_outputs
 set_false_path -hold -to $strobed_outputs
 
 # ----------------------------------------------------------------------------
+# Test reset
+# ----------------------------------------------------------------------------
+
+# The tester holds test_rst_n high through every pattern, so the test reset
+# synchronizer's output does not change while the groups shift or capture.
+# Its paths keep their setup check, and the hold race against the group
+# trees, about 3 ns later than the raw test clock, is cut.
+set_false_path -hold -from [get_cells u_clock_reset.test_rst_n_synced*]
+
+# ----------------------------------------------------------------------------
 # Asynchronous inputs
 # ----------------------------------------------------------------------------
 

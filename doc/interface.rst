@@ -216,6 +216,11 @@ next symbol start takes the register file's reset values. The SRAM
 contents survive every reset; the write counts make them unused until
 rewritten.
 
+In test mode ``test_rst_n`` is pulsed once before the first pattern and is
+then held high through every shift and capture. The test constraints rely
+on this and do not check hold from the test reset synchronizer to the
+group flip-flops.
+
 6 Memory BIST
 =============
 
