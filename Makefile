@@ -138,16 +138,18 @@ gds: build/final/bareilly_ceq.gds
 build/final/bareilly_ceq.gds: $(KEYS)/gds build/final/bareilly_ceq.odb
 	$(PYTHON_EXE) scripts/stream_gds.py > $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; exit 1)
 
-# Parasitics and a timing view for each corner, one corner per session.
-views: build/final/bareilly_ceq_slow.lib
-build/final/bareilly_ceq_slow.lib: $(KEYS)/views build/final/bareilly_ceq.odb
-	@for corner in fast typ slow; do \
-	  CORNER=$$corner $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
-	    || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
+# Parasitics, a timing view and the functional constraints for each corner,
+# then the test-mode constraints at the slow corner, one session each.
+views: build/final/bareilly_ceq_capture_slow.sdc
+build/final/bareilly_ceq_capture_slow.sdc: $(KEYS)/views build/final/bareilly_ceq.odb
+	@for view in "fast func" "typ func" "slow func" "slow shift" "slow capture"; do \
+	  set -- $$view; \
+	  CORNER=$$1 MODE=$$2 $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$1_$$2.log 2>&1 \
+	    || { tail -20 $(LOGS)/views_$$1_$$2.log; exit 1; }; \
 	done
 
 # The whole sign-off of the routed block.
-signoff: build/final/bareilly_ceq.gds build/final/bareilly_ceq_slow.lib
+signoff: build/final/bareilly_ceq.gds
 	signoff run signoff/bareilly_ceq.toml --out build/signoff/bareilly_ceq -j 8
 
 # ----------------------------------------------------------------------------

@@ -22,7 +22,7 @@ detailed_route \
 
 # A violation left by the router gets a diode and an incremental route, for
 # a few rounds at most.
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 2} {incr round} {
   set violations [check_antennas -report_file $report_dir/antenna_$round.rpt]
   utl::report "Antenna round $round: $violations violating nets."
   if {$violations == 0} break
