@@ -19,7 +19,7 @@ export RTL_FILES
 export INTERP_TAPS
 
 .PHONY: all synth floorplan scan pdn global_place stitch place cts hold global_route detail_route final gds views \
-        signoff early ir ir-shift check-floorplan ci clean FORCE
+        signoff early ir ir-shift check-floorplan checks ci clean FORCE
 all: gds views
 
 # ----------------------------------------------------------------------------
@@ -148,9 +148,11 @@ build/final/bareilly_ceq_capture_slow.sdc: $(KEYS)/views build/final/bareilly_ce
 	    || { tail -20 $(LOGS)/views_$$1_$$2.log; exit 1; }; \
 	done
 
-# The whole sign-off of the routed block.
+# The whole sign-off of the routed block, then the hand-off views and the
+# project's own checks, which run whatever the verdict.
 signoff: build/final/bareilly_ceq.gds
-	signoff run signoff/bareilly_ceq.toml --out build/signoff/bareilly_ceq -j 8
+	signoff run signoff/bareilly_ceq.toml --out build/signoff/bareilly_ceq -j 8; status=$$?; \
+	  $(MAKE) views checks || status=1; exit $$status
 
 # ----------------------------------------------------------------------------
 # Shift IR drop
@@ -160,7 +162,7 @@ signoff: build/final/bareilly_ceq.gds
 # functional peaks. IR_SHIFT_ACTIVITY and IR_FUNC_ACTIVITY take a VCD or SAIF
 # of the gate-level runs. Until those exist, the script's stand-ins apply.
 IR_ODB ?= build/final/bareilly_ceq.odb
-export IR_ODB IR_SPEF IR_SHIFT_ACTIVITY IR_FUNC_ACTIVITY IR_ACTIVITY_SCOPE IR_CORNER IR_DIR
+export IR_ODB IR_SPEF IR_SHIFT_ACTIVITY IR_FUNC_ACTIVITY IR_SHIFT_SCOPE IR_FUNC_SCOPE IR_CORNER IR_DIR
 
 .PHONY: ir-shift
 ir-shift:
@@ -187,3 +189,99 @@ ci:
 
 clean:
 	rm -rf $(FLOW) build/synth build/final build/signoff build/signoff_early
+
+
+# ============================================================================
+# Scan on the final netlist
+# ============================================================================
+
+ODB         ?= build/final/bareilly_ceq.odb
+SCAN_REPORT ?= build/flow/reports/scan_chains.txt
+SCAN        := build/scan
+SCAN_TCL    := openroad -exit -no_init -threads 4
+SCAN_TB     := tb/scan_shift_tb.sv tb/scan_cells.sv scripts/scan_sim.sh
+SCAN_RUN    := +verilator+rand+reset+2
+VCD_WINDOW  ?= 128
+
+.PHONY: scan-netlist scan-map scan-sim scan-activity scan-faults
+
+# The netlist and chain list are rewritten only when their content changes,
+# so the simulator is rebuilt only for a changed design.
+scan-netlist: $(SCAN)/bareilly_ceq.v
+$(SCAN)/bareilly_ceq.v: FORCE
+	@mkdir -p $(SCAN)
+	ODB=$(ODB) NETLIST=$@.new $(SCAN_TCL) scripts/scan_netlist.tcl > $(SCAN)/netlist.log 2>&1 \
+	  || { tail -20 $(SCAN)/netlist.log; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SCAN)/scan_chains.svh: $(SCAN)/bareilly_ceq.v FORCE
+	NETLIST=$< SCAN_REPORT=$(SCAN_REPORT) SCAN_INCLUDE=$@.new \
+	  $(SCAN_TCL) scripts/scan_chains.tcl > $(SCAN)/chains.log 2>&1 \
+	  || { grep -E '^FAIL|ERROR' $(SCAN)/chains.log | head -20; rm -f $@.new; exit 1; }
+	@grep -E '^Chain|^They' $(SCAN)/chains.log
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SCAN)/sim/Vscan_shift_tb: $(SCAN)/bareilly_ceq.v $(SCAN)/scan_chains.svh $(SCAN_TB)
+	scripts/scan_sim.sh $(SCAN)/bareilly_ceq.v $(SCAN) $(SCAN)/sim trace
+
+scan-sim: $(SCAN)/sim/Vscan_shift_tb
+	$< $(SCAN_RUN) > $(SCAN)/sim.log
+	@grep -v '^-' $(SCAN)/sim.log | head -30
+	@grep -q '^SCAN PASS' $(SCAN)/sim.log
+
+# Shift activity for the IR check, read by read_vcd -scope scan_shift_tb/dut
+scan-activity: $(SCAN)/sim/Vscan_shift_tb
+	$< $(SCAN_RUN) +vcd=$(SCAN)/shift_activity.vcd +window=$(VCD_WINDOW) > $(SCAN)/activity.log
+	@grep -v '^-' $(SCAN)/activity.log
+	@grep -q '^SCAN PASS' $(SCAN)/activity.log
+	ODB=$(ODB) VCD=$(SCAN)/shift_activity.vcd VCD_SCOPE=scan_shift_tb/dut \
+	  $(SCAN_TCL) scripts/scan_activity.tcl > $(SCAN)/activity_read.log 2>&1 \
+	  || { tail -5 $(SCAN)/activity_read.log; exit 1; }
+	@grep -E '^All' $(SCAN)/activity_read.log
+
+scan-map: FORCE
+	@mkdir -p $(SCAN)
+	ODB=$(ODB) SCAN_REPORT=$(SCAN_REPORT) SCAN_MAP=$(SCAN)/shift_group_map.csv \
+	  $(SCAN_TCL) scripts/scan_chains.tcl > $(SCAN)/map.log 2>&1 \
+	  || { grep -E '^FAIL|ERROR' $(SCAN)/map.log | head -20; exit 1; }
+	@grep -E '^Chain|^They|^Wrote' $(SCAN)/map.log
+
+# Each planted fault must make the simulation fail. The simulation keeps the
+# chains traced from the good netlist, and the trace of the faulty one is
+# shown beside it.
+scan-faults: scan-fault-chain scan-fault-capture
+scan-fault-%: $(SCAN)/scan_chains.svh
+	@mkdir -p $(SCAN)/fault_$*
+	SCAN_FAULT=$* ODB=$(ODB) NETLIST=$(SCAN)/fault_$*/bareilly_ceq.v \
+	  $(SCAN_TCL) scripts/scan_netlist.tcl > $(SCAN)/fault_$*/netlist.log 2>&1 \
+	  || { tail -20 $(SCAN)/fault_$*/netlist.log; exit 1; }
+	@grep -E 'Swapped|Joined' $(SCAN)/fault_$*/netlist.log
+	-NETLIST=$(SCAN)/fault_$*/bareilly_ceq.v SCAN_REPORT=$(SCAN_REPORT) \
+	  $(SCAN_TCL) scripts/scan_chains.tcl 2>&1 | grep -E '^FAIL|^ERROR|^They match' | head -5
+	scripts/scan_sim.sh $(SCAN)/fault_$*/bareilly_ceq.v $(SCAN) $(SCAN)/fault_$*/sim
+	$(SCAN)/fault_$*/sim/Vscan_shift_tb $(SCAN_RUN) > $(SCAN)/fault_$*/sim.log
+	@grep -v '^-' $(SCAN)/fault_$*/sim.log | head -12
+	@grep -q '^SCAN FAIL' $(SCAN)/fault_$*/sim.log && echo "Fault $* caught by the scan simulation."
+
+# ============================================================================
+# Own checks on the final database
+# ============================================================================
+
+# Floorplan and scan targets, clock insertion and skew per group, the scan
+# simulation with its shift-group map, and the shift IR drop on the
+# simulated shift activity against the sign-off power of the burst.
+.PHONY: check-final clock-skew
+check-final: build/final/bareilly_ceq.odb
+	FINAL=1 $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_final.log 2>&1 \
+	  || { grep -E 'FAIL|ERROR' $(LOGS)/check_final.log; exit 1; }
+	@tail -1 $(LOGS)/check_final.log
+
+clock-skew: build/final/bareilly_ceq_capture_slow.sdc
+	STAGE=final MODE=func $(OPENROAD) scripts/clock_skew.tcl > $(LOGS)/clock_skew.log 2>&1 \
+	  || { grep -E 'ERROR|failed' -A12 $(LOGS)/clock_skew.log; exit 1; }
+	@grep -E '^(clock|clk|axil_clk|CLOCK)' $(LOGS)/clock_skew.log
+
+checks: check-final clock-skew scan-map scan-sim scan-activity
+	$(MAKE) ir-shift IR_SHIFT_ACTIVITY=build/scan/shift_activity.vcd \
+	  IR_FUNC_ACTIVITY=build/signoff/bareilly_ceq/report.json
+	bash scripts/xcheck.sh

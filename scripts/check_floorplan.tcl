@@ -334,7 +334,12 @@ proc check_all {} {
 }
 
 if {![info exists check_floorplan_library]} {
-  load_checkpoint place
+  if {[info exists ::env(FINAL)]} {
+    read_libraries
+    read_db build/final/bareilly_ceq.odb
+  } else {
+    load_checkpoint place
+  }
   set failures [check_all]
   foreach failure $failures {
     puts "FAIL $failure"

@@ -20,7 +20,8 @@ set odb_file        [input IR_ODB build/final/bareilly_ceq.odb]
 set spef_file       [input IR_SPEF build/final/bareilly_ceq_slow.spef]
 set shift_activity  [input IR_SHIFT_ACTIVITY 0.5]
 set func_activity   [input IR_FUNC_ACTIVITY default]
-set activity_scope  [input IR_ACTIVITY_SCOPE bareilly_ceq_tb/dut]
+set shift_scope     [input IR_SHIFT_SCOPE scan_shift_tb/dut]
+set func_scope      [input IR_FUNC_SCOPE bareilly_ceq_tb/dut]
 set corner          [input IR_CORNER slow]
 set ir_dir          [input IR_DIR build/ir_shift]
 file mkdir $ir_dir
@@ -48,6 +49,10 @@ if {$spef_file ne "placement" && ![file exists $spef_file]} {
 }
 foreach activity [list $shift_activity $func_activity] {
   if {[is_standin $activity]} continue
+  if {[string match *report.json $activity]} {
+    if {![file exists $activity]} { lappend missing $activity }
+    continue
+  }
   if {![file exists $activity]} {
     lappend missing $activity
   } elseif {![regexp {\.(vcd|saif)(\.gz)?$} $activity]} {
@@ -85,7 +90,8 @@ proc load_parasitics {} {
 }
 
 proc load_activity {mode activity} {
-  global activity_scope min_annotated ir_dir
+  global shift_scope func_scope min_annotated ir_dir
+  set activity_scope [expr {$mode eq "shift" ? $shift_scope : $func_scope}]
   if {$activity eq "default"} {
     return "stand-in, default activity"
   }
@@ -143,14 +149,28 @@ if {[input IR_ONLY_POWER ""] eq "func"} {
   exit
 }
 
-file delete $ir_dir/func_power.txt
-set command [list openroad -exit -no_init -threads $threads [info script]]
-if {[catch {exec env IR_ONLY_POWER=func {*}$command >@ stdout 2>@ stderr} message]} {
-  utl::error IR 4 "Functional power run failed: $message"
+# A sign-off report gives the functional peak as measured there, on the
+# workload's burst window of the final netlist.
+if {[string match *report.json $func_activity]} {
+  package require json
+  set file [open $func_activity]
+  set report [json::json2dict [read $file]]
+  close $file
+  if {![dict exists $report figures power_mw]} {
+    utl::error IR 6 "$func_activity holds no power_mw figure."
+  }
+  set func_power [expr {[dict get $report figures power_mw] * 1e-3}]
+  set func_source "sign-off power check, [file dirname $func_activity]"
+} else {
+  file delete $ir_dir/func_power.txt
+  set command [list openroad -exit -no_init -threads $threads [info script]]
+  if {[catch {exec env IR_ONLY_POWER=func {*}$command >@ stdout 2>@ stderr} message]} {
+    utl::error IR 4 "Functional power run failed: $message"
+  }
+  set file [open $ir_dir/func_power.txt]
+  lassign [read $file] func_power func_source
+  close $file
 }
-set file [open $ir_dir/func_power.txt]
-lassign [read $file] func_power func_source
-close $file
 
 read_libraries
 read_db $odb_file
