@@ -8,25 +8,12 @@ source flow/settings_route.tcl
 load_checkpoint global_route
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
 
-detailed_route \
-  -bottom_routing_layer $min_route_layer \
-  -top_routing_layer $max_route_layer \
-  -droute_end_iter $route_end_iteration \
-  -output_drc $report_dir/route_drc.rpt \
-  -or_seed 1 \
-  -verbose 1
+# The router is the longest stage and scales with threads, so it gets twice
+# the flow's count.
+set_thread_count [expr {2 * $threads}]
 
-# ----------------------------------------------------------------------------
-# Antennas
-# ----------------------------------------------------------------------------
-
-# A violation left by the router gets a diode and an incremental route, for
-# a few rounds at most.
-for {set round 1} {$round <= 2} {incr round} {
-  set violations [check_antennas -report_file $report_dir/antenna_$round.rpt]
-  utl::report "Antenna round $round: $violations violating nets."
-  if {$violations == 0} break
-  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
+proc route {} {
+  global min_route_layer max_route_layer route_end_iteration report_dir
   detailed_route \
     -bottom_routing_layer $min_route_layer \
     -top_routing_layer $max_route_layer \
@@ -34,6 +21,21 @@ for {set round 1} {$round <= 2} {incr round} {
     -output_drc $report_dir/route_drc.rpt \
     -or_seed 1 \
     -verbose 1
+}
+route
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# One check of the routed nets, and one round of diodes and incremental
+# routing if it finds any. Each check of this design takes about half an
+# hour, so the result of that round is left to sign-off's antenna check.
+set violations [check_antennas -report_file $report_dir/antenna.rpt]
+utl::report "Antenna check after routing: $violations violating nets."
+if {$violations > 0} {
+  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
+  route
 }
 
 # ----------------------------------------------------------------------------
