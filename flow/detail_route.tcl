@@ -24,19 +24,9 @@ proc route {} {
 }
 route
 
-# ----------------------------------------------------------------------------
-# Antennas
-# ----------------------------------------------------------------------------
-
-# One check of the routed nets, and one round of diodes and incremental
-# routing if it finds any. Each check of this design takes about half an
-# hour, so the result of that round is left to sign-off's antenna check.
-set violations [check_antennas -report_file $report_dir/antenna.rpt]
-utl::report "Antenna check after routing: $violations violating nets."
-if {$violations > 0} {
-  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
-  route
-}
+# Antennas are repaired after global routing. A check of the routed nets
+# takes about half an hour on one core in this design, so the routed result
+# is left to the sign-off antenna check.
 
 # ----------------------------------------------------------------------------
 # Fill cells
