@@ -617,3 +617,74 @@ Run P1 (``runs/``) placed 1,014,382 um2 of cells and 937,964 um2 of macros.
 At 54% utilization this gives a core of 2,405 x 1,504 um (1.6 to 1, long
 side west to east) and a die of 2,425 x 1,524 um with a 10 um margin. The
 outline is fixed from the synthesized area at RTL freeze.
+
+14 Clock trees and test timing
+==============================
+
+14.1 Trees
+----------
+
+Each group has one clock tree, which starts at its clock mux and so carries
+``clk`` in functional mode and the group's gated ``test_clk`` in both test
+modes. The register file's branch starts at its own mux on ``axil_clk``.
+Leaf clusters hold at most eight sinks, because the kit's fanout limit of
+eight binds clock nets too, and tree buffers stand at most 100 um apart.
+``test_clk`` itself reaches only the four group gates, the shift phase
+counter and the test reset synchronizer, and is buffered, not balanced.
+
+The tree builder matches the macros to the registers with strings of
+delay buffers. Each macro's clock pin is then moved up its string to the
+last buffer that lies at least 0.5 ns ahead of the registers' mean arrival
+at the slow corner. That lead is added to the 1.01 ns that section 13.1
+leaves for the read path, and it also serves the hold of the address and
+data inputs, whose capture edge comes early.
+
+14.2 Scan port timing
+---------------------
+
+Chains ``2g`` and ``2g + 1`` lie in group ``g``, so the tester drives and
+strobes them at that group's pulse. In shift, their port budgets count from
+the mean clock arrival of the generated clock ``shift_g<g>``, not from the
+raw test clock, which arrives about 3 ns earlier than the group trees. In
+capture each group gate carries a copy of ``test_clk`` (``capture_g0`` to
+``capture_g3``). Only the selected group pulses in a capture cycle, so a
+path between two groups never launches and captures on one edge, and its
+hold check is cut while its setup stays checked at 10 ns.
+
+``test_rst_n`` is held high through every pattern, so the test reset
+synchronizer does not change while the groups shift or capture. Its hold
+race with the group trees is cut in both test modes, and its setup stays
+checked.
+
+15 Power grid
+=============
+
+Each rail enters through the five TopMetal1 pins under the chip's taps. At
+257 mW, the peak estimated at placement with default activity, each rail
+carries 238 mA at 1.08 V, about 48 mA per tap. The east third of the die
+draws nearly half of it, 400 to 600 um from the nearest taps. The 2% limit
+at 1.25 times the peak leaves 1.6% at the peak, and the grid is sized for
+1.4% (15 mV).
+
+The grid is built from the layers below.
+
+==================  ============================  ===============  ===============
+Layer               Straps per net                Pitch            Role
+==================  ============================  ===============  ===============
+TopMetal1 trunk     80 um under each tap, edge    at each tap      tap to die
+                    to edge
+TopMetal1 column    10 um, north to south         50.53 um         north to south
+Metal5              6 um, east to west            30.24 um         east to west
+Metal4              1 um, north to south          12.63 um         Metal5 to rails
+Metal1 rails        0.44 um                       row pitch        cells
+==================  ============================  ===============  ===============
+
+Metal5 sets most of the remaining drop, because it carries the current east
+and west away from the tap columns. The Metal4 pitch matters as much,
+because each Metal4 crossing is where Metal5 meets the rails. With Metal4
+only under the TopMetal1 columns, 101 um apart, the rails carried the
+current sideways and the drop reached 12%. The SRAMs' upright Metal4 supply
+pins are crossed by 4 um Metal5 straps at a 20 um pitch that meet
+TopMetal1 above. Fed only at the ten tap pins, with the kit's resistances,
+the placed design drops 13.5 mV (1.25%) on VDD and 11.5 mV (1.06%) on VSS
+at 257 mW (estimate, placement parasitics and default activity).

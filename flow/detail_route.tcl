@@ -1,6 +1,6 @@
 # ============================================================================
 # detail_route.tcl
-# Detailed routing, antenna rounds and fill cells
+# Detailed routing and fill cells
 # ============================================================================
 
 source flow/common.tcl
@@ -12,17 +12,13 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_l
 # the flow's count.
 set_thread_count [expr {2 * $threads}]
 
-proc route {} {
-  global min_route_layer max_route_layer route_end_iteration report_dir
-  detailed_route \
-    -bottom_routing_layer $min_route_layer \
-    -top_routing_layer $max_route_layer \
-    -droute_end_iter $route_end_iteration \
-    -output_drc $report_dir/route_drc.rpt \
-    -or_seed 1 \
-    -verbose 1
-}
-route
+detailed_route \
+  -bottom_routing_layer $min_route_layer \
+  -top_routing_layer $max_route_layer \
+  -droute_end_iter $route_end_iteration \
+  -output_drc $report_dir/route_drc.rpt \
+  -or_seed 1 \
+  -verbose 1
 
 # Antennas are repaired after global routing. A check of the routed nets
 # takes about half an hour on one core in this design, so the routed result
