@@ -257,12 +257,14 @@ module bareilly_ceq_tb;
   // Outputs after the latest edge are held in reset when the pin was sampled
   // low at the two edges before it. The edge on which a reset ends is left
   // out, because a ready driven from the synchronizer may rise just before it.
+  // The first two edges have no such samples, and the synchronizer of a
+  // random start holds any level until the reset takes effect at edge 3.
   function automatic bit core_reset_active();
-    return core_reset_samples[2:1] == 2'b00;
+    return edge_count >= 3 && core_reset_samples[2:1] == 2'b00;
   endfunction
 
   function automatic bit axil_reset_active();
-    return axil_reset_samples[2:1] == 2'b00;
+    return axil_edge_count >= 3 && axil_reset_samples[2:1] == 2'b00;
   endfunction
 
   task automatic wait_edges(int count);
