@@ -13,8 +13,6 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_l
 set_thread_count [expr {2 * $threads}]
 
 detailed_route \
-  -bottom_routing_layer $min_route_layer \
-  -top_routing_layer $max_route_layer \
   -droute_end_iter $route_end_iteration \
   -output_drc $report_dir/route_drc.rpt \
   -or_seed 1 \
