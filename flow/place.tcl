@@ -65,8 +65,13 @@ utl::report "Placed $ties tie cells for their loads."
 # Repair
 # ----------------------------------------------------------------------------
 
+# scan_en reaches every scan flop and clock gate. Functional mode holds it
+# by case analysis, and repair skips a held net, so the hold is lifted
+# while the net gets its buffer tree.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement
 estimate_parasitics -placement
