@@ -4,6 +4,7 @@
 # ============================================================================
 
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -56,11 +57,15 @@ result.create_cell(top).copy_tree(layout.cell(top))
 # Checks and output
 # ----------------------------------------------------------------------------
 
+# The kit's SRAM layouts hold a few bit-cell corner, edge and tap cells that
+# are empty in the kit's own GDS.
+empty_in_kit = re.compile(r"RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)$")
+
 errors = 0
 for cell in result.each_cell():
     if cell.name == top:
         continue
-    if cell.is_empty():
+    if cell.is_empty() and not empty_in_kit.match(cell.name):
         print(f"ERROR: cell {cell.name} has no layout")
         errors += 1
     if cell.parent_cells() == 0:
