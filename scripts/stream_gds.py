@@ -74,6 +74,6 @@ for cell in result.each_cell():
 if errors:
     sys.exit(1)
 
-result.write("build/final/bareilly_ceq.gds.tmp")
-os.replace("build/final/bareilly_ceq.gds.tmp", "build/final/bareilly_ceq.gds")
+result.write("build/final/bareilly_ceq.tmp.gds")
+os.replace("build/final/bareilly_ceq.tmp.gds", "build/final/bareilly_ceq.gds")
 print(f"Wrote build/final/bareilly_ceq.gds with {result.cells()} cells")
