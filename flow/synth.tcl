@@ -28,9 +28,52 @@ hierarchy -check -top $top
 # Generic synthesis
 # ----------------------------------------------------------------------------
 
+# Yosys synth step by step, so that every RTL register stays a flip-flop of
+# its own name and encoding for the proof against the RTL. FSM recoding, ROM
+# read ports that absorb flip-flops and merged twin flip-flops each broke
+# that pairing, so all three are left out.
+proc opt_apart {args} {
+  set expr_args [lsearch -all -inline -exact $args -full]
+  set dff_args  [lsearch -all -inline -regexp $args {^-nos?dffe?$}]
+  opt_expr {*}$expr_args
+  opt_merge -nomux -keepdc
+  foreach pass {1 2 3} {
+    opt_muxtree
+    opt_reduce {*}$expr_args
+    opt_merge -keepdc
+    opt_dff {*}$dff_args
+    opt_clean
+    opt_expr {*}$expr_args
+  }
+}
+
+# Coarse
+yosys proc
+check
+flatten
+opt_expr
+opt_clean
+check
+opt_apart -nodffe -nosdff
+opt_apart
+wreduce
+peepopt
+opt_clean
+booth
+alumacc
+share
+opt_apart
+memory -nomap -nordff
+opt_clean
+
+# Fine
 set adder_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -top $top -flatten -booth -extra-map $adder_map -run :fine
-synth -top $top -flatten -booth -extra-map $adder_map -noabc -run fine:check
+opt_apart -full
+memory_map
+opt_apart -full
+techmap -map +/techmap.v -map $adder_map
+opt_apart
+check
 chformal -remove
 opt_clean -purge
 

@@ -434,9 +434,16 @@ module ceq_combiner
 
   // Seed, twist and the recoded remainder r = gn[17:10], negated for the
   // subtraction
+  // Every seed has bit 15 set and every twist bit 14, so those bits are not
+  // stored.
+  logic [14:0] s36_seed_low;
+  logic [13:0] s36_twist_low;
   logic [15:0] s36_seed;
   logic [14:0] s36_twist;
   logic [14:0] s36_digits;
+
+  assign s36_seed  = {1'b1, s36_seed_low};
+  assign s36_twist = {1'b1, s36_twist_low};
 
   // Newton step on one multiplier. Its first pass, registered at t+37, forms
   // q - 2^31 = 256 twist - r y0 and recodes delta = (q >> 15) - 2^16. Its
@@ -448,8 +455,8 @@ module ceq_combiner
 
   always_ff @(posedge clk) begin
     if (valid[35]) begin
-      s36_seed  <= SEED[s35_normal[14:8]];
-      s36_twist <= TWIST[s35_normal[14:8]];
+      s36_seed_low  <= SEED[s35_normal[14:8]][14:0];
+      s36_twist_low <= TWIST[s35_normal[14:8]][13:0];
     end
     if (valid[36]) begin
       s36_digits <= 15'(booth_digits(29'($signed(newton[24:15]))));

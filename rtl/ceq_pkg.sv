@@ -41,15 +41,6 @@ package ceq_pkg;
     logic [15:0] tap_threshold;
   } settings_t;
 
-  // Carriers per symbol, by mode
-  function automatic logic [12:0] carriers_of(input logic [1:0] mode);
-    case (mode)
-      2'd1:    carriers_of = 13'd1405;
-      2'd2:    carriers_of = 13'd2809;
-      default: carriers_of = 13'd5617;
-    endcase
-  endfunction
-
   // Last grid index, by mode
   function automatic logic [10:0] grid_last_of(input logic [1:0] mode);
     case (mode)

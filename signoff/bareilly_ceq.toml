@@ -122,11 +122,6 @@ text   = ["bist_mismatch != 10'd0"]
 reason = "a read that differs needs a faulty macro, and the macro models return every background that the march wrote"
 
 [[coverage.exclude]]
-module = "ceq_pkg"
-text   = ["function automatic logic [12:0] carriers_of", "carriers_of = 13'd2809", "carriers_of = 13'd5617"]
-reason = "no module calls carriers_of, because each one keeps the carrier counts of its own mode table"
-
-[[coverage.exclude]]
 module = "ceq_transform"
 text   = ["default: exponent_of = '0;"]
 reason = "every twiddle event names butterfly output 1, 2 or 3, because output 0 bypasses the product unit"

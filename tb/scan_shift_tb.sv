@@ -184,6 +184,16 @@ module scan_shift_tb;
     check_shift();
   endtask
 
+  // The test constraints cut hold from the test reset synchronizer to the
+  // groups, which holds only while its output stays high through every
+  // shift and capture pulse.
+  bit test_reset_released;
+  always @(posedge test_clk) begin
+    if (test_reset_released && dut.\u_clock_reset.test_rst_n_synced  !== 1'b1) begin
+      report("test reset synchronizer output is not high during a pattern");
+    end
+  end
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
@@ -211,6 +221,7 @@ module scan_shift_tb;
     repeat (4) period();
     test_rst_n = 1'b1;
     repeat (3) period();
+    test_reset_released = 1'b1;
 
     // Shift
     scan_en = 1'b1;
