@@ -18,7 +18,7 @@ MODES     := func shift capture
 export RTL_FILES
 export INTERP_TAPS
 
-.PHONY: all synth floorplan scan pdn global_place stitch place cts hold global_route detail_route final gds views \
+.PHONY: all synth floorplan scan pdn global_place stitch place cts hold global_route detail_route eco final gds views \
         signoff early ir ir-shift check-floorplan checks ci clean FORCE
 all: gds views
 
@@ -47,7 +47,8 @@ $(KEYS)/hold_shift:   $(KEYS)/cts flow/hold.tcl constraints/shift.sdc FORCE ; $(
 $(KEYS)/hold_capture: $(KEYS)/hold_shift constraints/capture.sdc FORCE ; $(key)
 $(KEYS)/global_route: $(KEYS)/hold_capture flow/global_route.tcl FORCE ; $(key)
 $(KEYS)/detail_route: $(KEYS)/global_route flow/detail_route.tcl FORCE ; $(key)
-$(KEYS)/final:        $(KEYS)/detail_route flow/final.tcl FORCE ; $(key)
+$(KEYS)/eco:          $(KEYS)/detail_route flow/eco.tcl constraints/func.sdc FORCE ; $(key)
+$(KEYS)/final:        $(KEYS)/eco flow/final.tcl FORCE ; $(key)
 $(KEYS)/gds:          $(KEYS)/final scripts/stream_gds.py FORCE ; $(key)
 $(KEYS)/views:        $(KEYS)/final flow/views.tcl FORCE ; $(key)
 
@@ -130,8 +131,14 @@ detail_route: $(FLOW)/detail_route.odb
 $(FLOW)/detail_route.odb: $(KEYS)/detail_route $(FLOW)/global_route.odb
 	$(OPENROAD) flow/detail_route.tcl > $(LOGS)/detail_route.log 2>&1 || (tail -20 $(LOGS)/detail_route.log; exit 1)
 
+# Repair on the routed database with extracted parasitics, then an
+# incremental route of the nets it touched.
+eco: $(FLOW)/eco.odb
+$(FLOW)/eco.odb: $(KEYS)/eco $(FLOW)/detail_route.odb
+	$(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || (tail -20 $(LOGS)/eco.log; exit 1)
+
 final: build/final/bareilly_ceq.odb
-build/final/bareilly_ceq.odb: $(KEYS)/final $(FLOW)/detail_route.odb
+build/final/bareilly_ceq.odb: $(KEYS)/final $(FLOW)/eco.odb
 	$(OPENROAD) flow/final.tcl > $(LOGS)/final.log 2>&1 || (tail -20 $(LOGS)/final.log; exit 1)
 
 gds: build/final/bareilly_ceq.gds

@@ -1,0 +1,98 @@
+# ============================================================================
+# eco.tcl
+# Repair on the routed database with extracted parasitics
+# ============================================================================
+
+source flow/common.tcl
+source flow/settings_route.tcl
+load_checkpoint detail_route
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
+set_dont_use $place_dont_use
+set_thread_count [expr {2 * $threads}]
+
+# ----------------------------------------------------------------------------
+# Parasitics of the routed wires
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_mode func
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $build_dir/eco_before.spef
+read_spef $build_dir/eco_before.spef
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+set before [dict create]
+foreach inst [[block] getInsts] {
+  dict set before [$inst getName] [$inst getLocation]
+}
+
+remove_fillers
+global_route -start_incremental
+set eco_setup_margin 0.05
+
+# scan_en is held by case analysis in functional mode, so the hold is lifted
+# while repair gives its 8,140 loads a buffer tree.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $eco_setup_margin -max_utilization 75 -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin -max_utilization 75
+detailed_placement
+
+# Wires of every net whose cells moved or were added are removed, so that
+# the router takes them again.
+set touched {}
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::report "Rerouting [dict size $touched] nets."
+
+global_route -end_incremental
+detailed_route \
+  -droute_end_iter $route_end_iteration \
+  -output_drc $report_dir/eco_drc.rpt \
+  -or_seed 1 \
+  -verbose 1
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+if {[repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin]} {
+  detailed_route \
+    -droute_end_iter $route_end_iteration \
+    -output_drc $report_dir/eco_drc.rpt \
+    -or_seed 1 \
+    -verbose 1
+}
+
+# ----------------------------------------------------------------------------
+# Fill and checks
+# ----------------------------------------------------------------------------
+
+filler_placement $fill_cells
+check_placement -verbose
+connect_supplies
+check_supplies
+utl::report "Instances after the ECO: [llength [[block] getInsts]]"
+
+save_checkpoint eco
