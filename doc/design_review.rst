@@ -48,8 +48,9 @@ testbench; the others are flow and sign-off runs recorded in ``runs/``.
      - high
      - Capture pulses only the group that ``test_group`` selects
        (specification, section 11).
-     - ``+test=testclk`` at RTL; scan simulation on the final netlist in the
-       first full pass.
+     - ``+test=testclk`` at RTL; ``make scan-sim`` on the netlist of the
+       routed database counts every flop's clock edges in each capture and
+       finds none outside the selected group (run F1).
    * - R4
      - ``mbist_start`` during a burst lets the march take the banks, and
        LLRs continue from banks that hold the march pattern.
@@ -64,8 +65,9 @@ testbench; the others are flow and sign-off runs recorded in ``runs/``.
      - The integration notes require alignment within 0.4 ns, and every SDC
        sets early and late source latency of -0.4 and +0.4 ns on
        ``axil_clk``.
-     - SDC in every mode now; sign-off timing at both corners in the first
-       full pass.
+     - ``axil_clk`` exists only in ``func``, whose SDC carries the latency;
+       the test modes put ``test_clk`` on every root. Sign-off ``slack`` in
+       ``func`` at the slow and fast corners, run F1.
    * - R6
      - Back to back, the tail of symbol n is still in the pipeline when
        symbol n+1 loads its settings, so a modulation change demaps it with
@@ -102,7 +104,9 @@ testbench; the others are flow and sign-off runs recorded in ``runs/``.
      - medium
      - The power window is the burst peak with the 1.6% limit, and the
        shift case is scaled to the same power.
-     - Sign-off ``ir`` and the shift IR script in the first full pass.
+     - Sign-off ``power`` and ``ir`` with the window on the workload's
+       burst (``burst_start_ns`` to ``burst_end_ns``), and ``make ir-shift``
+       on the simulated shift activity, run F1.
    * - R11
      - The cell estimate left out about 4,000 fanout, clock and hold
        buffers.

@@ -238,14 +238,15 @@ proc check_layers {} {
 # ----------------------------------------------------------------------------
 
 # Each chain is walked from scan_in through SCD and Q to scan_out, across
-# the buffers that repair put on the way. It must stay in one group, and
-# every flop of a group must be on one of its chains.
+# the buffers and hold delay cells that repair put on the way. It must stay
+# in one group, and every flop of a group must be on one of its chains.
 proc buffered_nets {net} {
   set nets [list $net]
   for {set i 0} {$i < [llength $nets]} {incr i} {
     foreach iterm [[lindex $nets $i] getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set master [[$inst getMaster] getName]
+      if {[$iterm isInputSignal] && ([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master])} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal]} {
             lappend nets [$output getNet]
