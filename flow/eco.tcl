@@ -30,7 +30,7 @@ report_worst_slack -min -digits 3
 
 set before [dict create]
 foreach inst [[block] getInsts] {
-  dict set before [$inst getName] [$inst getLocation]
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
 remove_fillers
@@ -46,12 +46,14 @@ repair_timing -setup -setup_margin $eco_setup_margin -max_utilization 75 -skip_l
 repair_timing -hold -hold_margin $hold_margin -max_utilization 75
 detailed_placement
 
-# Wires of every net whose cells moved or were added are removed, so that
-# the router takes them again.
+# Wires of every net whose cells moved, were resized or were added are
+# removed, so that the router takes them again. A resized cell's pins move
+# under the old wire ends otherwise.
 set touched {}
 foreach inst [[block] getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} continue
+  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
