@@ -42,7 +42,11 @@ set eco_setup_margin 0.05
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $eco_setup_margin -max_utilization 75 -skip_last_gasp
+# Pin swaps and buffer removal change connections without moving a cell,
+# which the reroute below would not see, so this repair only sizes, clones
+# and buffers.
+repair_timing -setup -setup_margin $eco_setup_margin -max_utilization 75 -skip_last_gasp \
+  -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -max_utilization 75
 detailed_placement
 
