@@ -65,6 +65,14 @@ foreach inst [[block] getInsts] {
     }
   }
 }
+# Port nets are taken again as well, because the router can leave a
+# diagonal pin-access segment at a port that it cannot read back.
+foreach bterm [[block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    dict set touched [$net getName] $net
+  }
+}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
