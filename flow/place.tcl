@@ -73,6 +73,10 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports scan_en]
 
+# Every switching port gets a buffer of its own at the pin. Ports held by
+# case analysis are skipped by buffer_ports and are static in each mode.
+buffer_ports -inputs -outputs
+
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -max_utilization 70 -skip_last_gasp
