@@ -57,8 +57,8 @@ with its owner.
 4 Hand-off views
 ================
 
-The views handed to the chip are built by ``make handoff`` and are listed
-below.
+The views handed to the chip are built in ``build/final`` and
+``build/scan`` by ``make gds views scan-map`` and are listed below.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -67,18 +67,24 @@ below.
    * - View
      - Contents
    * - GDS
-     - The routed and filled block, with the SRAM macros as the kit's cells
+     - ``bareilly_ceq.gds``, the routed and filled block, with the SRAM
+       macros as the kit's cells
    * - LEF
-     - The block's abstract, pins and obstructions on Metal1 to TopMetal1
+     - ``bareilly_ceq.lef``, the block's abstract, pins and obstructions on
+       Metal1 to TopMetal1
    * - Liberty
-     - Timing models at the slow, typical and fast corners, each written in
-       a session with that corner alone
+     - ``bareilly_ceq_<corner>.lib`` in functional mode at the slow,
+       typical and fast corners, each written in a session with that corner
+       alone
    * - Netlist
-     - The final Verilog netlist
+     - ``bareilly_ceq.v``, the final Verilog netlist without fill cells
    * - SPEF
-     - Parasitics at the slow and fast corners
+     - ``bareilly_ceq_<corner>.spef`` at the slow, typical and fast
+       corners, from the platform's single extraction model
    * - SDC
-     - The constraints of each mode
+     - ``bareilly_ceq_func_<corner>.sdc`` at each corner and the shift
+       and capture constraints at the slow corner, as read on the final
+       database
    * - Shift-group map
-     - Each scan flip-flop with its group, chain and position, and the
-       group pulse order
+     - ``shift_group_map.csv``, each scan flip-flop with its group, chain
+       and position, and the group pulse order

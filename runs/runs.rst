@@ -5,10 +5,12 @@ Bareilly-CEQ runs
 1 Run table
 ===========
 
-Each run that reached a stage of the flow is listed below. Slack is the
-worst setup slack at the slow corner in ``func`` with ideal clocks, 5%
-derates and 0.25 ns uncertainty; hold, overflow and DRC figures come only
-from later stages, so they are blank here.
+Each run that reached a stage of the flow is listed below. Up to placement,
+slack is the worst setup slack at the slow corner in ``func`` with ideal
+clocks, 5% derates and 0.25 ns uncertainty. From the clock tree on clocks
+are propagated; run C1's figures use placement parasitics, and run F1's are
+sign-off's worst setup and hold over all modes and corners with extracted
+parasitics. Overflow is the global router's, DRC the sign-off markers.
 
 =====  ========================================  ==========  =========  =====  ====  ========  ===  =========  ===============
 Run    RTL                                       Stage       WNS (ns)   TNS    Hold  Overflow  DRC  Instances  Cell area (um2)
@@ -18,6 +20,10 @@ T2     first full RTL, 4 and 8 taps              synthesis   --         --     -
                                                                                                     92,930     1,223,975
 P0     first full RTL, 6 taps                    placement   +0.047     0      --    --        --   94,015     --
 P1     shared back end and transform, 4 taps     placement   +0.024     0      --    --        --   68,873     1,014,382
+C1     P1 with clock trees and test-mode hold    hold        -0.961     -11.9  +0.014 --       --   73,117     --
+G1     C1, global route                          global      --         --     --    0        --   73,117     --
+                                                 route
+F1     pre-freeze RTL, new grid, make signoff    sign-off    -1.634     --     -0.060 0       0    73,015     1,147,717
 =====  ========================================  ==========  =========  =====  ====  ========  ===  =========  ===============
 
 2 Records
@@ -25,12 +31,19 @@ P1     shared back end and transform, 4 taps     placement   +0.024     0      -
 
 - ``p1_placement.rst``: size, timing and IR drop of the first placement on
   the shared-datapath RTL.
+- ``c1_clock_tree.rst``: the first clock tree and test-mode hold repair,
+  and the constraint faults they showed.
+- ``g1_global_route.rst``: the first global route and the cost of antenna
+  repair.
+- ``f1_first_pass.rst``: the first full pass to GDS and the whole sign-off
+  run.
 
 3 Function checks
 =================
 
-The last sign-off run of the function checks on the landed RTL passed as
-below.
+The function checks of the frozen RTL were run with ``signoff run --only
+design,bench,mutants,coverage`` and, on its synthesized netlist,
+``--only equiv,rtl,size``.
 
 =========  ===========================================================
 Check      Result
@@ -38,6 +51,10 @@ Check      Result
 design     14 of 14 items
 bench      12 runs, every beat bit-exact, ``symbol_cycles`` 11,234,
            ``ir_cycles`` 8,600, latency 48, spread 0
+coverage   99.92% of lines, 99.82% of branches
 mutants    27 of 30 over all modules (one more proved equivalent), 16 of
            20 in control logic
+equiv      6 of 6 items
+rtl        7 of 7 items; 221 of 26,205 points rest on random cycles
+size       63,841 synthesized cells
 =========  ===========================================================

@@ -9,70 +9,100 @@ on IHP SG13G2 at 120 MHz with ten single-port SRAM macros.
 
 ![Placed block](doc/images/layout_placed.png)
 
-The picture shows the placed block of run P1 (pilot banks in the west,
-work banks beside them, logic in the centre and east; power straps on top).
+The picture shows the placed block of the frozen RTL: pilot banks in the
+west corners, work banks beside them on the north and south edges, logic in
+the centre and east, and the power grid on top.
+
+**The design is not signed off.** The first full pass (run F1 in
+`runs/runs.rst`) ended with SIGNOFF FAIL; every open item is listed in
+`signoff/pending` with its figure.
 
 ## Targets and results
 
-The figures below come from commit "Add constraints by mode, the
-Yosys/OpenROAD flow through placement" and the later RTL commits up to the
-one that adds this table. Runs are described in `runs/runs.rst`. Figures at
-placement use ideal clocks and estimated wires.
+Figures come from the whole sign-off run of run F1 (`make signoff` in a
+clean clone of commit "Give the router its layers by set_routing_layers
+only", with the GDS fixes of the two commits after it; RTL before the
+freeze), unless the last column names another run. Sign-off timing uses
+extracted parasitics, 5% derates and the uncertainties of the
+specification.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Symbol of both branches, mode 3 | at most 11,234 cycles | 11,234 | bench, `+test=workload` |
 | Both impulse responses | within a symbol (plan 9,000) | 8,600 cycles | bench, `FIGURE ir_cycles` |
-| Carrier-to-LLR latency | at most 52, fixed | 48, spread 0 | bench, every beat of 11 runs |
+| Carrier-to-LLR latency | at most 52, fixed | 48, spread 0 | bench, every beat of every run |
 | Bit-exact against the model | every beat | 8 vector sets, every beat | bench |
-| RTL coverage over all runs | 90% of lines and of branches | 99.92% of lines, 99.82% of branches | `--only coverage` |
-| Setup, slow corner, func, placed | within 5% of 8.333 ns | +0.024 ns WNS | P1 |
-| Setup, slow corner, shift / capture, placed | met | +2.19 / +1.69 ns | P1 |
-| Placed instances | about 33,000 | 68,873 | P1 (not met, see below) |
-| Utilization | 54% | 54.0% at floorplan, 55.6% placed, die 2,425 x 1,524 um | P1 |
-| Static IR drop | 2% at 1.25 x peak (1.6% at the peak) | 5.1% at 257 mW (tool default activity) | P1 (not met) |
-| Mutants caught | 85% of 30 / 70% of 20 | 27 of 30 (1 more proved equivalent) / 16 of 20 | CI, `--only design,bench,mutants` |
-| Hold, routing, DRC, LVS, sign-off timing | pass | not run yet | |
+| Gate-level runs, synthesized and final netlist | every run from 4 starts | 24 of 24 | sign-off `gatesim` |
+| Memory BIST on the final netlist | passes | passes | sign-off `gatesim`, `+test=mbist` |
+| RTL coverage over all runs | 90% of lines and of branches | 99.92% / 99.82% | sign-off `coverage` |
+| Mutants caught | 26 of 30 / 14 of 20 | 27 of 30 / 16 of 20 | sign-off `mutants` |
+| Setup, slow corner, 3 modes | met | -1.29 ns func, -1.15 ns shift, -1.63 ns capture (not met) | sign-off `slack` |
+| Hold, fast corner, 3 modes | met | -0.060 ns func, -0.025 ns shift and capture (not met) | sign-off `slack` |
+| Static IR drop, functional burst | 1.6% at the burst peak | 0.18% (2.2 mV) at 93.8 mW | sign-off `ir` |
+| Static IR drop, shift | 2% at 1.25 x the larger peak | 0.24% (2.6 mV) at 117.3 mW | `make ir-shift`, F1 |
+| Burst and shift peaks | stated | 93.8 mW burst, 39.1 mW shift | sign-off `power`, `make ir-shift`, F1 |
+| DRC, LVS, routing | clean | 0 DRC markers, LVS clean, 0 router violations | sign-off `drc`, `lvs`, `routing` |
+| Antennas | none | 47 nets over the ratio (not met) | sign-off `antenna` |
+| Utilization | 54% at the floorplan | 54.0% at the floorplan, 57.8% routed | F1 |
+| Placed instances | about 33,000 | 73,015 (not met) | F1 |
 
-## What is open
+## Project's own checks
 
-- **Size.** The full-size RTL synthesizes to 62,573 cells at `INTERP_TAPS`
-  = 4 and places 68,873 instances, twice the planned 33,000. The plan's
-  unit estimates assumed far smaller arithmetic than the specified
-  bit-exact datapath needs (transform 15,100 cells against 7,500, each
-  interpolator about 12,000 against 4,000, combiner 14,000 against 5,000).
-  The back end and the transform already share their multipliers over the
-  cycles each carrier has. Nothing was padded or cut.
-- **IR drop.** The grid fed from the five taps per rail drops 5.1% at the
-  tool's default activity. The drop at the workload's activity and a
-  re-sized grid are the next work.
-- **Sign-off.** Clock tree, routing, GDS and the whole `signoff run` are the
-  first full pass and have not been run. The design is not signed off.
-- The CI sign-off run (`lock,design,bench,mutants`) passes with nothing
-  pending; every later check is still to be run.
+Each was run on run F1's final database and each has been seen to fail on
+a bad input, as noted.
+
+| Check | Command | Result on F1 | Seen failing on |
+|---|---|---|---|
+| Scan shift through all eight chains, group pulses in turn, capture of one group | `make scan-sim` | SCAN PASS, 2,324 pulses a group, chains of 704 to 1,162 flops | a swapped chain, a capture gate fault, a mid-pattern test reset |
+| Shift-group map (hand-off view) | `make scan-map` | 8,028 flops on 8 chains, equal to the stitch report | a swapped chain |
+| Shift IR drop, both peaks stated | `make ir-shift` | 0.24% on VDD and VSS | the old grid (2.4% and 2.7%), a missing activity file |
+| Clock insertion and skew per clock and group | `make clock-skew` | clk 3.02 ns mean, 0.58 ns spread at slow; macros 0.63 ns ahead | the tree without early macro taps |
+| Floorplan, pins, layers and chains | `make check-final` | targets met | its own fault test (`make check-floorplan`) |
+| Four-state reset simulation | `bash scripts/xcheck.sh` | 357 cycles, no unknown control output | earlier session, recorded in `runs/` |
+
+## RTL freeze
+
+The RTL is frozen at the commit "Keep every RTL register's name and
+encoding through synthesis; drop two constant bits". Synthesized at that
+commit the block has 63,841 cells with 903,903 um2 of cell area and ten
+macros with 937,964 um2. At 54% utilization and 1.6 to 1 that gives a core
+of 2,336 x 1,460 um and, with the 10 um margin, a die of about 2,356 x
+1,480 um. After the freeze an RTL change needs a reason from a report, a
+review or a failing test, named in its commit message.
+
+Run F1 was made on the RTL before the freeze. The frozen RTL and
+the synthesis change that comes with it have passed design, bench,
+coverage, mutants, equiv and rtl on the synthesized netlist, and placement
+with early sign-off, but have not yet been taken to GDS.
 
 ## Using the repository
 
 The tools are those installed on the machine: Yosys with `read_slang`,
-OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with numpy and
-pytest, and the sign-off command `signoff`, which is the project's
-sign-off; only its verdict SIGNOFF PASS counts as signed off.
+OpenROAD, Verilator, Icarus Verilog, KLayout with its Python module, Python
+3 with numpy and pytest, and the sign-off command `signoff`, which is the
+project's sign-off; only its verdict SIGNOFF PASS counts as signed off.
 
 | Command | Purpose |
 |---|---|
 | `make ci` | the test command that CI calls (`.ci/run`) |
-| `make place` | synthesis, floorplan, scan, power grid, placement, each stage rebuilt when its inputs' content changes |
+| `make place` | synthesis, floorplan, scan, power grid and placement |
+| `make gds` | clock trees, test-mode hold, routing, ECO, final database and GDS |
+| `make views` | LEF, Liberty, SPEF, netlist and SDC for each corner and mode |
+| `make signoff` | the whole `signoff run`, then the views and the own checks |
+| `make checks` | the project's own checks on the final database |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | floorplan and scan targets, with the check's own fault test |
-| `make ir` | static IR drop from the five taps per rail |
 | `python3 model/gen_cases.py` | regenerates the test vectors in `tests/cases` |
 
-`build/` holds every result and is rebuilt from the committed files.
+Each stage is rebuilt when the content of its inputs changes. `build/`
+holds every result and is rebuilt from the committed files.
 
 ## Documents
 
 - `doc/specification.rst`: the datasheet, with the bit-exact signal
-  processing, pipeline, memories and clock structure.
+  processing, pipeline, memories, clock trees and power grid.
 - `doc/interface.rst`: ports, registers, ordering rules and resets.
 - `doc/integration.rst`: conditions on the chip and hand-off views.
 - `doc/design_review.rst`: faults found in the plan and what covers them.
+- `runs/runs.rst`: the table of runs and the records of those that decided
+  something.
