@@ -65,12 +65,21 @@ foreach inst [[block] getInsts] {
     }
   }
 }
-# Port nets are taken again as well, because the router can leave a
-# diagonal pin-access segment at a port that it cannot read back.
+# Nets on ports and macro pins are taken again as well, because the router
+# leaves diagonal pin-access segments there that it cannot read back.
 foreach bterm [[block] getBTerms] {
   set net [$bterm getNet]
   if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
     dict set touched [$net getName] $net
+  }
+}
+foreach inst [[block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
   }
 }
 dict for {name net} $touched {
