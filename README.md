@@ -21,8 +21,8 @@ the centre and east, and the power grid on top.
 
 Figures come from the whole sign-off run of run F1 (`make signoff` in a
 clean clone of commit "Give the router its layers by set_routing_layers
-only", with the GDS fixes of the two commits after it; RTL before the
-freeze), unless the last column names another run. Sign-off timing uses
+only", with the two later fixes to GDS streaming; RTL before the freeze),
+unless the last column names another run. Sign-off timing uses
 extracted parasitics, 5% derates and the uncertainties of the
 specification.
 
