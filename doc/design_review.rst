@@ -1,6 +1,6 @@
-=========================
+==========================
 Bareilly-CEQ design review
-=========================
+==========================
 
 1 Findings
 ==========

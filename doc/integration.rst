@@ -1,6 +1,6 @@
-=============================
+==============================
 Bareilly-CEQ integration notes
-=============================
+==============================
 
 1 Placement in the chip
 =======================

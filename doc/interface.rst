@@ -1,6 +1,6 @@
-===================================
+====================================
 Bareilly-CEQ interface specification
-===================================
+====================================
 
 1 Ports
 =======
@@ -155,7 +155,7 @@ Offset   Register         Kind  Fields
 0x014    ``ESTIMATION``   RW    4:0 ``ICI_SHIFT`` (reset 8), 31:16
                                 ``TAP_THRESHOLD`` (reset 0x0040)
 0x018    ``STATUS``       RO,   0 ``LOCKED``, 2:1 ``PHASE`` (of the last
-                        W1C   started symbol), 3 ``EMITTING``, 8
+                          W1C   started symbol), 3 ``EMITTING``, 8
                                 ``CONTRACT_ERROR`` (W1C), 9
                                 ``PHASE_LOST`` (W1C), 16 ``MBIST_DONE``,
                                 17 ``MBIST_FAIL``, 18 ``MBIST_BUSY``

@@ -1,6 +1,6 @@
-==========================================
+===========================================
 Bareilly-CEQ channel estimator and demapper
-==========================================
+===========================================
 
 1 Function
 ==========

@@ -37,18 +37,29 @@ remove_fillers
 global_route -start_incremental
 set eco_setup_margin 0.05
 
-# scan_en is held by case analysis in functional mode, so the hold is lifted
-# while repair gives its 8,140 loads a buffer tree.
-unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-set_case_analysis 0 [get_ports scan_en]
 # Pin swaps and buffer removal change connections without moving a cell,
 # which the reroute below would not see, so this repair only sizes, clones
 # and buffers.
 repair_timing -setup -setup_margin $eco_setup_margin -max_utilization 75 -skip_last_gasp \
   -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -max_utilization 75
+
+# Cells that the repair left alone are locked while the new and resized
+# ones are legalized, so that no routed cell moves under wires that stay.
+set locked {}
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # Wires of every net whose cells moved, were resized or were added are
 # removed, so that the router takes them again. A resized cell's pins move

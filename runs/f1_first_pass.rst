@@ -1,6 +1,6 @@
-=========================================
+===========================================
 Run F1: first full pass to GDS and sign-off
-=========================================
+===========================================
 
 1 Setup
 =======

@@ -1,6 +1,6 @@
-==================================
+===================================
 Run P1: placement of the shared RTL
-==================================
+===================================
 
 1 Setup
 =======

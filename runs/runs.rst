@@ -12,19 +12,18 @@ are propagated; run C1's figures use placement parasitics, and run F1's are
 sign-off's worst setup and hold over all modes and corners with extracted
 parasitics. Overflow is the global router's, DRC the sign-off markers.
 
-=====  ========================================  ==========  =========  =====  ====  ========  ===  =========  ===============
-Run    RTL                                       Stage       WNS (ns)   TNS    Hold  Overflow  DRC  Instances  Cell area (um2)
-=====  ========================================  ==========  =========  =====  ====  ========  ===  =========  ===============
-T1     first full RTL, 6 taps, trial units       synthesis   --         --     --    --        --   85,776     1,170,081
-T2     first full RTL, 4 and 8 taps              synthesis   --         --     --    --        --   81,304 /   1,113,915 /
-                                                                                                    92,930     1,223,975
-P0     first full RTL, 6 taps                    placement   +0.047     0      --    --        --   94,015     --
-P1     shared back end and transform, 4 taps     placement   +0.024     0      --    --        --   68,873     1,014,382
-C1     P1 with clock trees and test-mode hold    hold        -0.961     -11.9  +0.014 --       --   73,117     --
-G1     C1, global route                          global      --         --     --    0        --   73,117     --
-                                                 route
-F1     pre-freeze RTL, new grid, make signoff    sign-off    -1.634     --     -0.060 0       0    73,015     1,147,717
-=====  ========================================  ==========  =========  =====  ====  ========  ===  =========  ===============
+===  ======================================  ==================  ========  =====  =========  ========  =======  ===============  =====================
+Run  RTL                                     Stage               WNS (ns)  TNS    Hold (ns)  Overflow  DRC      Instances        Cell area (um2)
+===  ======================================  ==================  ========  =====  =========  ========  =======  ===============  =====================
+T1   first full RTL, 6 taps, trial units     synthesis           --        --     --         --        --       85,776           1,170,081
+T2   first full RTL, 4 and 8 taps            synthesis           --        --     --         --        --       81,304 / 92,930  1,113,915 / 1,223,975
+P0   first full RTL, 6 taps                  placement           +0.047    0      --         --        --       94,015           --
+P1   shared back end and transform, 4 taps   placement           +0.024    0      --         --        --       68,873           1,014,382
+C1   P1, clock trees, test-mode hold         hold                -0.961    -11.9  +0.014     --        --       73,117           --
+G1   C1, global route                        global route        --        --     --         0         --       73,117           --
+F1   pre-freeze RTL, new grid, make signoff  sign-off            -1.634    --     -0.060     0         0        73,015           1,147,717
+E1   F1 with the first ECO                   ECO route, stopped  +0.051    --     --         --        535,107  --               --
+===  ======================================  ==================  ========  =====  =========  ========  =======  ===============  =====================
 
 2 Records
 =========
@@ -37,6 +36,7 @@ F1     pre-freeze RTL, new grid, make signoff    sign-off    -1.634     --     -
   repair.
 - ``f1_first_pass.rst``: the first full pass to GDS and the whole sign-off
   run.
+- ``e1_eco.rst``: the first ECO on the routed block, stopped in routing.
 
 3 Function checks
 =================

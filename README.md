@@ -15,7 +15,9 @@ the centre and east, and the power grid on top.
 
 **The design is not signed off.** The first full pass (run F1 in
 `runs/runs.rst`) ended with SIGNOFF FAIL; every open item is listed in
-`signoff/pending` with its figure.
+`signoff/pending` with its figure. The first ECO on its routed database
+(run E1) repaired timing but stopped in routing, and the ECO script has
+been changed since without a new run.
 
 ## Targets and results
 
