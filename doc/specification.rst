@@ -630,7 +630,8 @@ modes. The register file's branch starts at its own mux on ``axil_clk``.
 Leaf clusters hold at most eight sinks, because the kit's fanout limit of
 eight binds clock nets too, and tree buffers stand at most 100 um apart.
 ``test_clk`` itself reaches only the four group gates, the shift phase
-counter and the test reset synchronizer, and is buffered, not balanced.
+counter and the test reset synchronizer. It has no tree buffer of its own
+yet, which sign-off reports as an open item.
 
 The tree builder matches the macros to the registers with strings of
 delay buffers. Each macro's clock pin is then moved up its string to the
@@ -687,4 +688,7 @@ current sideways and the drop reached 12%. The SRAMs' upright Metal4 supply
 pins are crossed by 4 um Metal5 straps at a 20 um pitch that meet
 TopMetal1 above. Fed only at the ten tap pins, with the kit's resistances,
 the placed design drops 13.5 mV (1.25%) on VDD and 11.5 mV (1.06%) on VSS
-at 257 mW (estimate, placement parasitics and default activity).
+at 257 mW (estimate, placement parasitics and default activity). On the
+routed block of run F1, sign-off measured 93.8 mW in the burst window of
+the workload and a drop of 2.2 mV (0.18%), and the shift case, scaled to
+1.25 times that burst peak (117.3 mW), drops 2.6 mV (0.24%).
