@@ -60,7 +60,7 @@ a bad input, as noted.
 | Shift IR drop, both peaks stated | `make ir-shift` | 0.24% on VDD and VSS | the old grid (2.4% and 2.7%), a missing activity file |
 | Clock insertion and skew per clock and group | `make clock-skew` | clk 3.02 ns mean, 0.58 ns spread at slow; macros 0.63 ns ahead | the tree without early macro taps |
 | Floorplan, pins, layers and chains | `make check-final` | targets met | its own fault test (`make check-floorplan`) |
-| Four-state reset simulation | `bash scripts/xcheck.sh` | 357 cycles, no unknown control output | earlier session, recorded in `runs/` |
+| Four-state reset simulation | `bash scripts/xcheck.sh` | 357 cycles, no unknown control output | a copy whose `m_llr_tvalid` keeps its value in reset (19 cycles unknown) |
 
 ## RTL freeze
 
