@@ -136,6 +136,7 @@ $(FLOW)/detail_route.odb: $(KEYS)/detail_route $(FLOW)/global_route.odb
 eco: $(FLOW)/eco.odb
 $(FLOW)/eco.odb: $(KEYS)/eco $(FLOW)/detail_route.odb
 	$(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || (tail -20 $(LOGS)/eco.log; exit 1)
+	$(call timing_reports,eco)
 
 final: build/final/bareilly_ceq.odb
 build/final/bareilly_ceq.odb: $(KEYS)/final $(FLOW)/eco.odb
@@ -157,8 +158,10 @@ build/final/bareilly_ceq_capture_slow.sdc: $(KEYS)/views build/final/bareilly_ce
 
 # The whole sign-off of the routed block, then the hand-off views and the
 # project's own checks, which run whatever the verdict.
+# RECORD=--record renews runs/signoff.csv from this run's figures.
+RECORD ?=
 signoff: build/final/bareilly_ceq.gds
-	signoff run signoff/bareilly_ceq.toml --out build/signoff/bareilly_ceq -j 8; status=$$?; \
+	signoff run signoff/bareilly_ceq.toml --out build/signoff/bareilly_ceq -j 8 $(RECORD); status=$$?; \
 	  $(MAKE) views checks || status=1; exit $$status
 
 # ----------------------------------------------------------------------------

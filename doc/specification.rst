@@ -613,10 +613,31 @@ the first full pass will set the early tap against them.
 13.2 Die size
 -------------
 
-Run P1 (``runs/``) placed 1,014,382 um2 of cells and 937,964 um2 of macros.
-At 54% utilization this gives a core of 2,405 x 1,504 um (1.6 to 1, long
-side west to east) and a die of 2,425 x 1,524 um with a 10 um margin. The
-outline is fixed from the synthesized area at RTL freeze.
+The outline is fixed at RTL freeze from the frozen netlist and does not
+follow later syntheses. Synthesized at the freeze, the block has 63,841
+cells with 903,903 um2 of cell area. The flip-flops are replaced by their
+scan twins after the floorplan, so the core is sized with every flip-flop
+at its twin's area, which gives 1,019,927 um2. The ten macros add
+937,964 um2. The outline follows from these figures as the table shows.
+
+===============================  =============================
+Quantity                         Value
+===============================  =============================
+Starting utilization             54%
+Core area needed                 3,625,724 um2
+Aspect ratio (west to east)      1.6 to 1
+Core                             2,408.64 x 1,504.44 um
+Core in sites and rows           5,018 sites x 398 rows
+Margin west and east             10.08 um (21 sites)
+Margin south and north           11.34 um (3 rows)
+Die                              2,428.80 x 1,527.12 um
+Die area                         3,709,069 um2
+Die area limit                   3,725,000 um2
+===============================  =============================
+
+The margins are whole sites and rows, so the core stays on the placement
+grid. Run P1 (``runs/``) placed 1,014,382 um2 of cells on the earlier RTL,
+which agrees with the scan-sized area within 1%.
 
 14 Clock trees and test timing
 ==============================

@@ -51,6 +51,85 @@ proc dbu {microns} {
 }
 
 # ----------------------------------------------------------------------------
+# Parasitic estimates
+# ----------------------------------------------------------------------------
+
+# The platform's wire and via values are applied to each corner with the
+# sign-off extraction's cut resistances and its capacitance at max RC for
+# the slow corner and min RC for the fast one, so that every estimate reads
+# what sign-off reads.
+proc set_corner_rc {} {
+  global platform_dir corners rc_scale cut_resistance
+  set file [open $platform_dir/setRC.tcl]
+  set lines [split [read $file] \n]
+  close $file
+  foreach corner $corners {
+    set scale [dict get $rc_scale $corner]
+    foreach line $lines {
+      if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*)$} $line -> command arguments]} continue
+      set arguments [dict create {*}[regsub -all {\s+(-clock|-signal)} " $arguments" { \1 1}]]
+      if {[dict exists $arguments -via]} {
+        set via [dict get $arguments -via]
+        dict set arguments -resistance [expr {[dict get $cut_resistance $via] / 1000.0}]
+      }
+      if {[dict exists $arguments -capacitance]} {
+        dict set arguments -capacitance [expr {[dict get $arguments -capacitance] * $scale}]
+      }
+      set flags {}
+      foreach flag {-clock -signal} {
+        if {[dict exists $arguments $flag]} {
+          lappend flags $flag
+          dict unset arguments $flag
+        }
+      }
+      $command {*}$flags {*}$arguments -corner $corner
+    }
+  }
+}
+
+# Extraction with the platform's single nominal model, read back at each
+# corner with its capacitance scale in the SPEF header.
+proc extract_corners {spef} {
+  global platform_dir corners rc_scale cut_resistance
+  dict for {via ohms} $cut_resistance {
+    [[ord::get_db_tech] findLayer $via] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+  write_spef $spef
+  foreach corner $corners {
+    set scale [dict get $rc_scale $corner]
+    set corner_spef [file rootname $spef]_$corner.spef
+    exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $spef > $corner_spef
+    read_spef -corner $corner $corner_spef
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Setup repair
+# ----------------------------------------------------------------------------
+
+# Setup repair can string rebuffer cells one after another on a side path
+# and then fail on that path. Every rebuffer cell driven by another one is
+# removed, and a second pass resizes and clones only.
+proc repair_setup {margin utilization} {
+  repair_timing -setup -setup_margin $margin -max_utilization $utilization -skip_last_gasp
+  set chained {}
+  foreach inst [[block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} {
+      lappend chained [$inst getName]
+    }
+  }
+  utl::report "Removing [llength $chained] chained rebuffer cells."
+  if {[llength $chained]} {
+    remove_buffers {*}$chained
+    repair_timing -setup -setup_margin $margin -max_utilization $utilization -skip_buffering -skip_last_gasp
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
 

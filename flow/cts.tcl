@@ -6,7 +6,7 @@
 source flow/common.tcl
 source flow/settings_route.tcl
 load_checkpoint place
-source $platform_dir/setRC.tcl
+set_corner_rc
 set_routing_layers -signal $min_route_layer-$max_route_layer
 read_mode func
 set_dont_use $place_dont_use
@@ -30,11 +30,74 @@ clock_tree_synthesis \
   -apply_ndr none \
   -repair_clock_nets
 
-# The test clock reaches only the group gates, the shift phase counter and
-# its reset synchronizer, so it gets buffering within the fanout limit and
-# no balanced tree.
+# ----------------------------------------------------------------------------
+# Leaf nets
+# ----------------------------------------------------------------------------
+
+# The tree below a clock gate whose few registers lie far apart can end in a
+# leaf net that spans the die, which breaks the clock slew limit. Such a
+# net's sinks are split in halves along the longer side until each part
+# spans at most the cluster diameter, and each part gets a buffer of its own.
+proc sink_box {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    lappend xs $x
+    lappend ys $y
+  }
+  list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
+}
+
+proc split_sinks {iterms limit} {
+  lassign [sink_box $iterms] x0 y0 x1 y1
+  if {[llength $iterms] <= 8 && $x1 - $x0 + $y1 - $y0 <= $limit} {
+    return [list $iterms]
+  }
+  set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}]
+  set keyed [lsort -integer -index 0 [lmap iterm $iterms { list [lindex [$iterm getAvgXY] $axis] $iterm }]]
+  set half [expr {[llength $keyed] / 2}]
+  set first [lmap entry [lrange $keyed 0 [expr {$half - 1}]] { lindex $entry 1 }]
+  set second [lmap entry [lrange $keyed $half end] { lindex $entry 1 }]
+  concat [split_sinks $first $limit] [split_sinks $second $limit]
+}
+
+set span_limit [dbu $cts_cluster_diameter]
+set leaf_buffers 0
+foreach net [[block] getNets] {
+  set sinks {}
+  set clocked 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend sinks $iterm
+    if {[[$iterm getMTerm] getName] in {CLK A_CLK}} { incr clocked }
+  }
+  if {!$clocked || [llength $sinks] < 2} continue
+  lassign [sink_box $sinks] x0 y0 x1 y1
+  if {$x1 - $x0 + $y1 - $y0 <= 2 * $span_limit && [llength $sinks] <= 8} continue
+  set parts [split_sinks $sinks $span_limit]
+  if {[llength $parts] < 2} continue
+  foreach part $parts {
+    lassign [sink_box $part] x0 y0 x1 y1
+    set pins [lmap iterm $part { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+    set name leafbuf_[incr leaf_buffers]
+    insert_buffer -buffer_cell $cts_leaf_buffer -load_pins $pins \
+      -location [list [microns [expr {($x0 + $x1) / 2}]] [microns [expr {($y0 + $y1) / 2}]]] \
+      -buffer_name $name -net_name ${name}_net
+  }
+  utl::report "Clock net [$net getName] split into [llength $parts] parts."
+}
+utl::report "Inserted $leaf_buffers leaf buffers."
+
+# test_clk reaches only the group gates, the shift phase counter and the test
+# reset synchronizer, so one buffer at its pin serves as its tree.
 set test_clock_net [[block] findNet test_clk]
-utl::report "test_clk drives [expr {[llength [$test_clock_net getITerms]]}] pins."
+set test_clock_pin [lindex [[[block] findBTerm test_clk] getBPins] 0]
+set box [$test_clock_pin getBBox]
+insert_buffer -net test_clk -buffer_cell $cts_root_buffer -buffer_name test_clk_root \
+  -net_name test_clk_root_net \
+  -location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+utl::report "test_clk drives [llength [[[block] findNet test_clk_root_net] getITerms]] pins through its root buffer."
 
 # ----------------------------------------------------------------------------
 # Early clock of the macros
@@ -106,25 +169,7 @@ read_mode func
 estimate_parasitics -placement
 
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin -max_utilization 72 -skip_last_gasp
-
-# Setup repair can string rebuffer cells one after another on a side path
-# and then fail on that path. Every rebuffer cell driven by another one is
-# removed, and the second pass resizes and clones only.
-set chained {}
-foreach inst [[block] getInsts] {
-  if {![string match rebuffer* [$inst getName]]} continue
-  set driver [[[$inst findITerm A] getNet] getFirstOutput]
-  if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} {
-    lappend chained [$inst getName]
-  }
-}
-utl::report "Removing [llength $chained] chained rebuffer cells."
-if {[llength $chained]} {
-  remove_buffers {*}$chained
-  estimate_parasitics -placement
-  repair_timing -setup -setup_margin $setup_margin -max_utilization 72 -skip_buffering -skip_last_gasp
-}
+repair_setup $setup_margin 72
 repair_timing -hold -hold_margin $hold_margin -max_utilization 72 \
   -max_buffer_percent $hold_buffer_percent
 

@@ -18,9 +18,22 @@ detailed_route \
   -or_seed 1 \
   -verbose 1
 
-# Antennas are repaired after global routing. A check of the routed nets
-# takes about half an hour on one core in this design, so the routed result
-# is left to the sign-off antenna check.
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# Routed wires can still break the ratio after the global-route repair, on
+# long single-layer runs into a gate. Diodes go in beside those gates and
+# the router takes their nets again.
+for {set round 1} {$round <= $antenna_route_rounds} {incr round} {
+  if {![repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin]} break
+  detailed_route \
+    -droute_end_iter $route_end_iteration \
+    -output_drc $report_dir/route_drc_antenna_$round.rpt \
+    -or_seed 1 \
+    -verbose 1
+}
+check_antennas -report_file $report_dir/route_antennas.rpt
 
 # ----------------------------------------------------------------------------
 # Fill cells

@@ -6,7 +6,7 @@
 source flow/common.tcl
 source flow/settings_route.tcl
 load_checkpoint detail_route
-source $platform_dir/setRC.tcl
+set_corner_rc
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
 set_dont_use $place_dont_use
 set_thread_count [expr {2 * $threads}]
@@ -17,12 +17,11 @@ set_thread_count [expr {2 * $threads}]
 
 set ::clock_tree_built 1
 read_mode func
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $build_dir/eco_before.spef
-read_spef $build_dir/eco_before.spef
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+extract_corners $build_dir/eco_before.spef
+utl::report [format "ECO before repair: setup WNS %.3f ns, slow hold WNS %.3f ns, fast hold WNS %.3f ns" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+  [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] min]] \
+  [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -128,5 +127,12 @@ check_placement -verbose
 connect_supplies
 check_supplies
 utl::report "Instances after the ECO: [llength [[block] getInsts]]"
+
+# The routed result is extracted again, for the stage's timing reports.
+extract_corners $build_dir/eco.spef
+utl::report [format "ECO after routing: setup WNS %.3f ns, slow hold WNS %.3f ns, fast hold WNS %.3f ns" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+  [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] min]] \
+  [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]
 
 save_checkpoint eco

@@ -9,7 +9,7 @@ load_checkpoint eco
 file mkdir build/final
 
 set ::clock_tree_built 1
-source $platform_dir/setRC.tcl
+set_corner_rc
 read_mode func
 check_placement -verbose
 check_supplies

@@ -13,37 +13,38 @@ link_design $top
 # Die
 # ----------------------------------------------------------------------------
 
-# The core is sized with every flop already at its scan twin's area, because
-# the swap comes after the floorplan and adds about a tenth to the cells.
+# The outline was fixed at RTL freeze from the frozen netlist, with every
+# flop at its scan twin's area (1,019,927 um2 of cells, 937,964 um2 of
+# macros) at 54% utilization and 1.6 to 1. The margins are whole sites and
+# rows, so the core keeps its size on the grid.
+set row_height  3.78
+set site_width  0.48
+set core_width  2408.64
+set core_height 1504.44
+set margin_x    10.08
+set margin_y    11.34
+set die_width   [expr {$core_width + 2 * $margin_x}]
+set die_height  [expr {$core_height + 2 * $margin_y}]
+
+initialize_floorplan -site $site \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+# Starting utilization with every flop at its scan twin's area
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [[block] getInsts] {
   set master [$inst getMaster]
+  if {[info exists scan_twin([$master getName])]} {
+    set master [[ord::get_db] findMaster $scan_twin([$master getName])]
+  }
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-    continue
+  } else {
+    set cell_area [expr {$cell_area + $area}]
   }
-  set name [$master getName]
-  if {[info exists scan_twin($name)]} {
-    set twin [[ord::get_db] findMaster $scan_twin($name)]
-    set area [expr {[microns [$twin getWidth]] * [microns [$twin getHeight]]}]
-  }
-  set cell_area [expr {$cell_area + $area}]
 }
-
-set row_height  3.78
-set site_width  0.48
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_width  [expr {round(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {round($core_width / $aspect_ratio / $row_height) * $row_height}]
-set die_width   [expr {$core_width + 2 * $core_margin}]
-set die_height  [expr {$core_height + 2 * $core_margin}]
-
-initialize_floorplan -site $site \
-  -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
-
 utl::report [format "Core %.2f x %.2f um: cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
   $core_width $core_height $cell_area $macro_area \
   [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

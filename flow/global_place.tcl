@@ -5,7 +5,7 @@
 
 source flow/common.tcl
 load_checkpoint pdn
-source $platform_dir/setRC.tcl
+set_corner_rc
 set_routing_layers -signal $min_route_layer-$max_route_layer
 read_mode func
 
@@ -13,6 +13,6 @@ global_placement -density $place_density -timing_driven -routability_driven \
   -pad_left 1 -pad_right 1
 
 estimate_parasitics -placement
-report_worst_slack -max
-report_tns
+report_worst_slack -max -digits 3
+report_tns -digits 3
 save_checkpoint global_place

@@ -8,7 +8,7 @@ source flow/settings_route.tcl
 set mode     $::env(MODE)
 set previous $::env(PREVIOUS)
 load_checkpoint $previous
-source $platform_dir/setRC.tcl
+set_corner_rc
 set_routing_layers -signal $min_route_layer-$max_route_layer
 set_dont_use $place_dont_use
 

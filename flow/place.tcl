@@ -5,7 +5,7 @@
 
 source flow/common.tcl
 load_checkpoint stitch
-source $platform_dir/setRC.tcl
+set_corner_rc
 set_routing_layers -signal $min_route_layer-$max_route_layer
 read_mode func
 set_dont_use $place_dont_use
@@ -79,7 +79,7 @@ buffer_ports -inputs -outputs
 
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -max_utilization 70 -skip_last_gasp
+repair_setup $setup_margin 70
 
 # ----------------------------------------------------------------------------
 # Detailed placement

@@ -23,6 +23,10 @@ set corners      {slow fast}
 set lib_files(slow) [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 set lib_files(fast) [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 set lib_files(typ)  [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+# Sign-off's extraction: capacitance scale by corner, cut resistance in ohms
+set rc_scale       {slow 1.12 fast 0.88 typ 1.0}
+set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+
 set macro_lefs   {}
 foreach macro $macros {
   lappend macro_lefs $sram_dir/lef/$macro.lef
@@ -66,7 +70,6 @@ set abc_script "+strash;dch;map -B 0.9;topo;stime -c;upsize -c;dnsize -c"
 set site            CoreSite
 set utilization     0.54
 set aspect_ratio    1.6
-set core_margin     10.0
 set macro_halo      40.0
 set bank_channel    100.0
 set pin_layer_ns    Metal2

@@ -13,6 +13,7 @@ set cts_buffers          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_cluster_size     8
 set cts_cluster_diameter 60
 set cts_buffer_distance  100
+set cts_leaf_buffer      sg13g2_buf_4
 
 # The macros' clock pins lead the registers' mean arrival by about this much,
 # for the SRAM read path and the hold of their inputs.
@@ -34,6 +35,7 @@ set route_adjustment {
 }
 set antenna_diode     sg13g2_antennanp
 set antenna_margin    30
-set antenna_rounds    1
+set antenna_rounds    3
+set antenna_route_rounds 2
 set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_end_iteration 64

@@ -7,7 +7,7 @@ source flow/common.tcl
 set stage $::env(STAGE)
 set mode  $::env(MODE)
 load_checkpoint $stage
-source $platform_dir/setRC.tcl
+set_corner_rc
 set_routing_layers -signal $min_route_layer-$max_route_layer
 
 # From the clock tree on, clocks are propagated and port budgets count from
@@ -21,10 +21,18 @@ read_mode $mode
 check_mode $mode
 
 # ----------------------------------------------------------------------------
-# Slow corner, placement parasitics
+# Setup at the slow corner, hold at the fast one
 # ----------------------------------------------------------------------------
 
-estimate_parasitics -placement
+# The routed stage is timed on its own extraction, the others on placement
+# estimates.
+if {$stage eq "eco"} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/eco_$corner.spef
+  }
+} else {
+  estimate_parasitics -placement
+}
 set report $report_dir/${stage}_$mode.txt
 report_checks -corner slow -path_delay max -group_path_count 30 -endpoint_path_count 1 \
   -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $report

@@ -12,7 +12,7 @@ if {$stage eq "final"} {
 } else {
   load_checkpoint $stage
 }
-source $platform_dir/setRC.tcl
+set_corner_rc
 set ::clock_tree_built 1
 read_mode $mode
 if {$stage eq "final"} {

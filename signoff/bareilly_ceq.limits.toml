@@ -86,6 +86,15 @@ name      = "*"
 driver    = "sg13g2_buf_4"
 load_ff   = 15
 
+# Die outline at RTL freeze: 54% starting utilization of the frozen netlist,
+# about 1,023,000 um2 of cells with every flip-flop at its scan twin's area
+# and 937,964 um2 of macros, on a core of about 2,411 x 1,508 um with 10 um
+# margins
+
+[[goal]]
+figure = "die_area_um2"
+max    = 3725000
+
 # Throughput and latency, from FIGURE lines of the testbench's workload
 
 [[goal]]

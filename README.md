@@ -66,10 +66,12 @@ a bad input, as noted.
 
 The RTL is frozen at the commit "Keep every RTL register's name and
 encoding through synthesis; drop two constant bits". Synthesized at that
-commit the block has 63,841 cells with 903,903 um2 of cell area and ten
-macros with 937,964 um2. At 54% utilization and 1.6 to 1 that gives a core
-of 2,336 x 1,460 um and, with the 10 um margin, a die of about 2,356 x
-1,480 um. After the freeze an RTL change needs a reason from a report, a
+commit the block has 63,841 cells with 903,903 um2 of cell area, or
+1,019,927 um2 with every flip-flop at its scan twin's area, and ten macros
+with 937,964 um2. At 54% starting utilization and 1.6 to 1 that gives a
+core of 2,408.64 x 1,504.44 um and a die of 2,428.80 x 1,527.12 um
+(3,709,069 um2), which the floorplan script holds as constants. The
+specification's die-size section derives it. After the freeze an RTL change needs a reason from a report, a
 review or a failing test, named in its commit message.
 
 Run F1 was made on the RTL before the freeze. The frozen RTL and
