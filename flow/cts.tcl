@@ -37,7 +37,7 @@ clock_tree_synthesis \
 # The tree below a clock gate whose few registers lie far apart can end in a
 # leaf net that spans the die, which breaks the clock slew limit. Such a
 # net's sinks are split in halves along the longer side until each part
-# spans at most the cluster diameter, and each part gets a buffer of its own.
+# spans at most the leaf span, and each part gets a buffer of its own.
 proc sink_box {iterms} {
   set xs {}
   set ys {}
@@ -62,7 +62,7 @@ proc split_sinks {iterms limit} {
   concat [split_sinks $first $limit] [split_sinks $second $limit]
 }
 
-set span_limit [dbu $cts_cluster_diameter]
+set span_limit [dbu $cts_leaf_span]
 set leaf_buffers 0
 foreach net [[block] getNets] {
   set sinks {}
@@ -94,10 +94,11 @@ utl::report "Inserted $leaf_buffers leaf buffers."
 set test_clock_net [[block] findNet test_clk]
 set test_clock_pin [lindex [[[block] findBTerm test_clk] getBPins] 0]
 set box [$test_clock_pin getBBox]
-insert_buffer -net test_clk -buffer_cell $cts_root_buffer -buffer_name test_clk_root \
+set test_clock_root [insert_buffer -net test_clk -buffer_cell $cts_root_buffer -buffer_name test_clk_root \
   -net_name test_clk_root_net \
-  -location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-utl::report "test_clk drives [llength [[[block] findNet test_clk_root_net] getITerms]] pins through its root buffer."
+  -location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]]
+set test_clock_loads [[[sta::sta_to_db_inst $test_clock_root] findITerm X] getNet]
+utl::report "test_clk drives [expr {[llength [$test_clock_loads getITerms]] - 1}] pins through its root buffer."
 
 # ----------------------------------------------------------------------------
 # Early clock of the macros

@@ -15,6 +15,10 @@ set cts_cluster_diameter 60
 set cts_buffer_distance  100
 set cts_leaf_buffer      sg13g2_buf_4
 
+# A leaf net is split where its sinks span more than twice this, in half
+# perimeter, which is about 100 fF of wire and pins on a buf_8 driver.
+set cts_leaf_span        200
+
 # The macros' clock pins lead the registers' mean arrival by about this much,
 # for the SRAM read path and the hold of their inputs.
 set macro_clock_early    0.5
