@@ -22,7 +22,7 @@ dict for {layer adjustment} $route_adjustment {
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
-utl::report [format "Global route before repair: setup WNS %.3f ns, hold WNS %.3f ns" \\
+utl::report [format "Global route before repair: setup WNS %.3f ns, hold WNS %.3f ns" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 # ----------------------------------------------------------------------------
@@ -36,7 +36,7 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_rep
 
 estimate_parasitics -global_routing
 repair_setup $setup_margin 75
-repair_timing -hold -hold_margin $hold_margin -max_utilization 75 \\
+repair_timing -hold -hold_margin $hold_margin -max_utilization 75 \
   -max_buffer_percent $hold_buffer_percent
 global_route -start_incremental
 detailed_placement
@@ -56,17 +56,17 @@ check_supplies
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
-set line [format "global_route func setup WNS %.3f ns TNS %.3f ns" \\
+set line [format "global_route func setup WNS %.3f ns TNS %.3f ns" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]]]
 foreach corner {slow fast} {
-  append line [format ", %s hold WNS %.3f ns" $corner \\
+  append line [format ", %s hold WNS %.3f ns" $corner \
     [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]]
 }
 utl::report $line
 set file [open $report_dir/global_route_func.summary w]
 puts $file $line
 close $file
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \\
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
   -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $report_dir/global_route_func.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/grt_electrical.txt
 
