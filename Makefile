@@ -50,7 +50,8 @@ $(KEYS)/detail_route: $(KEYS)/global_route flow/detail_route.tcl FORCE ; $(key)
 $(KEYS)/eco:          $(KEYS)/detail_route flow/eco.tcl constraints/func.sdc FORCE ; $(key)
 $(KEYS)/final:        $(KEYS)/eco flow/final.tcl FORCE ; $(key)
 $(KEYS)/gds:          $(KEYS)/final scripts/stream_gds.py FORCE ; $(key)
-$(KEYS)/views:        $(KEYS)/final flow/views.tcl FORCE ; $(key)
+$(KEYS)/views:        $(KEYS)/final flow/views.sh flow/views_common.tcl flow/views_extract.tcl flow/views_model.tcl flow/views.tcl \
+                      $(COMMON) $(ROUTE_SET) $(SDC_FILES) FORCE ; $(key)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -146,15 +147,16 @@ gds: build/final/bareilly_ceq.gds
 build/final/bareilly_ceq.gds: $(KEYS)/gds build/final/bareilly_ceq.odb
 	$(PYTHON_EXE) scripts/stream_gds.py > $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; exit 1)
 
-# Parasitics, a timing view and the functional constraints for each corner,
-# then the test-mode constraints at the slow corner, one session each.
-views: build/final/bareilly_ceq_capture_slow.sdc
-build/final/bareilly_ceq_capture_slow.sdc: $(KEYS)/views build/final/bareilly_ceq.odb
-	@for view in "fast func" "typ func" "slow func" "slow shift" "slow capture"; do \
-	  set -- $$view; \
-	  CORNER=$$1 MODE=$$2 $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$1_$$2.log 2>&1 \
-	    || { tail -20 $(LOGS)/views_$$1_$$2.log; exit 1; }; \
-	done
+# Parasitics, netlists and abstract, then a timing model and the constraints
+# of every mode at each corner, four sessions at a time. views.txt lists
+# the views with their checksums.
+VIEW_LIST := build/final/views.txt
+
+views: $(VIEW_LIST) scan-map
+$(VIEW_LIST): $(KEYS)/views build/final/bareilly_ceq.odb build/final/bareilly_ceq.gds
+	@rm -f $@
+	bash flow/views.sh $(LOGS)
+	@grep -c . $@ | xargs printf '%s views listed in $@\n'
 
 # The whole sign-off of the routed block, then the hand-off views and the
 # project's own checks, which run whatever the verdict.
@@ -249,6 +251,16 @@ scan-activity: $(SCAN)/sim/Vscan_shift_tb
 	  || { tail -5 $(SCAN)/activity_read.log; exit 1; }
 	@grep -E '^All' $(SCAN)/activity_read.log
 
+# Shift power of each group over the test-clock periods in which it pulses,
+# from the scan simulation's shift activity split by group
+.PHONY: shift-groups
+shift-groups: scan-activity $(VIEW_LIST)
+	python3 scripts/shift_group_activity.py $(SCAN)/shift_activity.vcd scan_shift_tb.phase $(SCAN)/shift_activity_g
+	ODB=$(ODB) VCD=$(SCAN)/shift_activity.vcd GROUP_VCD=$(SCAN)/shift_activity_g REPORT=$(SCAN)/shift_groups.txt \
+	  $(SCAN_TCL) scripts/shift_group_power.tcl > $(SCAN)/shift_groups.log 2>&1 \
+	  || { grep -E 'ERROR|FAIL' $(SCAN)/shift_groups.log | head; exit 1; }
+	@sed -n '4,$$p' $(SCAN)/shift_groups.txt
+
 scan-map: FORCE
 	@mkdir -p $(SCAN)
 	ODB=$(ODB) SCAN_REPORT=$(SCAN_REPORT) SCAN_MAP=$(SCAN)/shift_group_map.csv \
@@ -286,12 +298,55 @@ check-final: build/final/bareilly_ceq.odb
 	  || { grep -E 'FAIL|ERROR' $(LOGS)/check_final.log; exit 1; }
 	@tail -1 $(LOGS)/check_final.log
 
-clock-skew: build/final/bareilly_ceq_capture_slow.sdc
+clock-skew: $(VIEW_LIST)
 	STAGE=final MODE=func $(OPENROAD) scripts/clock_skew.tcl > $(LOGS)/clock_skew.log 2>&1 \
 	  || { grep -E 'ERROR|failed' -A12 $(LOGS)/clock_skew.log; exit 1; }
 	@grep -E '^(clock|clk|axil_clk|CLOCK)' $(LOGS)/clock_skew.log
 
-checks: check-final clock-skew scan-map scan-sim scan-activity
+checks: check-final clock-skew scan-map scan-sim scan-activity shift-groups check-views
 	$(MAKE) ir-shift IR_SHIFT_ACTIVITY=build/scan/shift_activity.vcd \
 	  IR_FUNC_ACTIVITY=build/signoff/bareilly_ceq/report.json
 	bash scripts/xcheck.sh
+
+# ============================================================================
+# Own checks on the hand-off views
+# ============================================================================
+
+# The abstract against the final database, the timing models against the
+# block's own port timing at each corner, and the shift-group map against
+# the shift simulation of the final netlist. Each check's planted faults
+# must then make it fail.
+VIEW_TCL := openroad -exit -no_init -threads 4
+VIEW_STA := sta -no_init -exit
+CORNERS  := slow typ fast
+
+.PHONY: check-views check-abstract check-model check-scan-map
+check-views: check-abstract check-model check-scan-map
+	bash scripts/check_views_faults.sh
+
+check-abstract: $(VIEW_LIST)
+	$(VIEW_TCL) scripts/check_abstract.tcl > $(LOGS)/check_abstract.log 2>&1 \
+	  || { grep -E '^FAIL|ERROR' $(LOGS)/check_abstract.log | head -20; exit 1; }
+	@tail -1 $(LOGS)/check_abstract.log
+
+# The block's side needs the database and takes about a minute, so the
+# corners run side by side on one thread each.
+check-model: $(VIEW_LIST)
+	@mkdir -p build/views
+	@for corner in $(CORNERS); do \
+	  { CORNER=$$corner SIDE=block openroad -exit -no_init -threads 1 scripts/check_model.tcl \
+	      > $(LOGS)/check_model_block_$$corner.log 2>&1 \
+	    && CORNER=$$corner SIDE=model $(VIEW_STA) scripts/check_model.tcl > $(LOGS)/check_model_$$corner.log 2>&1; } & \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for corner in $(CORNERS); do \
+	  grep -hE '^(ERROR|Error)' $(LOGS)/check_model_block_$$corner.log; \
+	  grep -hE '^(FAIL|Model|ERROR|Error)' $(LOGS)/check_model_$$corner.log 2> /dev/null | head -12; \
+	done; \
+	cat $(foreach corner,$(CORNERS),build/views/model_check_$(corner).rpt) > build/views/model_check.rpt 2> /dev/null; \
+	exit $$status
+
+check-scan-map: scan-map $(SCAN)/sim/Vscan_shift_tb
+	$(SCAN)/sim/Vscan_shift_tb $(SCAN_RUN) +map=$(SCAN)/shift_group_map.csv > $(SCAN)/map_sim.log
+	@grep -v '^-' $(SCAN)/map_sim.log | grep -E '^(Shift|SCAN|ERROR)' | head -12
+	@grep -q '^Shift-group map' $(SCAN)/map_sim.log && grep -q '^SCAN PASS' $(SCAN)/map_sim.log

@@ -2,89 +2,403 @@
 Bareilly-CEQ integration notes
 ==============================
 
-1 Placement in the chip
-=======================
+1 Block
+=======
 
-Bareilly-CEQ is a flat hard block. Carriers enter on its west edge from the
-two-branch FFT, LLRs leave on its east edge toward the time deinterleaver,
-the AXI4-Lite port is on the north edge and the test pins are on the south
-edge. The block uses Metal1 to TopMetal1; TopMetal2 belongs to the chip.
+Bareilly-CEQ is a flat hard block on IHP SG13G2 with ten single-port SRAM
+macros. It takes the carriers of both antenna branches from the FFT on its
+west edge and emits 5-bit LLRs toward the time deinterleaver on its east
+edge. The AXI4-Lite register port is on the north edge and the test pins
+are on the south edge. The block uses Metal1 to TopMetal1, and TopMetal2
+belongs to the chip. The block is flat, with no hardened block inside it,
+so its views come from one netlist and no timing across an inner hierarchy
+has to be reconciled.
 
-2 Requirements on the chip
-==========================
+Every figure below names the run that gave it. Run F1 is the first full
+pass to GDS, made on the RTL before the freeze, and it is not signed off.
+Its figures stand in this datasheet only until the closure run replaces
+them, and each must be refreshed from that run before the views are handed
+over.
 
-The chip must meet the conditions below, because the block's timing and
-power analysis assume them.
+The outline below is that of run F1.
 
-.. list-table:: Conditions on the chip
-   :header-rows: 1
-   :widths: 30 70
+=================  ========================  =========
+Item               Value                     Source
+=================  ========================  =========
+Size               2,425.28 x 1,524.44 um    run F1
+Origin             lower left corner at 0,0  abstract
+Signal pins        235                       abstract
+Supply pins        5 VDD and 5 VSS           abstract
+Routing layers     Metal1 to TopMetal1       abstract
+=================  ========================  =========
 
-   * - Item
-     - Condition
-   * - ``axil_clk``
-     - Divided by two from ``clk``. Each rising edge lies within 0.4 ns of
-       every second rising edge of ``clk`` at the block's pins, either way.
-   * - ``test_clk``
-     - 100 MHz, asynchronous to both functional clocks, used only with
-       ``test_mode`` high.
-   * - ``test_mode``, ``test_group``
-     - Static during a test pattern.
-   * - Resets
-     - Held for at least the minimum lengths of the interface
-       specification, section 5, with their clocks running.
-   * - Supplies
-     - Each rail is fed through five TopMetal2 taps of 20 x 20 um: three
-       over the north edge at 1/6, 1/2 and 5/6 of the width and two over
-       the south edge at 1/4 and 3/4, VDD west of VSS. The block's supply
-       pins are TopMetal1 shapes under those taps only.
-   * - IR drop
-     - The block holds its static drop within 2% per rail at 1.25 times its
-       peak power, measured from the taps. The chip's own drop to the taps
-       comes on top.
+2 Pins
+======
 
-3 Deinterleaver interface
-=========================
+Signal pins are 0.2 um wide and reach 0.72 um into the block from its
+edge, on Metal3 on the west and east edges and on Metal2 on the north and
+south edges. Each bus is placed in bit order at one step. The tables below
+are generated from the abstract by ``make views``, here from run F1.
+
+.. include:: integration_pins.rst
+
+The abstract obstructs every layer from Metal1 to TopMetal1 over the whole
+block except the pin shapes, so the chip reaches a signal pin from beyond
+the edge and a supply pin from TopMetal2 above.
+
+3 Clocks and resets
+===================
+
+3.1 Clocks
+----------
+
+The block has three clock inputs.
+
+==============  =========  ================================================
+Clock           Frequency  Source
+==============  =========  ================================================
+``clk``         120 MHz    core clock (period 8.333 ns)
+``axil_clk``    60 MHz     ``clk`` divided by two in the chip
+``test_clk``    100 MHz    tester, asynchronous to both, ``test_mode`` high
+==============  =========  ================================================
+
+The register file reaches the core without synchronizers, because the two
+functional clocks are timed as related clocks. The chip must therefore hold
+every rising edge of ``axil_clk`` within 0.4 ns of every second rising edge
+of ``clk`` at the block's pins, either way, at every corner and with its own
+skew and jitter included. ``axil_clk`` has exactly twice the period of
+``clk``. ``test_clk`` must stay low in functional mode.
+
+The insertion delays below are taken from the timing models of run F1, from
+a sharp edge at the block's pin. The mean is the average arrival at the
+block's registers, from which every port budget counts.
+
+======  ===========  ===============  ==========  ================
+Corner  Clock        Min to max (ns)  Mean (ns)   Source
+======  ===========  ===============  ==========  ================
+slow    ``clk``      2.02 to 3.14     2.88        run F1
+slow    axil_clk     0.96 to 1.09     1.03        run F1
+typ     ``clk``      1.28 to 1.99     1.81        run F1
+typ     axil_clk     0.60 to 0.68     0.65        run F1
+fast    ``clk``      0.86 to 1.33     1.20        run F1
+fast    axil_clk     0.40 to 0.45     0.43        run F1
+======  ===========  ===============  ==========  ================
+
+The spread of ``clk`` includes the macros' clock pins, which are tapped
+about 0.5 ns ahead of the registers for the SRAM read path.
+
+3.2 Resets
+----------
+
+Every reset is asynchronous at its pin and is asserted and released through
+a two-flop synchronizer on its own clock, which must run while the reset is
+held (interface specification, section 5). The minimum lengths are given
+below.
+
+================  ===============  ======================================
+Reset             Minimum          Clears
+================  ===============  ======================================
+``rst_n``         8 ``clk``        the core and the BIST controller
+``axil_rst_n``    4 ``axil_clk``   the register file and its handshakes
+``test_rst_n``    4 ``test_clk``   the shift phase counter, and in test
+                                   mode every internal reset
+================  ===============  ======================================
+
+4 Interfaces
+============
+
+4.1 Port budgets
+----------------
+
+The chip's share of each port path is given below. For an input it is the
+delay from the chip's launching register to the pin, and for an output the
+delay from the pin to the chip's capturing register with its setup time.
+Each counts from the mean clock arrival of section 3.1, with a
+``sg13g2_buf_4`` driving each input and 15 fF on each output. The block's
+sign-off times its own share of every port path against these budgets at
+every corner. A chip register that drives
+or samples a port must be clocked near that mean arrival for the budgets to
+hold as stated.
+
+======================  ===========  ==========  ==========
+Ports                   Clock        Max (ns)    Min (ns)
+======================  ===========  ==========  ==========
+``s_carrier_*``         ``clk``      3.8         0.0
+``m_llr_*``             ``clk``      4.2         0.0
+``s_axil_*`` inputs     axil_clk     6.7         0.0
+``s_axil_*`` outputs    axil_clk     6.7         0.0
+``scan_in*``            group clock  4.0         0.0
+``scan_out*``           group clock  4.0         0.0
+======================  ===========  ==========  ==========
+
+``rst_n``, ``axil_rst_n``, ``test_rst_n`` and ``mbist_start`` are
+asynchronous, and the block only bounds each pin's path to its synchronizer
+to one period of its clock. ``mbist_done`` and ``mbist_fail`` are static
+levels. ``test_mode`` and ``test_group`` are static during a test.
+
+4.2 Deinterleaver
+-----------------
 
 The deinterleaver's addressing assumes fixed latency. Every LLR beat leaves
 exactly 48 ``clk`` cycles after its carrier entered, and ``m_llr_tuser`` is
 high on the first data-carrier beat of each symbol, whatever its carrier
-index; in symbols whose carrier 0 is a scattered pilot that beat is carrier
+index. In symbols whose carrier 0 is a scattered pilot that beat is carrier
 1 or later. The deinterleaver must take the symbol start from that beat, or
 as 48 cycles after the input symbol start, and this reading must be agreed
 with its owner.
 
-4 Hand-off views
+5 Memory BIST
+=============
+
+The BIST runs a March C- on all ten macros at once through their BIST
+ports. It is requested as follows:
+
+1. Keep ``clk`` running and ``rst_n`` high.
+2. Raise ``mbist_start`` and hold it for at least two ``clk`` cycles, so
+   that its synchronizer sees the level (the testbench holds it for six).
+   The rising edge is the request.
+3. The march starts when no symbol is in progress. During it the datapath
+   drops every carrier.
+4. Wait for ``mbist_done``. ``mbist_fail`` low then means that every read
+   matched.
+
+A request made between bursts ended 5,121 ``clk`` cycles later in the
+gate-level run of the final netlist of run F1. The results are given below.
+
+================  =====  ==================================================
+Pin               Dir    Meaning
+================  =====  ==================================================
+``mbist_done``    out    high from the end of the march until the next
+                         request or core reset (also ``STATUS`` bit 16)
+``mbist_fail``    out    high when any read differed, valid with
+                         ``mbist_done`` (also ``STATUS`` bit 17)
+================  =====  ==================================================
+
+``STATUS`` bit 18 is high while the march runs. The block re-acquires the
+pilot phase after the march, as after a reset.
+
+6 Test
+======
+
+6.1 Tester conditions
+---------------------
+
+``test_mode`` is high for the whole test, and ``test_clk`` runs at 100 MHz.
+``test_rst_n`` is pulsed low once before the first pattern for at least 4
+``test_clk`` cycles and is then held high through every shift and capture,
+because the test constraints rely on it. The functional inputs are held
+through each pattern and the functional outputs are strobed once in it.
+
+In shift (``scan_en`` high), the flip-flops form four groups. Group ``g``
+pulses on every test-clock edge whose shift phase is ``g``, so after the
+test reset the groups pulse in the order 0, 1, 2, 3, 0 and so on, each at
+25 MHz, and no two switch together. Loading the longest chain therefore
+takes four times its length in test-clock cycles. In capture (``scan_en``
+low), only the group selected by ``test_group`` pulses, so one group is
+captured at a time.
+
+The chains of run F1 are listed below. Chains ``2g`` and ``2g + 1`` lie in
+group ``g``.
+
+=====  =====  ======  ==============  ===============
+Chain  Group  Flops   Input           Output
+=====  =====  ======  ==============  ===============
+0      0      1,157   ``scan_in[0]``  ``scan_out[0]``
+1      0      1,157   ``scan_in[1]``  ``scan_out[1]``
+2      1      992     ``scan_in[2]``  ``scan_out[2]``
+3      1      991     ``scan_in[3]``  ``scan_out[3]``
+4      2      704     ``scan_in[4]``  ``scan_out[4]``
+5      2      704     ``scan_in[5]``  ``scan_out[5]``
+6      3      1,162   ``scan_in[6]``  ``scan_out[6]``
+7      3      1,161   ``scan_in[7]``  ``scan_out[7]``
+=====  =====  ======  ==============  ===============
+
+The shift-group map names every scan flip-flop with its group, chain and
+position (position 1 is next to ``scan_in``), and its header gives the pulse
+order and each chain's length and ports.
+
+6.2 Scan port timing
+--------------------
+
+The windows below count from the ``test_clk`` edge at the pin that pulses
+the group, in shift, as timed on run F1. A scan input must not change inside
+its window, and a scan output changes inside its window. The tree delay is
+the group's mean clock arrival from the ``test_clk`` pin, and all times
+are in ns.
+
+=====  ==========  ==================  ==================  ==========  ==================  ==================
+Group  Tree, slow  scan_in held, slow  scan_out, slow      Tree, fast  scan_in held, fast  scan_out, fast
+=====  ==========  ==================  ==================  ==========  ==================  ==================
+0      4.21        2.88 to 3.53        4.89 to 5.55        1.60        0.89 to 1.38        1.86 to 2.10
+1      3.70        2.14 to 3.20        4.29 to 5.12        1.40        0.57 to 1.25        1.63 to 1.96
+2      2.66        1.34 to 2.51        3.37 to 4.03        1.06        0.37 to 1.03        1.33 to 1.61
+3      3.98        2.73 to 3.58        4.51 to 5.28        1.49        0.80 to 1.38        1.69 to 2.00
+=====  ==========  ==================  ==================  ==========  ==================  ==================
+
+A tester that changes each chain's input at the falling ``test_clk`` edge
+before its group's pulse and strobes its output before the next
+``test_clk`` edge meets every window by more than 4 ns.
+
+6.3 Shift current
+-----------------
+
+Each group draws its shift current in the test-clock periods in which it
+pulses. The figures below were taken on run F1's database from the scan
+simulation's shift activity, in which every other pulse of a group toggles
+each of its flip-flops, split by the group that pulses. The draw of a group
+is its power over its own periods, which is four times its share of the
+whole window.
+
+=====  ======  ================  ==============  ================  ==============
+Group  Flops   Slow draw (mW)    Slow (mA)       Fast draw (mW)    Fast (mA)
+=====  ======  ================  ==============  ================  ==============
+0      2,314   46.7              43.2            68.8              52.1
+1      1,983   42.2              39.1            62.6              47.5
+2      1,408   35.7              33.0            54.6              41.4
+3      2,323   34.8              32.2            50.5              38.2
+=====  ======  ================  ==============  ================  ==============
+
+Averaged over the four groups the shift draws 39.7 mW at the slow corner
+and 59.0 mW at the fast corner. These are static averages over a test-clock
+period. The current within one period peaks higher at each pulse, and that
+peak was not analysed.
+
+7 Power
+=======
+
+Each rail is fed through five TopMetal2 taps of the chip, three over the
+north edge at 1/6, 1/2 and 5/6 of the width and two over the south edge at
+1/4 and 3/4, with VDD west of VSS and 4 um between them. The block's supply
+pins are the 20 x 20 um TopMetal1 squares under those taps (section 2 gives
+their positions), and the block's grid carries the current from there.
+
+The peaks and the block's own static IR drop, measured from the taps, are
+given below for run F1.
+
+===========================  ===========  ===================  ===========================
+Case                         Power        Static drop          Source
+===========================  ===========  ===================  ===========================
+functional burst             93.8 mW      0.18% (2.2 mV)       sign-off power and ir
+shift, at 1.25 x the burst   117.3 mW     0.24% (2.6 mV)       shift IR check
+===========================  ===========  ===================  ===========================
+
+The burst is mode 3, 64QAM, symbols back to back with the transform engine
+running. The block holds its drop within 2% per rail at 1.25 times the
+larger peak. The chip's own drop to the taps comes on top and must be
+shared out against that limit.
+
+8 Hand-off views
 ================
 
-The views handed to the chip are built in ``build/final`` and
-``build/scan`` by ``make gds views scan-map`` and are listed below.
+8.1 Views
+---------
 
-.. list-table:: Hand-off views
+``make views`` builds the views from the final database in
+``build/final``, and writes the shift-group map to ``build/scan``. The list
+``views.txt`` holds the checksum of each.
+
+=====================================  =========================================================
+View                                   Contents
+=====================================  =========================================================
+``bareilly_ceq.gds``                   routed and filled block, the macros as the kit's cells
+``bareilly_ceq.v``                     final netlist without supply pins
+``bareilly_ceq_pg.v``                  final netlist with ``VDD`` and ``VSS`` on every cell
+``bareilly_ceq.lef``                   abstract, as section 2 describes
+``bareilly_ceq_<corner>.lib``          timing model, latest clock-to-output arcs
+``bareilly_ceq_<corner>_min.lib``      timing model for min analysis, earliest arcs
+``bareilly_ceq_<corner>.spef``         parasitics for the chip's flat analysis
+``bareilly_ceq_<mode>_<corner>.sdc``   constraints of ``func``, ``shift`` and ``capture``
+``bareilly_ceq_tester_<corner>.txt``   scan port windows of section 6.2
+``shift_group_map.csv``                shift-group map of section 6.1
+=====================================  =========================================================
+
+Both netlists leave out the filler cells, which hold no devices. The
+parasitics are extracted as sign-off extracts them, with the kit's
+extraction rules and the sign-off cut resistances (22 ohms for contacts,
+20 for Via1 to Via4, 4 for TopVia1 and 2.2 for TopVia2), and each corner's
+capacitance is scaled through the SPEF header (1.12 at slow, 1 at typ, 0.88
+at fast). The constraints are each mode's own as read on the final
+database, with the port budgets bound to the registers nearest each clock's
+mean arrival. For flat timing in the chip, the port delays, drivers and
+loads among them are replaced by the chip's own.
+
+The views are rebuilt from the final database of a commit by ``make gds
+views`` and are not kept in the repository. The pin tables of section 2
+are generated from the abstract by ``scripts/pin_tables.py``.
+
+8.2 Timing models
+-----------------
+
+The models cover functional mode at the three corners below, one model
+each. Each was written by OpenROAD's ``write_timing_model`` in a session
+that loaded that corner alone, because with several corners loaded every
+model takes the slow corner's clock-to-output times. The constraints were
+the functional ones without ``set_driving_cell``, so that no driver is built
+into the input arcs.
+
+======  ===============  ====================================
+Corner  Conditions       Libraries
+======  ===============  ====================================
+slow    1.08 V, 125 C    cells and macros at 1.08 V, 125 C
+typ     1.20 V, 25 C     cells and macros at 1.20 V, 25 C
+fast    1.32 V, -40 C    cells at -40 C, macros at -55 C
+======  ===============  ====================================
+
+The model writer keeps one clock-to-output arc for each output, from the
+latest path, so hold at the chip would be optimistic wherever an output's
+earliest path is shorter (by up to 3.3 ns on the AXI4-Lite handshake
+outputs). Each corner therefore has a second library for min analysis, in
+which each output arc is lowered by the block's own spread between its
+latest and earliest arrival at the same load. It is read as the min
+library of the corner (``read_liberty -min`` in OpenSTA). ``VDD`` and
+``VSS`` are supply pins of the models.
+
+The models hold nominal delays. The 5% derates of the block's sign-off are
+not in them, because the model writer leaves derates out. The chip's own
+derates apply to the clock-to-output arcs, but not to the setup and hold
+values of the inputs, which at the slow corner are then up to 0.29 ns
+optimistic against the block's derated timing. The block's sign-off holds
+its side of the port budgets of section 4.1 with its derates, so a chip that
+keeps to the budgets needs no margin of its own at the ports.
+
+8.3 Checks of the views
+-----------------------
+
+``make check-views`` compares the views with the final database, and each
+check has been seen to fail on a planted fault.
+
+.. list-table:: Checks of the views
    :header-rows: 1
-   :widths: 30 70
+   :widths: 30 40 30
 
-   * - View
-     - Contents
-   * - GDS
-     - ``bareilly_ceq.gds``, the routed and filled block, with the SRAM
-       macros as the kit's cells
-   * - LEF
-     - ``bareilly_ceq.lef``, the block's abstract, pins and obstructions on
-       Metal1 to TopMetal1
-   * - Liberty
-     - ``bareilly_ceq_<corner>.lib`` in functional mode at the slow,
-       typical and fast corners, each written in a session with that corner
-       alone
-   * - Netlist
-     - ``bareilly_ceq.v``, the final Verilog netlist without fill cells
-   * - SPEF
-     - ``bareilly_ceq_<corner>.spef`` at the slow, typical and fast
-       corners, from the platform's single extraction model
-   * - SDC
-     - ``bareilly_ceq_func_<corner>.sdc`` at each corner and the shift
-       and capture constraints at the slow corner, as read on the final
-       database
-   * - Shift-group map
-     - ``shift_group_map.csv``, each scan flip-flop with its group, chain
-       and position, and the group pulse order
+   * - Check
+     - Result on run F1
+     - Planted faults caught
+   * - Abstract against the database: pins, layers, sides, size, and
+       obstructions that cover the block outside the pins
+     - 237 pins on their edges, obstructions on Metal1 to TopMetal1
+     - a moved pin, an open TopMetal1, the writer's covered pins, a wider
+       block
+   * - Models against the block's own port timing, both under the port
+       budgets
+     - largest difference 0.181 ns at slow (fails on ``s_axil_rvalid``),
+       0.118 ns at typ, 0.077 ns at fast, against 0.167 ns allowed
+     - the fast models timed at slow, an LLR arc 0.3 ns early
+   * - Shift-group map against the shift simulation of the final netlist
+     - 8,028 flip-flops on 8 chains, each at its position and in its
+       group, and the pulse order
+     - two positions swapped, a flip-flop left out, a wrong pulse order
+
+The model check times each port of the block on its final parasitics and
+the same port through the model in a wrapper, both without derates and
+with the same clocks, budgets, drivers and loads, and allows a difference
+of 2% of the ``clk`` period. On run F1 the slow model is 0.181 ns
+pessimistic on ``s_axil_rvalid``, which a ``sg13g2_nor2b_1`` drives through
+18 fF of port wire without a buffer. The model treats that wire as a lumped
+load. Placement now buffers every port, which run F1 predates.
+
+Not checked: the test modes have no timing model (section 6.2 and the
+shift and capture constraints stand for them), the asynchronous and static
+pins are bounded in the block but not compared through the model, the
+input setup and hold values of the models do not depend on the input slew,
+and no noise or crosstalk analysis was made on the views.

@@ -89,16 +89,59 @@ foreach net [[block] getNets] {
 }
 utl::report "Inserted $leaf_buffers leaf buffers."
 
-# test_clk reaches only the group gates, the shift phase counter and the test
-# reset synchronizer, so one buffer at its pin serves as its tree.
-set test_clock_net [[block] findNet test_clk]
-set test_clock_pin [lindex [[[block] findBTerm test_clk] getBPins] 0]
-set box [$test_clock_pin getBBox]
-set test_clock_root [insert_buffer -net test_clk -buffer_cell $cts_root_buffer -buffer_name test_clk_root \
-  -net_name test_clk_root_net \
-  -location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]]
-set test_clock_loads [[[sta::sta_to_db_inst $test_clock_root] findITerm X] getNet]
-utl::report "test_clk drives [expr {[llength [$test_clock_loads getITerms]] - 1}] pins through its root buffer."
+# buffer_ports leaves clock ports alone. test_clk reaches only the group
+# gates, the shift phase counter and the test reset synchronizer, and
+# axil_clk only its mux, so one buffer at each pin serves as their tree.
+foreach port {test_clk axil_clk} {
+  set pin_box [[lindex [[[block] findBTerm $port] getBPins] 0] getBBox]
+  set root [insert_buffer -net $port -buffer_cell $cts_root_buffer -buffer_name ${port}_root \
+    -net_name ${port}_root_net \
+    -location [list [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] \
+                    [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]]]
+  set loads [[[sta::sta_to_db_inst $root] findITerm X] getNet]
+  utl::report "$port drives [expr {[llength [$loads getITerms]] - 1}] pins through its root buffer."
+}
+
+# The group gates stand by the test_clk pin and their muxes at the group
+# trees' roots, up to 1.6 mm away, and neither end is part of a tree, so
+# the gated test clocks get repeaters along those wires. A net to several
+# muxes is first split into one branch for each.
+proc repeat_wire {net} {
+  global clock_repeater clock_repeater_spacing
+  set driver [$net getFirstOutput]
+  set load [lindex [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+  lassign [$driver getAvgXY] ok x0 y0
+  lassign [$load getAvgXY] ok x1 y1
+  set count [expr {int(ceil(([microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]) / $clock_repeater_spacing)) - 1}]
+  # insert_buffer may leave either side on the old net, so each step starts
+  # from the net that the driver is on.
+  for {set step $count} {$step >= 1} {incr step -1} {
+    set x [expr {$x0 + ($x1 - $x0) * $step / ($count + 1)}]
+    set y [expr {$y0 + ($y1 - $y0) * $step / ($count + 1)}]
+    insert_buffer -net [[$driver getNet] getName] -buffer_cell $clock_repeater \
+      -location [list [microns $x] [microns $y]] -buffer_name clock_repeater -net_name clock_repeater_net
+  }
+  return [expr {max($count, 0)}]
+}
+
+set repeaters 0
+foreach inst [[block] getInsts] {
+  if {![string match $group_gates [$inst getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  lassign [[$inst findITerm GCLK] getAvgXY] ok x0 y0
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $loads] == 1} {
+    incr repeaters [repeat_wire $net]
+    continue
+  }
+  foreach load $loads {
+    set branch [insert_buffer -buffer_cell $clock_repeater \
+      -load_pins [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"] \
+      -location [list [microns $x0] [microns $y0]] -buffer_name clock_branch -net_name clock_branch_net]
+    incr repeaters [expr {1 + [repeat_wire [[[sta::sta_to_db_inst $branch] findITerm X] getNet]]}]
+  }
+}
+utl::report "Inserted $repeaters repeaters on the gated test clocks."
 
 # ----------------------------------------------------------------------------
 # Early clock of the macros

@@ -19,6 +19,9 @@ set cts_leaf_buffer      sg13g2_buf_4
 # perimeter, which is about 100 fF of wire and pins on a buf_8 driver.
 set cts_leaf_span        200
 
+set clock_repeater         sg13g2_buf_8
+set clock_repeater_spacing 300.0
+
 # The macros' clock pins lead the registers' mean arrival by about this much,
 # for the SRAM read path and the hold of their inputs.
 set macro_clock_early    0.5

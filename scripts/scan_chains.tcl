@@ -204,6 +204,7 @@ if {[info exists ::env(SCAN_MAP)]} {
   puts $file "# Group g pulses on each test-clock edge whose shift phase is g. The phase is cleared by test_rst_n"
   puts $file "# and advances on every edge with scan_en high, so after a test reset the groups pulse 0, 1, 2, 3, 0, ..."
   puts $file "# Position 1 is next to scan_in. In capture only the group selected by test_group pulses."
+  puts $file "# pulse order: 0 1 2 3"
   for {set chain 0} {$chain < $chains} {incr chain} {
     puts $file "# chain $chain: group $chain_group($chain), [llength $chain_members($chain)] flops, scan_in\[$chain\] to scan_out\[$chain\]"
   }
@@ -230,6 +231,8 @@ if {[info exists ::env(SCAN_INCLUDE)]} {
   set flop_groups {}
   set flop_gated {}
   set clocks {}
+  set states {}
+  set names {}
   set index 0
   for {set chain 0} {$chain < $chains} {incr chain} {
     lappend lengths [llength $chain_members($chain)]
@@ -239,6 +242,8 @@ if {[info exists ::env(SCAN_INCLUDE)]} {
       lappend flop_groups $chain_group($chain)
       lappend flop_gated [expr {$root ne "" && [[$root getMaster] getName] eq $clock_gate_cell}]
       lappend clocks "assign flop_clock\[$index\] = dut.[verilog_name [$inst getName]].CLK;"
+      lappend states "assign flop_state\[$index\] = dut.[verilog_name [$inst getName]].Q;"
+      lappend names "\"[string map {\\ {}} [$inst getName]]\""
       incr index
     }
   }
@@ -250,8 +255,11 @@ if {[info exists ::env(SCAN_INCLUDE)]} {
   puts $file "localparam int CHAIN_GROUP \[$chains\] = '{[join $groups {, }]};"
   puts $file "localparam bit \[1:0\] FLOP_GROUP \[FLOPS\] = '{[join $flop_groups {, }]};"
   puts $file "localparam bit FLOP_GATED \[FLOPS\] = '{[join $flop_gated {, }]};"
+  puts $file "localparam string FLOP_NAME \[FLOPS\] = '{[join $names {, }]};"
   puts $file "wire \[FLOPS-1:0\] flop_clock;"
+  puts $file "wire \[FLOPS-1:0\] flop_state;"
   puts $file [join $clocks \n]
+  puts $file [join $states \n]
   close $file
   utl::report "Wrote $::env(SCAN_INCLUDE)."
 }

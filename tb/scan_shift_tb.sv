@@ -195,10 +195,142 @@ module scan_shift_tb;
   end
 
   // ==========================================================================
+  // Shift-group map
+  // ==========================================================================
+
+  // The hand-off map names each scan flop with its group, chain and
+  // position. After n pulses of its group, the flop at position p holds bit
+  // n - p of its chain's pattern, which tells every position apart within a
+  // few pulses.
+  int map_group    [FLOPS];
+  int map_chain    [FLOPS];
+  int map_position [FLOPS];
+  bit map_listed   [FLOPS];
+  int map_rows;
+  int map_chains;
+
+  task automatic read_map(string path);
+    int    file;
+    string line;
+    string name;
+    int    commas [$];
+    int    index [string];
+    bit    taken [int];
+    int    chain, group, length, first, last, position;
+    int    order [GROUPS];
+    bit    ordered = 0;
+
+    for (int i = 0; i < FLOPS; i++) begin
+      index[FLOP_NAME[i]] = i;
+    end
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      report($sformatf("cannot open the shift-group map %s", path));
+      return;
+    end
+    while ($fgets(line, file) != 0) begin
+      while (line.len() > 0 && (line.getc(line.len() - 1) == "\n" || line.getc(line.len() - 1) == "\r")) begin
+        line = line.substr(0, line.len() - 2);
+      end
+      if (line.len() == 0 || line == "instance,group,chain,position") begin
+        continue;
+      end
+
+      // Header lines
+      if (line.getc(0) == "#") begin
+        if ($sscanf(line, "# chain %d: group %d, %d flops, scan_in[%d] to scan_out[%d]",
+                    chain, group, length, first, last) == 5) begin
+          map_chains++;
+          if (chain < 0 || chain >= CHAINS || group != CHAIN_GROUP[chain] || length != CHAIN_LENGTH[chain]
+              || first != chain || last != chain) begin
+            report($sformatf("map header '%s' differs from chain %0d: group %0d, %0d flops",
+                             line, chain, CHAIN_GROUP[chain], CHAIN_LENGTH[chain]));
+          end
+        end else if ($sscanf(line, "# pulse order: %d %d %d %d", order[0], order[1], order[2], order[3]) == 4) begin
+          ordered = 1;
+          for (int g = 0; g < GROUPS; g++) begin
+            if (order[g] != g) begin
+              report($sformatf("map gives pulse order %0d %0d %0d %0d, the shift pulses 0 1 2 3",
+                               order[0], order[1], order[2], order[3]));
+              break;
+            end
+          end
+        end
+        continue;
+      end
+
+      // Rows
+      commas.delete();
+      for (int i = 0; i < line.len(); i++) begin
+        if (line.getc(i) == ",") begin
+          commas.push_back(i);
+        end
+      end
+      if (commas.size() < 3) begin
+        report($sformatf("map row '%s' does not have four fields", line));
+        continue;
+      end
+      name     = line.substr(0, commas[$ - 2] - 1);
+      group    = line.substr(commas[$ - 2] + 1, commas[$ - 1] - 1).atoi();
+      chain    = line.substr(commas[$ - 1] + 1, commas[$] - 1).atoi();
+      position = line.substr(commas[$] + 1, line.len() - 1).atoi();
+      map_rows++;
+      if (!index.exists(name)) begin
+        report($sformatf("map names %s, which is no scan flop of the netlist", name));
+        continue;
+      end
+      if (map_listed[index[name]]) begin
+        report($sformatf("map lists %s twice", name));
+        continue;
+      end
+      if (chain < 0 || chain >= CHAINS || position < 1 || position > CHAIN_LENGTH[chain]
+          || group != CHAIN_GROUP[chain] || taken.exists(chain * 65536 + position)) begin
+        report($sformatf("map row '%s' gives no free position of a chain", line));
+        continue;
+      end
+      taken[chain * 65536 + position] = 1;
+      map_listed[index[name]]   = 1;
+      map_group[index[name]]    = group;
+      map_chain[index[name]]    = chain;
+      map_position[index[name]] = position;
+    end
+    $fclose(file);
+
+    if (!ordered) begin
+      report("map gives no pulse order");
+    end
+    if (map_chains != CHAINS) begin
+      report($sformatf("map describes %0d chains, the netlist has %0d", map_chains, CHAINS));
+    end
+    for (int i = 0; i < FLOPS; i++) begin
+      if (!map_listed[i]) begin
+        report($sformatf("map leaves out %s (%s)", FLOP_NAME[i], flop_name(i)));
+      end
+    end
+  endtask
+
+  task automatic check_map();
+    for (int i = 0; i < FLOPS; i++) begin
+      int n;
+      if (!map_listed[i]) continue;
+      n = pulses[map_group[i]];
+      if (edges[i] - baseline[i] != n) begin
+        report($sformatf("%s saw %0d clock edges, its map group %0d pulsed %0d times",
+                         FLOP_NAME[i], edges[i] - baseline[i], map_group[i], n));
+      end else if (n >= map_position[i] && flop_state[i] !== pattern(map_chain[i], n - map_position[i])) begin
+        report($sformatf("%s holds %b after %0d pulses, chain %0d position %0d would hold %b",
+                         FLOP_NAME[i], flop_state[i], n, map_chain[i], map_position[i],
+                         pattern(map_chain[i], n - map_position[i])));
+      end
+    end
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
   string vcd;
+  string map_file;
   int    window;
   int    clocked;
   int    members;
@@ -239,6 +371,17 @@ module scan_shift_tb;
       repeat (2 * GROUPS * longest) shift_edge();
       $display("Shifted %0d pulses per group through chains of %0d to %0d flops",
                pulses[0], shortest, longest);
+    end
+
+    // Shift-group map, checked after each of eight more pulses a group
+    if (!activity && $value$plusargs("map=%s", map_file)) begin
+      read_map(map_file);
+      repeat (GROUPS * 8) begin
+        shift_edge();
+        check_map();
+      end
+      $display("Shift-group map %s: %0d flops on %0d chains checked over 8 pulses a group",
+               map_file, map_rows, map_chains);
     end
 
     // Capture, one group at a time

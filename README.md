@@ -61,6 +61,10 @@ a bad input, as noted.
 | Clock insertion and skew per clock and group | `make clock-skew` | clk 3.02 ns mean, 0.58 ns spread at slow; macros 0.63 ns ahead | the tree without early macro taps |
 | Floorplan, pins, layers and chains | `make check-final` | targets met | its own fault test (`make check-floorplan`) |
 | Four-state reset simulation | `bash scripts/xcheck.sh` | 357 cycles, no unknown control output | a copy whose `m_llr_tvalid` keeps its value in reset (19 cycles unknown) |
+| Abstract against the final database | `make check-abstract` | 237 pins, sides, layers and size equal; Metal1 to TopMetal1 covered outside the pins | a moved pin, an open TopMetal1, pins under obstructions, a wider block |
+| Timing models against the block's port timing | `make check-model` | largest difference 0.181 ns at slow (not met: `s_axil_rvalid`, an unbuffered port), 0.118 ns typ, 0.077 ns fast, 0.167 ns allowed | the fast models timed at slow, an LLR arc 0.3 ns early |
+| Shift-group map against the shift simulation | `make check-scan-map` | 8,028 flops, every position, group and the pulse order | two swapped positions, a missing flop, a wrong pulse order |
+| Shift power of each group | `make shift-groups` | 46.7 mW (43.2 mA) for the largest group at slow, 68.8 mW (52.1 mA) at fast; the groups add up to the whole | group activity files whose macros lost their enables' states (13.6% over the whole) |
 
 ## RTL freeze
 
@@ -91,15 +95,29 @@ project's sign-off; only its verdict SIGNOFF PASS counts as signed off.
 | `make ci` | the test command that CI calls (`.ci/run`) |
 | `make place` | synthesis, floorplan, scan, power grid and placement |
 | `make gds` | clock trees, test-mode hold, routing, ECO, final database and GDS |
-| `make views` | LEF, Liberty, SPEF, netlist and SDC for each corner and mode |
+| `make views` | the hand-off views from `build/final`: abstract, netlists, timing models, SPEF and SDC for each corner and mode, and the shift-group map |
+| `make check-views` | the views against the final database, the block's timing and the shift simulation, then each check's planted faults |
 | `make signoff` | the whole `signoff run`, then the views and the own checks |
-| `make checks` | the project's own checks on the final database |
+| `make checks` | the project's own checks on the final database, `check-views` among them |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | floorplan and scan targets, with the check's own fault test |
 | `python3 model/gen_cases.py` | regenerates the test vectors in `tests/cases` |
 
 Each stage is rebuilt when the content of its inputs changes. `build/`
 holds every result and is rebuilt from the committed files.
+
+## Hand-off views
+
+The views are built from the final database by `make views` in about two
+and a half minutes, with four sessions of one thread at a time, and
+`make check-views` takes about two more (run F1's database). The
+integration notes describe each view.
+
+The views are not committed. Every view, the abstract and the timing
+models among them, is rebuilt from the final database of a commit by
+`make gds views`, so the chip team takes a commit and builds its views.
+The pin tables of the integration notes are generated from the abstract
+by `scripts/pin_tables.py` and committed with the notes.
 
 ## Documents
 
