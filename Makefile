@@ -350,3 +350,26 @@ check-scan-map: scan-map $(SCAN)/sim/Vscan_shift_tb
 	$(SCAN)/sim/Vscan_shift_tb $(SCAN_RUN) +map=$(SCAN)/shift_group_map.csv > $(SCAN)/map_sim.log
 	@grep -v '^-' $(SCAN)/map_sim.log | grep -E '^(Shift|SCAN|ERROR)' | head -12
 	@grep -q '^Shift-group map' $(SCAN)/map_sim.log && grep -q '^SCAN PASS' $(SCAN)/map_sim.log
+
+# ============================================================================
+# Pictures and tables
+# ============================================================================
+
+# Unit map and placement density of a routed or placed database
+PICTURE_ODB ?= build/final/bareilly_ceq.odb
+PICTURE_DIR ?= build/picture
+
+.PHONY: picture cell-table sram-timing
+picture:
+	@mkdir -p $(PICTURE_DIR)
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_DIR=$(PICTURE_DIR) $(OPENROAD) scripts/layout_picture.tcl \
+	  > $(PICTURE_DIR)/dump.log 2>&1 || { tail -20 $(PICTURE_DIR)/dump.log; exit 1; }
+	$(PYTHON_EXE) scripts/layout_picture.py $(PICTURE_DIR)
+
+# Synthesized cells and area by unit, for the specification
+cell-table: build/synth/bareilly_ceq.v
+	python3 scripts/cells_by_unit.py build/synth/bareilly_ceq.v
+
+# Setup and hold of the SRAM inputs and the bounds of the macro clock lead
+sram-timing:
+	python3 scripts/sram_timing.py

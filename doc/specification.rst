@@ -593,24 +593,146 @@ the next request or core reset. The block re-acquires afterwards.
 The block holds eight ``RM_IHPSG13_1P_512x32_c2_bm_bist`` pilot banks and
 two ``RM_IHPSG13_1P_512x64_c2_bm_bist`` work banks. Each sits behind a bank
 port whose capture register takes ``A_DOUT`` with no logic between. The
-clock-to-``A_DOUT`` times below were read from the kit's Liberty tables
-over their whole slew and load range.
+clock-to-``A_DOUT`` times below were read from the kit's Liberty tables at
+a clock slew of 0.1 to 0.3 ns and a load of 5 to 20 fF, which covers the
+capture register beside the macro and its wire.
 
 =======  ==========================  ==========================
 Corner   512x32 clock to DOUT (ns)   512x64 clock to DOUT (ns)
 =======  ==========================  ==========================
-slow     6.27 to 6.69                6.31 to 6.73
-typical  3.75 to 4.01                3.77 to 4.03
-fast     2.30 to 2.46                2.32 to 2.48
+slow     6.32 to 6.51                6.35 to 6.54
+typical  3.78 to 3.91                3.80 to 3.93
+fast     2.33 to 2.42                2.34 to 2.43
 =======  ==========================  ==========================
 
-At the slow corner the read path leaves 8.333 - 6.73 x 1.05 - 0.25 = 1.01 ns
-for the wire to the capture register and its setup, plus whatever the
-macro's earlier clock tap gives. The setup and hold times of address and
-data inputs have not yet been derived from the tables; the clock tree of
-the first full pass will set the early tap against them.
+At the slow corner the read path leaves 8.333 - 0.25 - 1.05 x 6.54 =
+1.22 ns for the wire to the capture register and its setup, before the
+lead of the macro clock (section 13.3) is added.
 
-13.2 Die size
+13.2 Macro inputs
+-----------------
+
+The setup and hold times of the macro inputs were read from the same
+tables. Each figure below is the worst over both macros, rising and falling
+data, a data slew of 0.1 to 0.3 ns and a clock slew of 0.1 to 0.3 ns. The
+BIST pins have exactly the figures of their functional counterparts
+(``A_BIST_ADDR`` those of ``A_ADDR``, and so on), and ``A_BIST_CLK`` is
+tied to ``A_CLK``. ``A_BM`` of the pilot banks and ``A_BIST_BM`` of every
+bank are tied high, so only the work banks' ``A_BM`` is timed.
+
+===============  ==========  ==========  ==========  ==========  ==========  ==========
+Pin              Setup slow  Hold slow   Setup typ   Hold typ    Setup fast  Hold fast
+===============  ==========  ==========  ==========  ==========  ==========  ==========
+``A_ADDR``       -0.42       1.02        -0.16       0.69        -0.03       0.50
+``A_DIN``        -0.51       1.04        -0.18       0.62        -0.02       0.39
+``A_BM``         -0.51       1.04        -0.18       0.62        -0.02       0.39
+``A_MEN``        0.62        0.56        0.46        0.42        0.36        0.33
+``A_WEN``        0.61        0.55        0.46        0.42        0.36        0.33
+``A_REN``        0.30        0.59        0.26        0.44        0.24        0.34
+===============  ==========  ==========  ==========  ==========  ==========  ==========
+
+The registers that drive these pins and capture ``A_DOUT`` are scan
+flip-flops (``sg13g2_sdfrbpq_1``), whose figures at the same slews and loads
+are below (ns).
+
+=======  ============  =======  =======
+Corner   CLK to Q      D setup  D hold
+=======  ============  =======  =======
+slow     0.34 to 0.50  0.41     -0.18
+typical  0.22 to 0.33  0.27     -0.11
+fast     0.16 to 0.23  0.18     -0.06
+=======  ============  =======  =======
+
+Setup at the macro is short, but address and data must be held for
+1.04 ns after the macro's clock edge at the slow corner, three times the
+clock-to-Q delay of the flip-flop that drives them.
+
+13.3 Macro clock lead
+---------------------
+
+The clock pin of every macro leads the registers' mean clock arrival by a
+lead ``L``. The lead helps the read path and the hold of the macro inputs,
+and it takes as much from the setup of the macro inputs and from the hold
+of the capture register. The bounds below use sections 13.1 and 13.2, the
+uncertainties of 0.25 ns (setup) and 0.05 ns (hold) and the 5% derates on
+data paths. They also rest on three assumptions, the first two taken from
+the clock trees of run F1:
+
+- The derates on the parted branches of the macro and register trees cost
+  0.15 ns at the slow corner and 0.07 ns at the fast corner.
+- A register arrives up to 0.34 ns before and 0.24 ns after the mean at
+  the slow corner, and up to 0.14 ns either way at the fast corner.
+- The capture register lies within 0.2 ns of wire of ``A_DOUT``, and the
+  shortest input path is a flip-flop that drives the macro pin directly.
+
+=====  ============================  ==================================================  ========
+Bound  Path                          Terms (ns)                                          L (ns)
+=====  ============================  ==================================================  ========
+lower  read path setup, slow         1.05 x (6.54 + 0.20) + 0.41 + 0.15 + 0.34 - 8.083   -0.11
+lower  input hold, slow              1.04 + 0.05 + 0.15 + 0.34 - 0.95 x 0.34             1.26
+lower  input hold, fast              0.50 + 0.05 + 0.07 + 0.14 - 0.95 x 0.16             0.61
+upper  read path hold, fast          0.95 x 2.33 + 0.06 - 0.05 - 0.07 - 0.14             2.02
+upper  read path hold, slow          0.95 x 6.32 + 0.18 - 0.05 - 0.15 - 0.24             5.74
+=====  ============================  ==================================================  ========
+
+The read path needs no lead, so the window is set by the input hold at
+the slow corner and the read path hold at the fast corner, 1.26 to
+2.02 ns. The lead is chosen as 1.3 ns, close to the lower bound, because a
+shortfall there costs only hold buffers on input paths with ample setup
+margin, while a lead beyond the upper bound would need delay on the read
+data. At 1.3 ns an input path may take up to (8.333 - 0.25 - 0.15 - 0.24 -
+0.62 - 1.3) / 1.05 = 5.50 ns from the register's clock to the macro pin
+at the slow corner. Run F1 was built with a lead of 0.5 ns, and the 1.3 ns
+lead has not yet been through the flow. ``make sram-timing`` reproduces
+every figure of sections 13.1 to 13.3 from the kit's Liberty tables.
+
+13.4 Cells by unit
+------------------
+
+The frozen RTL, synthesized with ``INTERP_TAPS`` = 4 (``make synth``), has
+63,831 standard cells and the ten macros (937,964 um2), 63,841 cells in
+all. The table below counts the standard cells by unit, with areas from the
+kit's Liberty, and its last column counts every flip-flop at the area of
+its scan twin, as it is placed. A cell that synthesis named after an RTL
+register carries its unit in its name, a register that drives a unit's
+output port (and so takes the name of the top-level net) belongs to the
+unit that drives that net, and every other cell is counted with the unit of
+the registers, macros or outputs that it feeds through the fewest cells,
+the majority deciding among equals. ``make cell-table`` prints the table.
+
+======================  ==========  =======  =======  =============  ==========  ==========  =============
+Unit                    Flip-flops    Logic    Cells  Flip-flop um2   Logic um2    Area um2  With scan um2
+======================  ==========  =======  =======  =============  ==========  ==========  =============
+u_combiner                     919   13,071   13,990         45,021     124,405     169,426        182,766
+u_transform                  1,127   11,703   12,830         55,210     104,748     159,958        176,317
+u_interp_a                   1,540    7,650    9,190         75,443      69,769     145,212        167,565
+u_interp_b                   1,260    7,343    8,603         61,726      66,846     128,572        146,861
+u_symbol_ctrl                  795    2,415    3,210         38,946      20,988      59,934         71,473
+u_pilot_b                      275    2,430    2,705         13,472      23,335      36,807         40,799
+u_pilot_a                      275    2,363    2,638         13,472      22,887      36,359         40,351
+u_carrier_a                    317    1,880    2,197         15,529      18,035      33,564         38,166
+u_carrier_b                    293    1,705    1,998         14,354      16,513      30,866         35,119
+u_demapper                     230    2,116    2,346         11,267      19,167      30,435         33,773
+u_bank_port_w0, w1             284    1,401    1,685         13,913      11,736      25,649         29,771
+u_regs                         348      389      737         17,048       3,406      20,454         25,505
+u_bank_port_a0 to a3           144      645      789          7,054       5,015      12,070         14,160
+u_bank_port_b0 to b3           140      575      715          6,858       4,473      11,331         13,363
+u_mbist                         28      121      149          1,372       1,032       2,404          2,810
+u_clock_reset                    8       34       42            392         410         802            918
+top level                        0        7        7              0          60          60             60
+Total                        7,983   55,848   63,831        391,078     512,825     903,903      1,019,778
+======================  ==========  =======  =======  =============  ==========  ==========  =============
+
+The block's target is about 33,000 placed instances. The synthesized
+netlist alone has 63,831 standard cells, 1.93 times the target, and
+placement adds repair buffers and tie cells to them (run F1, on the RTL
+before the freeze, placed 73,015 instances). No unit is padded, and none
+was cut to approach the target. Most of the difference lies in the
+arithmetic units. The two interpolators, the combiner and the transform
+engine hold 44,613 cells, 70% of the total, and the 7,983 flip-flops take
+43% of the cell area.
+
+13.5 Die size
 -------------
 
 The outline is fixed at RTL freeze from the frozen netlist and does not
@@ -656,10 +778,9 @@ yet, which sign-off reports as an open item.
 
 The tree builder matches the macros to the registers with strings of
 delay buffers. Each macro's clock pin is then moved up its string to the
-last buffer that lies at least 0.5 ns ahead of the registers' mean arrival
-at the slow corner. That lead is added to the 1.01 ns that section 13.1
-leaves for the read path, and it also serves the hold of the address and
-data inputs, whose capture edge comes early.
+last buffer that lies at least the lead of section 13.3 ahead of the
+registers' mean arrival at the slow corner. The flow settings still give
+the 0.5 ns of run F1.
 
 14.2 Scan port timing
 ---------------------

@@ -101,6 +101,9 @@ project's sign-off; only its verdict SIGNOFF PASS counts as signed off.
 | `make checks` | the project's own checks on the final database, `check-views` among them |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | floorplan and scan targets, with the check's own fault test |
+| `make picture` | unit map and placement density of the final database (`PICTURE_ODB` names another) |
+| `make cell-table` | synthesized cells and area by unit |
+| `make sram-timing` | SRAM setup, hold and read delay from the Liberty tables, and the macro clock lead |
 | `python3 model/gen_cases.py` | regenerates the test vectors in `tests/cases` |
 
 Each stage is rebuilt when the content of its inputs changes. `build/`
