@@ -27,96 +27,50 @@ utl::report [format "ECO before repair: setup WNS %.3f ns, slow hold WNS %.3f ns
 # Repair
 # ----------------------------------------------------------------------------
 
-set before [dict create]
-foreach inst [[block] getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-
 remove_fillers
-global_route -start_incremental
-set eco_setup_margin 0.05
-
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-# Pin swaps and buffer removal change connections without moving a cell,
-# which the reroute below would not see, so this repair only sizes, clones
-# and buffers.
-repair_timing -setup -setup_margin $eco_setup_margin -max_utilization 75 -skip_last_gasp \
-  -skip_pin_swap -skip_buffer_removal
+repair_setup $eco_setup_margin 75
 repair_timing -hold -hold_margin $hold_margin -max_utilization 75
 
-# Cells that the repair left alone are locked while the new and resized
-# ones are legalized, so that no routed cell moves under wires that stay.
-set locked {}
-foreach inst [[block] getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+check_placement -verbose
 
-# Wires of every net whose cells moved, were resized or were added are
-# removed, so that the router takes them again. A resized cell's pins move
-# under the old wire ends otherwise.
-set touched {}
-foreach inst [[block] getInsts] {
-  set name [$inst getName]
-  set now [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-# Nets on ports and macro pins are taken again as well, because the router
-# leaves diagonal pin-access segments there that it cannot read back.
-foreach bterm [[block] getBTerms] {
-  set net [$bterm getNet]
-  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-    dict set touched [$net getName] $net
-  }
-}
-foreach inst [[block] getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-utl::report "Rerouting [dict size $touched] nets."
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
 
-global_route -end_incremental
+# An incremental detailed route on this database ended on DRT-0206
+# (unconnected pins) after reading over 600,000 violations, so every signal
+# wire is removed and the block is routed again on the repaired placement.
+set removed 0
+foreach net [[block] getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr removed
+}
+utl::report "Removed the wires of $removed nets."
+
+dict for {layer adjustment} $route_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/eco_congestion.rpt
+repair_antennas $antenna_diode -iterations $antenna_rounds -ratio_margin $antenna_margin
+check_placement -verbose
+
 detailed_route \
   -droute_end_iter $route_end_iteration \
   -output_drc $report_dir/eco_drc.rpt \
   -or_seed 1 \
   -verbose 1
-
-# ----------------------------------------------------------------------------
-# Antennas
-# ----------------------------------------------------------------------------
-
-if {[repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin]} {
+for {set round 1} {$round <= $antenna_route_rounds} {incr round} {
+  if {![repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin]} break
   detailed_route \
     -droute_end_iter $route_end_iteration \
-    -output_drc $report_dir/eco_drc.rpt \
+    -output_drc $report_dir/eco_drc_antenna_$round.rpt \
     -or_seed 1 \
     -verbose 1
 }
+check_antennas -report_file $report_dir/eco_antennas.rpt
 
 # ----------------------------------------------------------------------------
 # Fill and checks

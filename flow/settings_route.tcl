@@ -26,6 +26,7 @@ set clock_repeater_spacing 300.0
 # for the SRAM read path and the hold of their inputs.
 set macro_clock_early    0.5
 set hold_margin          0.05
+set eco_setup_margin     0.05
 set hold_buffer_percent  20
 
 # ----------------------------------------------------------------------------
