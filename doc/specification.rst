@@ -682,8 +682,8 @@ shortfall there costs only hold buffers on input paths with ample setup
 margin, while a lead beyond the upper bound would need delay on the read
 data. At 1.3 ns an input path may take up to (8.333 - 0.25 - 0.15 - 0.24 -
 0.62 - 1.3) / 1.05 = 5.50 ns from the register's clock to the macro pin
-at the slow corner. Run F1 was built with a lead of 0.5 ns, and the 1.3 ns
-lead has not yet been through the flow. ``make sram-timing`` reproduces
+at the slow corner. The flow still uses a lead of 0.5 ns (section 14.1), and
+the 1.3 ns lead has not been through the flow. ``make sram-timing`` reproduces
 every figure of sections 13.1 to 13.3 from the kit's Liberty tables.
 
 13.4 Cells by unit
@@ -772,15 +772,30 @@ Each group has one clock tree, which starts at its clock mux and so carries
 modes. The register file's branch starts at its own mux on ``axil_clk``.
 Leaf clusters hold at most eight sinks, because the kit's fanout limit of
 eight binds clock nets too, and tree buffers stand at most 100 um apart.
-``test_clk`` itself reaches only the four group gates, the shift phase
-counter and the test reset synchronizer. It has no tree buffer of its own
-yet, which sign-off reports as an open item.
+
+Below a clock gate whose few registers lie far apart, the tree builder can
+leave a leaf net that spans the die (1.1 mm and 345 fF in run F1, with
+278 ps of slew at the typical corner against the limit of 150 ps). After
+the tree is built, every clock net whose sinks span more than 400 um in
+half perimeter, or that has more than eight sinks, is split in halves
+along its longer side until each part spans at most 200 um and holds at
+most eight sinks, and each part gets a ``sg13g2_buf_4`` at its centre.
+
+``test_clk`` reaches only the four group gates, the shift phase counter and
+the test reset synchronizer, and ``axil_clk`` only its mux, so each gets one
+``sg13g2_buf_8`` at its pin as its tree. The group gates stand by the
+``test_clk`` pin on the south edge while their muxes stand at the roots of
+the group trees, up to 1.6 mm away, and no tree covers that wire. Each of
+these nets gets a ``sg13g2_buf_8`` repeater every 300 um, and the net of
+group 3, which feeds two muxes, is first split into one branch for each.
+Without the repeaters the gate of group 3 drove 391 fF at 2.46 ns of slew.
 
 The tree builder matches the macros to the registers with strings of
 delay buffers. Each macro's clock pin is then moved up its string to the
-last buffer that lies at least the lead of section 13.3 ahead of the
-registers' mean arrival at the slow corner. The flow settings still give
-the 0.5 ns of run F1.
+last buffer that lies at least 0.5 ns ahead of the registers' mean arrival
+at the slow corner. Section 13.3 derives a window of 1.26 to 2.02 ns for
+this lead. The flow keeps 0.5 ns, and the hold of the macro inputs, which
+the window's lower bound stands for, is met by hold repair instead.
 
 14.2 Scan port timing
 ---------------------

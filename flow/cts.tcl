@@ -144,6 +144,89 @@ foreach inst [[block] getInsts] {
 utl::report "Inserted $repeaters repeaters on the gated test clocks."
 
 # ----------------------------------------------------------------------------
+# Gated branches
+# ----------------------------------------------------------------------------
+
+# The tree builder balances the branch below a clock gate against the free
+# branches of its group only coarsely, and gated branches of the transform
+# engine came out 0.7 ns ahead of the bank port registers that launch into
+# them. A gate whose registers arrive more than the tolerance ahead of its
+# group's mean gets buffers in front of its clock pin, one for each buffer
+# delay of the shortfall.
+set ::clock_tree_built 1
+read_mode func
+estimate_parasitics -placement
+
+proc clock_arrival {inst} {
+  get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise
+}
+
+# Group 3 holds the register file on axil_clk as well, so branches are
+# compared within one group and one clock.
+proc clock_of {inst} {
+  get_property [lindex [get_property [get_pins "[$inst getName]/CLK"] clocks] 0] name
+}
+
+proc gated_registers {gate} {
+  set found {}
+  set queue [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential]} {
+        lappend found $inst
+      } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+set group_of [dict create]
+set group_sum [dict create]
+set group_count [dict create]
+dict for {scan_group flops} [group_flops] {
+  foreach inst $flops {
+    set group "$scan_group [clock_of $inst]"
+    dict set group_of $inst $group
+    if {![dict exists $group_sum $group]} {
+      dict set group_sum $group 0.0
+    }
+    dict incr group_count $group
+    dict set group_sum $group [expr {[dict get $group_sum $group] + [clock_arrival $inst]}]
+  }
+}
+
+set balance_buffers 0
+foreach gate [[block] getInsts] {
+  if {[[$gate getMaster] getName] ne $clock_gate_cell || [string match $group_gates [$gate getName]]} continue
+  set registers [gated_registers $gate]
+  if {![llength $registers] || ![dict exists $group_of [lindex $registers 0]]} continue
+  set group [dict get $group_of [lindex $registers 0]]
+  set mean [expr {[dict get $group_sum $group] / [dict get $group_count $group]}]
+  set sum 0.0
+  foreach inst $registers {
+    set sum [expr {$sum + [clock_arrival $inst]}]
+  }
+  set shortfall [expr {$mean - $sum / [llength $registers]}]
+  if {$shortfall <= $gate_balance_tolerance} continue
+  set count [expr {min(int(round($shortfall / $gate_balance_step)), $gate_balance_limit)}]
+  lassign [$gate getLocation] x y
+  for {set step 0} {$step < $count} {incr step} {
+    insert_buffer -buffer_cell $cts_root_buffer -load_pins [get_pins "[$gate getName]/CLK"] \
+      -location [list [microns $x] [microns $y]] -buffer_name gatebalance -net_name gatebalance_net
+  }
+  incr balance_buffers $count
+  utl::report [format "%s: %d registers %.3f ns ahead of group %s, %d buffers" \
+    [$gate getName] [llength $registers] $shortfall $group $count]
+}
+utl::report "Inserted $balance_buffers buffers ahead of clock gates."
+
+# ----------------------------------------------------------------------------
 # Early clock of the macros
 # ----------------------------------------------------------------------------
 
@@ -212,7 +295,7 @@ detailed_placement
 read_mode func
 estimate_parasitics -placement
 
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 repair_setup $setup_margin 72
 repair_timing -hold -hold_margin $hold_margin -max_utilization 72 \
   -max_buffer_percent $hold_buffer_percent

@@ -28,7 +28,7 @@ utl::report [format "ECO before repair: setup WNS %.3f ns, slow hold WNS %.3f ns
 # ----------------------------------------------------------------------------
 
 remove_fillers
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 repair_setup $eco_setup_margin 75
 repair_timing -hold -hold_margin $hold_margin -max_utilization 75
 

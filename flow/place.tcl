@@ -70,7 +70,7 @@ utl::report "Placed $ties tie cells for their loads."
 # while the net gets its buffer tree.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports scan_en]
 
 # Every switching port gets a buffer of its own at the pin. Ports held by

@@ -145,3 +145,7 @@ set max_route_layer TopMetal1
 set setup_margin    0.0
 set slew_margin     20
 set cap_margin      20
+
+# Repair buffers any wire longer than this. The kit's Liberty slew limit of
+# 2.5 ns let a sg13g2_nand3_1 drive a 99 fF die-crossing net at 1.4 ns.
+set max_wire_length 500

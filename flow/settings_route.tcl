@@ -19,6 +19,12 @@ set cts_leaf_buffer      sg13g2_buf_4
 # perimeter, which is about 100 fF of wire and pins on a buf_8 driver.
 set cts_leaf_span        200
 
+# A gated branch that arrives ahead of its group's mean by more than the
+# tolerance gets one buffer for each step of the shortfall, at most the limit.
+set gate_balance_tolerance 0.2
+set gate_balance_step      0.1
+set gate_balance_limit     8
+
 set clock_repeater         sg13g2_buf_8
 set clock_repeater_spacing 300.0
 
