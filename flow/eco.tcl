@@ -23,6 +23,32 @@ utl::report [format "ECO before repair: setup WNS %.3f ns, slow hold WNS %.3f ns
   [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] min]] \
   [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]
 
+# A full route of the repaired placement also moves the clock wires, and on
+# run F2 it left setup at -0.703 ns and hold at -0.201 ns from -0.609 ns and
+# +0.003 ns before. The routed database is therefore kept as it is when it
+# already meets timing, and the ECO's result is kept only if its worst slack
+# is better than the routed database's.
+proc worst_slack {} {
+  expr {min([sta::time_sta_ui [sta::worst_slack_cmd max]],
+            [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] min]],
+            [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]])}
+}
+
+proc keep_routed {reason} {
+  global build_dir corners
+  utl::report "ECO: $reason, so the routed database is kept."
+  foreach corner $corners {
+    file copy -force $build_dir/eco_before_$corner.spef $build_dir/eco_$corner.spef
+  }
+  file copy -force $build_dir/detail_route.odb $build_dir/eco.odb
+  exit 0
+}
+
+set before [worst_slack]
+if {$before >= 0} {
+  keep_routed [format "worst slack %.3f ns" $before]
+}
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
@@ -89,4 +115,8 @@ utl::report [format "ECO after routing: setup WNS %.3f ns, slow hold WNS %.3f ns
   [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] min]] \
   [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]
 
+set after [worst_slack]
+if {$after <= $before} {
+  keep_routed [format "worst slack %.3f ns after the ECO against %.3f ns before" $after $before]
+}
 save_checkpoint eco

@@ -33,6 +33,10 @@ set clock_repeater_spacing 300.0
 set macro_clock_early    0.5
 set hold_margin          0.05
 set eco_setup_margin     0.05
+
+# Run F2's router estimate read hold 40 ps better than its extraction, so
+# hold is repaired at global route to twice the usual margin.
+set route_hold_margin    0.1
 set hold_buffer_percent  20
 
 # ----------------------------------------------------------------------------
