@@ -41,6 +41,7 @@ proc keep_routed {reason} {
     file copy -force $build_dir/eco_before_$corner.spef $build_dir/eco_$corner.spef
   }
   file copy -force $build_dir/detail_route.odb $build_dir/eco.odb
+  file mtime $build_dir/eco.odb [clock seconds]
   exit 0
 }
 

@@ -90,6 +90,31 @@ then routed the touched nets incrementally::
   [INFO DRT-0199]   Number of violations = 611986.
   [ERROR DRT-0206] checkConnectivity error.
 
-As in run E1, an incremental route of this database does not converge. The
-ECO now removes every signal wire after its repair and routes the block
-again from the repaired placement.
+As in run E1, an incremental route of this database does not converge.
+
+5 ECO with a full route
+=======================
+
+The ECO was then changed to remove every signal wire after its repair and
+to route the block again from the repaired placement, and that version was
+run on run F2's routed database (24 minutes on 12 threads). The route
+converged to no violations and no antenna net, but the timing did not
+hold:
+
+==========================  ==========  ===========  ===========
+Point                       Setup WNS   Hold, slow   Hold, fast
+==========================  ==========  ===========  ===========
+extraction before repair    -0.609 ns   +0.047 ns    +0.003 ns
+in session after repair     -0.341 ns   --           +0.050 ns
+extraction after the route  -0.703 ns   -0.201 ns    -0.106 ns
+==========================  ==========  ===========  ===========
+
+Setup repair stopped at -0.341 ns, because it could not buffer the
+die-crossing net (RSZ-0075 ``makeBufferedNet failed``, 573 times). The
+new route moved the clock wires as well, and the worst hold path is now a
+shift path from a gated branch at 2.75 ns to a register branch at
+3.64 ns in group 0. Three changes followed. Repair now buffers every wire
+over 500 um, clock gates whose registers arrive over 0.2 ns ahead of their
+group's mean get buffers at their clock pin, and the ECO keeps its result
+only when it improves the worst slack over setup and both hold corners,
+and otherwise hands on the routed database unchanged.
