@@ -23,6 +23,8 @@ C1   P1, clock trees, test-mode hold         hold                -0.961    -11.9
 G1   C1, global route                        global route        --        --     --         0         --       73,117           --
 F1   pre-freeze RTL, new grid, make signoff  sign-off            -1.634    --     -0.060     0         0        73,015           1,147,717
 E1   F1 with the first ECO                   ECO route, stopped  +0.051    --     --         --        535,107  --               --
+P2   frozen RTL, register move A/B           placement           -0.780    --     --         --        --       --               --
+F2   frozen RTL, first closure pass          ECO, stopped        -0.609    -135.8 +0.003     0         --       --               --
 ===  ======================================  ==================  ========  =====  =========  ========  =======  ===============  =====================
 
 2 Records
@@ -37,6 +39,11 @@ E1   F1 with the first ECO                   ECO route, stopped  +0.051    --   
 - ``f1_first_pass.rst``: the first full pass to GDS and the whole sign-off
   run.
 - ``e1_eco.rst``: the first ECO on the routed block, stopped in routing.
+- ``p2_macro_input_registers.rst``: registers at the macro inputs moved to
+  their data, tried against the placer's own placement.
+- ``f2_first_closure_pass.rst``: the first pass with sign-off's parasitic
+  scale, repair at global route and the split clock leaves, and the two
+  ECO versions tried on its routed database.
 
 3 Function checks
 =================
