@@ -77,15 +77,24 @@ foreach net [[block] getNets] {
   if {$x1 - $x0 + $y1 - $y0 <= 2 * $span_limit && [llength $sinks] <= 8} continue
   set parts [split_sinks $sinks $span_limit]
   if {[llength $parts] < 2} continue
-  foreach part $parts {
-    lassign [sink_box $part] x0 y0 x1 y1
-    set pins [lmap iterm $part { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
-    set name leafbuf_[incr leaf_buffers]
-    insert_buffer -buffer_cell $cts_leaf_buffer -load_pins $pins \
-      -location [list [microns [expr {($x0 + $x1) / 2}]] [microns [expr {($y0 + $y1) / 2}]]] \
-      -buffer_name $name -net_name ${name}_net
+  # Over eight parts, the part buffers are grouped again under buffers of
+  # their own, so that the driver keeps within the fanout limit.
+  set limit $span_limit
+  while {[llength $parts] > 1} {
+    foreach part $parts {
+      lassign [sink_box $part] x0 y0 x1 y1
+      set pins [lmap iterm $part { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+      set name leafbuf_[incr leaf_buffers]
+      insert_buffer -buffer_cell $cts_leaf_buffer -load_pins $pins \
+        -location [list [microns [expr {($x0 + $x1) / 2}]] [microns [expr {($y0 + $y1) / 2}]]] \
+        -buffer_name $name -net_name ${name}_net
+    }
+    utl::report "Clock net [$net getName] split into [llength $parts] parts."
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] <= 8} break
+    set limit [expr {2 * $limit}]
+    set parts [split_sinks $loads $limit]
   }
-  utl::report "Clock net [$net getName] split into [llength $parts] parts."
 }
 utl::report "Inserted $leaf_buffers leaf buffers."
 

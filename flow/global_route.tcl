@@ -29,7 +29,7 @@ utl::report [format "Global route before repair: setup WNS %.3f ns, hold WNS %.3
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
+repair_design -slew_margin $slew_margin -cap_margin $route_cap_margin -max_wire_length $max_wire_length
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt

@@ -65,13 +65,15 @@ utl::report "Placed $ties tie cells for their loads."
 # Repair
 # ----------------------------------------------------------------------------
 
-# scan_en reaches every scan flop and clock gate. Functional mode holds it
-# by case analysis, and repair skips a held net, so the hold is lifted
-# while the net gets its buffer tree.
+# scan_en reaches every scan flop and clock gate, and test_mode every group
+# mux and the test reset logic. Functional mode holds both by case
+# analysis, and repair skips a held net, so the holds are lifted while the
+# nets get their buffers (run F3 left a sg13g2_nor2_1 behind test_mode
+# driving 283 fF at 3.2 ns of slew).
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Every switching port gets a buffer of its own at the pin. Ports held by
 # case analysis are skipped by buffer_ports and are static in each mode.

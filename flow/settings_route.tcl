@@ -37,6 +37,11 @@ set eco_setup_margin     0.05
 # Run F2's router estimate read hold 40 ps better than its extraction, so
 # hold is repaired at global route to twice the usual margin.
 set route_hold_margin    0.1
+
+# Nets over 50 fF extracted about 1.24 times the router's estimate on run
+# F2, and run F3 left macro outputs at up to 73 fF against their 64 fF
+# limit, so design repair at global route keeps 40% of each limit free.
+set route_cap_margin     40
 set hold_buffer_percent  20
 
 # ----------------------------------------------------------------------------
