@@ -149,3 +149,9 @@ set cap_margin      20
 # Repair buffers any wire longer than this. The kit's Liberty slew limit of
 # 2.5 ns let a sg13g2_nand3_1 drive a 99 fF die-crossing net at 1.4 ns.
 set max_wire_length 500
+
+# The flow's own slew limit, far inside the kit's 2.5 ns. On runs F3 and F4
+# a sg13g2_nand3_1 or sg13g2_nand4_1 drove a die-crossing net that routing
+# made 1.5 to 1.8 times the router's estimate, at up to 2.3 ns of slew, and
+# decided setup by 1.4 ns between the two runs.
+set repair_max_transition 0.75
