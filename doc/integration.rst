@@ -14,18 +14,21 @@ belongs to the chip. The block is flat, with no hardened block inside it,
 so its views come from one netlist and no timing across an inner hierarchy
 has to be reconciled.
 
-Every figure below names the run that gave it. Run F1 is the first full
-pass to GDS, made on the RTL before the freeze, and it is not signed off.
-Its figures stand in this datasheet only until the closure run replaces
-them, and each must be refreshed from that run before the views are handed
-over.
+Every figure below names the run that gave it. The figures come from run
+F3, a complete ``make signoff`` at commit fe70af7, and the release run's
+figures will replace them where they differ. Run F3 is not signed off. The
+only design check that fails is the electrical one, which finds a clock
+buffer with a fanout of 16, a test-mode net with a slew of 3.2 ns and SRAM
+outputs loaded up to 73 fF against 64 fF. Its other failures are rows of
+the pending list that no longer describe the run, and every timing,
+antenna, clock, DRC, LVS and IR check passes.
 
-The outline below is that of run F1.
+The outline below is that of run F3.
 
 =================  ========================  =========
 Item               Value                     Source
 =================  ========================  =========
-Size               2,425.28 x 1,524.44 um    run F1
+Size               2,428.80 x 1,527.12 um    run F3
 Origin             lower left corner at 0,0  abstract
 Signal pins        235                       abstract
 Supply pins        5 VDD and 5 VSS           abstract
@@ -38,7 +41,7 @@ Routing layers     Metal1 to TopMetal1       abstract
 Signal pins are 0.2 um wide and reach 0.72 um into the block from its
 edge, on Metal3 on the west and east edges and on Metal2 on the north and
 south edges. Each bus is placed in bit order at one step. The tables below
-are generated from the abstract by ``make views``, here from run F1.
+are generated from the abstract by ``make views``, here from run F3.
 
 .. include:: integration_pins.rst
 
@@ -69,23 +72,25 @@ of ``clk`` at the block's pins, either way, at every corner and with its own
 skew and jitter included. ``axil_clk`` has exactly twice the period of
 ``clk``. ``test_clk`` must stay low in functional mode.
 
-The insertion delays below are taken from the timing models of run F1, from
+The insertion delays below are taken from the timing models of run F3, from
 a sharp edge at the block's pin. The mean is the average arrival at the
-block's registers, from which every port budget counts.
+block's registers as the model check times it, from which every port budget
+counts.
 
 ======  ===========  ===============  ==========  ================
 Corner  Clock        Min to max (ns)  Mean (ns)   Source
 ======  ===========  ===============  ==========  ================
-slow    ``clk``      2.02 to 3.14     2.88        run F1
-slow    axil_clk     0.96 to 1.09     1.03        run F1
-typ     ``clk``      1.28 to 1.99     1.81        run F1
-typ     axil_clk     0.60 to 0.68     0.65        run F1
-fast    ``clk``      0.86 to 1.33     1.20        run F1
-fast    axil_clk     0.40 to 0.45     0.43        run F1
+slow    ``clk``      2.29 to 3.46     3.04        run F3
+slow    axil_clk     1.04 to 1.14     1.11        run F3
+typ     ``clk``      1.44 to 2.17     1.91        run F3
+typ     axil_clk     0.65 to 0.71     0.69        run F3
+fast    ``clk``      0.96 to 1.44     1.28        run F3
+fast    axil_clk     0.43 to 0.48     0.46        run F3
 ======  ===========  ===============  ==========  ================
 
 The spread of ``clk`` includes the macros' clock pins, which are tapped
-about 0.5 ns ahead of the registers for the SRAM read path.
+ahead of the registers for the SRAM read path, by 0.46 to 0.74 ns against
+the registers' mean at the slow corner in run F3.
 
 3.2 Resets
 ----------
@@ -163,7 +168,7 @@ ports. It is requested as follows:
    matched.
 
 A request made between bursts ended 5,121 ``clk`` cycles later in the
-gate-level run of the final netlist of run F1. The results are given below.
+gate-level run of the final netlist of run F3. The results are given below.
 
 ================  =====  ==================================================
 Pin               Dir    Meaning
@@ -197,20 +202,20 @@ takes four times its length in test-clock cycles. In capture (``scan_en``
 low), only the group selected by ``test_group`` pulses, so one group is
 captured at a time.
 
-The chains of run F1 are listed below. Chains ``2g`` and ``2g + 1`` lie in
+The chains of run F3 are listed below. Chains ``2g`` and ``2g + 1`` lie in
 group ``g``.
 
 =====  =====  ======  ==============  ===============
 Chain  Group  Flops   Input           Output
 =====  =====  ======  ==============  ===============
-0      0      1,157   ``scan_in[0]``  ``scan_out[0]``
-1      0      1,157   ``scan_in[1]``  ``scan_out[1]``
-2      1      992     ``scan_in[2]``  ``scan_out[2]``
-3      1      991     ``scan_in[3]``  ``scan_out[3]``
-4      2      704     ``scan_in[4]``  ``scan_out[4]``
-5      2      704     ``scan_in[5]``  ``scan_out[5]``
+0      0      1,136   ``scan_in[0]``  ``scan_out[0]``
+1      0      1,136   ``scan_in[1]``  ``scan_out[1]``
+2      1      984     ``scan_in[2]``  ``scan_out[2]``
+3      1      984     ``scan_in[3]``  ``scan_out[3]``
+4      2      708     ``scan_in[4]``  ``scan_out[4]``
+5      2      707     ``scan_in[5]``  ``scan_out[5]``
 6      3      1,162   ``scan_in[6]``  ``scan_out[6]``
-7      3      1,161   ``scan_in[7]``  ``scan_out[7]``
+7      3      1,162   ``scan_in[7]``  ``scan_out[7]``
 =====  =====  ======  ==============  ===============
 
 The shift-group map names every scan flip-flop with its group, chain and
@@ -221,18 +226,19 @@ order and each chain's length and ports.
 --------------------
 
 The windows below count from the ``test_clk`` edge at the pin that pulses
-the group, in shift, as timed on run F1. A scan input must not change inside
-its window, and a scan output changes inside its window. The tree delay is
-the group's mean clock arrival from the ``test_clk`` pin, and all times
-are in ns.
+the group, in shift, as timed on run F3. A scan input must not change inside
+its window, and a scan output changes inside its window. Each window spans
+both chains of the group and is rounded outward. The tree delay is the
+group's mean clock arrival from the ``test_clk`` pin, and all times are in
+ns.
 
 =====  ==========  ==================  ==================  ==========  ==================  ==================
 Group  Tree, slow  scan_in held, slow  scan_out, slow      Tree, fast  scan_in held, fast  scan_out, fast
 =====  ==========  ==================  ==================  ==========  ==================  ==================
-0      4.21        2.88 to 3.53        4.89 to 5.55        1.60        0.89 to 1.38        1.86 to 2.10
-1      3.70        2.14 to 3.20        4.29 to 5.12        1.40        0.57 to 1.25        1.63 to 1.96
-2      2.66        1.34 to 2.51        3.37 to 4.03        1.06        0.37 to 1.03        1.33 to 1.61
-3      3.98        2.73 to 3.58        4.51 to 5.28        1.49        0.80 to 1.38        1.69 to 2.00
+0      3.70        1.70 to 3.08        4.82 to 5.49        1.51        0.57 to 1.30        1.95 to 2.25
+1      3.84        1.61 to 3.17        4.36 to 5.63        1.52        0.47 to 1.28        1.72 to 2.19
+2      2.79        1.59 to 2.35        3.52 to 4.24        1.12        0.51 to 1.00        1.36 to 1.69
+3      3.32        1.31 to 2.96        4.34 to 5.12        1.37        0.44 to 1.27        1.80 to 2.06
 =====  ==========  ==================  ==================  ==========  ==================  ==================
 
 A tester that changes each chain's input at the falling ``test_clk`` edge
@@ -243,7 +249,7 @@ before its group's pulse and strobes its output before the next
 -----------------
 
 Each group draws its shift current in the test-clock periods in which it
-pulses. The figures below were taken on run F1's database from the scan
+pulses. The figures below were taken on run F3's database from the scan
 simulation's shift activity, in which every other pulse of a group toggles
 each of its flip-flops, split by the group that pulses. The draw of a group
 is its power over its own periods, which is four times its share of the
@@ -252,16 +258,16 @@ whole window.
 =====  ======  ================  ==============  ================  ==============
 Group  Flops   Slow draw (mW)    Slow (mA)       Fast draw (mW)    Fast (mA)
 =====  ======  ================  ==============  ================  ==============
-0      2,314   46.7              43.2            68.8              52.1
-1      1,983   42.2              39.1            62.6              47.5
-2      1,408   35.7              33.0            54.6              41.4
-3      2,323   34.8              32.2            50.5              38.2
+0      2,272   47.9              44.3            70.6              53.5
+1      1,968   45.1              41.8            66.8              50.6
+2      1,415   36.6              33.9            55.9              42.4
+3      2,324   36.2              33.5            52.5              39.7
 =====  ======  ================  ==============  ================  ==============
 
-Averaged over the four groups the shift draws 39.7 mW at the slow corner
-and 59.0 mW at the fast corner. These are static averages over a test-clock
-period. The current within one period peaks higher at each pulse, and that
-peak was not analysed.
+Averaged over the four groups the shift draws 41.3 mW at the slow corner
+and 61.3 mW at the fast corner, leakage included. These are static averages
+over a test-clock period. The current within one period peaks higher at
+each pulse, and that peak was not analysed.
 
 7 Power
 =======
@@ -273,13 +279,13 @@ pins are the 20 x 20 um TopMetal1 squares under those taps (section 2 gives
 their positions), and the block's grid carries the current from there.
 
 The peaks and the block's own static IR drop, measured from the taps, are
-given below for run F1.
+given below for run F3.
 
 ===========================  ===========  ===================  ===========================
 Case                         Power        Static drop          Source
 ===========================  ===========  ===================  ===========================
-functional burst             93.8 mW      0.18% (2.2 mV)       sign-off power and ir
-shift, at 1.25 x the burst   117.3 mW     0.24% (2.6 mV)       shift IR check
+functional burst             97.6 mW      0.19% (2.3 mV)       sign-off power and ir
+shift, at 1.25 x the burst   122.1 mW     0.23% (2.5 mV)       shift IR check
 ===========================  ===========  ===================  ===========================
 
 The burst is mode 3, 64QAM, symbols back to back with the transform engine
@@ -346,33 +352,34 @@ fast    1.32 V, -40 C    cells at -40 C, macros at -55 C
 
 The model writer keeps one clock-to-output arc for each output, from the
 latest path, so hold at the chip would be optimistic wherever an output's
-earliest path is shorter (by up to 3.3 ns on the AXI4-Lite handshake
-outputs). Each corner therefore has a second library for min analysis, in
-which each output arc is lowered by the block's own spread between its
-latest and earliest arrival at the same load. It is read as the min
-library of the corner (``read_liberty -min`` in OpenSTA). ``VDD`` and
-``VSS`` are supply pins of the models.
+earliest path is shorter (by up to 1.16 ns at the slow corner on the
+AXI4-Lite handshake outputs in run F3). Each corner therefore has a second
+library for min analysis, in which each output arc is lowered by the
+block's own spread between its latest and earliest arrival at the same
+load. It is read as the min library of the corner (``read_liberty -min``
+in OpenSTA). ``VDD`` and ``VSS`` are supply pins of the models.
 
 The models hold nominal delays. The 5% derates of the block's sign-off are
 not in them, because the model writer leaves derates out. The chip's own
 derates apply to the clock-to-output arcs, but not to the setup and hold
-values of the inputs, which at the slow corner are then up to 0.29 ns
-optimistic against the block's derated timing. The block's sign-off holds
-its side of the port budgets of section 4.1 with its derates, so a chip that
-keeps to the budgets needs no margin of its own at the ports.
+values of the inputs, which at the slow corner of run F3 are then up to
+0.29 ns optimistic against the block's derated timing. The block's sign-off
+holds its side of the port budgets of section 4.1 with its derates, so a
+chip that keeps to the budgets needs no margin of its own at the ports.
 
 8.3 Checks of the views
 -----------------------
 
 ``make check-views`` compares the views with the final database, and each
-check has been seen to fail on a planted fault.
+check has been seen to fail on a planted fault. On run F3 all nine planted
+faults were caught.
 
 .. list-table:: Checks of the views
    :header-rows: 1
    :widths: 30 40 30
 
    * - Check
-     - Result on run F1
+     - Result on run F3
      - Planted faults caught
    * - Abstract against the database: pins, layers, sides, size, and
        obstructions that cover the block outside the pins
@@ -381,21 +388,18 @@ check has been seen to fail on a planted fault.
        block
    * - Models against the block's own port timing, both under the port
        budgets
-     - largest difference 0.181 ns at slow (fails on ``s_axil_rvalid``),
-       0.118 ns at typ, 0.077 ns at fast, against 0.167 ns allowed
+     - largest difference 0.084 ns at slow, 0.052 ns at typ, 0.036 ns at
+       fast, against 0.167 ns allowed
      - the fast models timed at slow, an LLR arc 0.3 ns early
    * - Shift-group map against the shift simulation of the final netlist
-     - 8,028 flip-flops on 8 chains, each at its position and in its
+     - 7,979 flip-flops on 8 chains, each at its position and in its
        group, and the pulse order
      - two positions swapped, a flip-flop left out, a wrong pulse order
 
 The model check times each port of the block on its final parasitics and
 the same port through the model in a wrapper, both without derates and
 with the same clocks, budgets, drivers and loads, and allows a difference
-of 2% of the ``clk`` period. On run F1 the slow model is 0.181 ns
-pessimistic on ``s_axil_rvalid``, which a ``sg13g2_nor2b_1`` drives through
-18 fF of port wire without a buffer. The model treats that wire as a lumped
-load. Placement now buffers every port, which run F1 predates.
+of 2% of the ``clk`` period.
 
 Not checked: the test modes have no timing model (section 6.2 and the
 shift and capture constraints stand for them), the asynchronous and static

@@ -780,6 +780,11 @@ the tree is built, every clock net whose sinks span more than 400 um in
 half perimeter, or that has more than eight sinks, is split in halves
 along its longer side until each part spans at most 200 um and holds at
 most eight sinks, and each part gets a ``sg13g2_buf_4`` at its centre.
+Where a net splits into more than eight parts, or a tree buffer drives
+more than eight loads, the loads are grouped again under buffers of their
+own. A clock gate whose registers arrive more than 0.2 ns ahead of their
+group's mean on the same clock gets one ``sg13g2_buf_8`` at its clock pin
+for each 0.1 ns of the shortfall, at most eight.
 
 ``test_clk`` reaches only the four group gates, the shift phase counter and
 the test reset synchronizer, and ``axil_clk`` only its mux, so each gets one

@@ -137,11 +137,9 @@ proc repair_setup {margin utilization} {
 # so is an endpoint without a clock. Both stop the flow here.
 proc read_mode {mode} {
   global sdc
-  global repair_max_transition
   utl::teeStringBegin
   read_sdc $sdc($mode)
   set messages [utl::teeStringEnd]
-  set_max_transition $repair_max_transition [current_design]
   set unmatched [regexp -all -inline -line {^.*WARNING STA-\d+.*not found.*$} $messages]
   if {[llength $unmatched]} {
     utl::error FLW 1 "$sdc($mode) names objects that do not exist:\n[join $unmatched \n]"

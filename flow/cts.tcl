@@ -9,6 +9,7 @@ load_checkpoint place
 set_corner_rc
 set_routing_layers -signal $min_route_layer-$max_route_layer
 read_mode func
+set_max_transition $repair_max_transition [current_design]
 set_dont_use $place_dont_use
 
 # ----------------------------------------------------------------------------
@@ -71,6 +72,13 @@ foreach net [[block] getNets] {
     if {![$iterm isInputSignal]} continue
     lappend sinks $iterm
     if {[[$iterm getMTerm] getName] in {CLK A_CLK}} { incr clocked }
+  }
+  # The tree builder's own buffers can drive more than eight loads too
+  # (16 below one clock gate in runs F3 and F4).
+  set driver [$net getFirstOutput]
+  if {!$clocked && $driver ne "NULL" && [string match clkbuf_* [[$driver getInst] getName]]
+      && [llength $sinks] > 8} {
+    set clocked 1
   }
   if {!$clocked || [llength $sinks] < 2} continue
   lassign [sink_box $sinks] x0 y0 x1 y1
@@ -164,6 +172,7 @@ utl::report "Inserted $repeaters repeaters on the gated test clocks."
 # delay of the shortfall.
 set ::clock_tree_built 1
 read_mode func
+set_max_transition $repair_max_transition [current_design]
 estimate_parasitics -placement
 
 proc clock_arrival {inst} {
@@ -241,6 +250,7 @@ utl::report "Inserted $balance_buffers buffers ahead of clock gates."
 
 set ::clock_tree_built 1
 read_mode func
+set_max_transition $repair_max_transition [current_design]
 estimate_parasitics -placement
 
 # The tree builder balances each macro against the registers with a string
@@ -302,6 +312,7 @@ detailed_placement
 # Port budgets count from the registers' mean clock arrival, so the
 # constraints are read again now that the macros have moved.
 read_mode func
+set_max_transition $repair_max_transition [current_design]
 estimate_parasitics -placement
 
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length

@@ -17,6 +17,7 @@ set_thread_count [expr {2 * $threads}]
 
 set ::clock_tree_built 1
 read_mode func
+set_max_transition $repair_max_transition [current_design]
 extract_corners $build_dir/eco_before.spef
 utl::report [format "ECO before repair: setup WNS %.3f ns, slow hold WNS %.3f ns, fast hold WNS %.3f ns" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] \

@@ -9,6 +9,7 @@ load_checkpoint hold_capture
 set_corner_rc
 set ::clock_tree_built 1
 read_mode func
+set_max_transition $repair_max_transition [current_design]
 set_dont_use $place_dont_use
 
 # ----------------------------------------------------------------------------

@@ -8,6 +8,7 @@ load_checkpoint stitch
 set_corner_rc
 set_routing_layers -signal $min_route_layer-$max_route_layer
 read_mode func
+set_max_transition $repair_max_transition [current_design]
 set_dont_use $place_dont_use
 
 # ----------------------------------------------------------------------------

@@ -27,7 +27,7 @@ Stage (func)           Setup WNS   Hold, slow  Hold, fast  Parasitics
 stitch                 -0.917 ns   --          --          placement
 place                  +0.041 ns   --          --          placement
 hold_capture           -0.040 ns   +0.109 ns   -0.014 ns   placement
-global route, before   -1.025 ns   -0.057 ns (worst)       router
+global route, before   -1.025 ns   --          -0.057 ns   router
 global route, after    -0.138 ns   +0.238 ns   +0.057 ns   router
 detail route           +0.047 ns   +0.132 ns   +0.047 ns   extraction
 sign-off               +0.047 ns   +0.143 ns   +0.047 ns   sign-off's
@@ -47,6 +47,32 @@ Global routing ended without overflow (35.1% of the resources used). The
 antenna rounds put in 120 diodes and 87 jumpers at global route and 28
 diodes after detailed routing, and sign-off's antenna check found no net.
 Detailed routing ended with no violations.
+
+The placement density of the routed block is shown below (``make picture``
+on run F3's final database). Standard cells fill 53.4% of the area outside
+the macro halos on average and 84.8% at the 95th percentile of 20 um bins.
+
+.. image:: ../doc/images/density_f3.png
+
+``make clock-skew`` measured the register arrivals of ``clk`` in ``func`` at
+the slow corner by group, before (run F1) and after (run F3) the closure
+changes. The group means stay within 0.3 ns of each other, but the spread
+inside groups 0 and 3 grew with the split leaf nets and the buffers ahead
+of early clock gates. Port registers stayed within 0.26 ns of their
+clock's mean (sign-off ``clocks``). The worst setup path of run F3 does
+cross between groups, from a pilot bank's request register in group 0 to
+``u_transform.exponent[7]`` in group 2, and met by 0.047 ns. The groups
+were not balanced further.
+
+=====  =================  =================
+Group  F1 mean / spread   F3 mean / spread
+=====  =================  =================
+0      3.051 / 0.398 ns   3.292 / 0.777 ns
+1      3.062 / 0.409 ns   3.429 / 0.478 ns
+2      3.004 / 0.560 ns   3.186 / 0.532 ns
+3      2.971 / 0.536 ns   3.129 / 0.770 ns
+all    3.023 / 0.580 ns   3.262 / 0.929 ns
+=====  =================  =================
 
 3 Sign-off
 ==========

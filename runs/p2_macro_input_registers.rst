@@ -17,14 +17,14 @@ rest again incrementally. It moved 145 of 296 such registers (both work
 banks' 128 ``c2_wdata`` bits, their request, write enable and some address
 bits, by 770 to 1,070 um). Variant B left them where the placer put them.
 
-======================  =================  ==================
-Point (func, slow)      A: moved           B: not moved
-======================  =================  ==================
-global placement        -1.833 ns          -0.872 ns
-stitch, before repair   -1.869 ns          -0.917 ns
-placement, after repair -0.780 ns          -0.780 ns
-worst ``c2_wdata``      -0.05 ns           better than +0.06 ns
-======================  =================  ==================
+=======================  =================  ==================
+Point (func, slow)       A: moved           B: not moved
+=======================  =================  ==================
+global placement         -1.833 ns          -0.872 ns
+stitch, before repair    -1.869 ns          -0.917 ns
+placement, after repair  -0.780 ns          -0.780 ns
+worst ``c2_wdata``       -0.05 ns           better than +0.06 ns
+=======================  =================  ==================
 
 The write data register takes its data from three places, the transform
 result in the centre, the pilot banks' read registers in the west corners

@@ -24,7 +24,9 @@ G1   C1, global route                        global route        --        --   
 F1   pre-freeze RTL, new grid, make signoff  sign-off            -1.634    --     -0.060     0         0        73,015           1,147,717
 E1   F1 with the first ECO                   ECO route, stopped  +0.051    --     --         --        535,107  --               --
 P2   frozen RTL, register move A/B           placement           -0.780    --     --         --        --       --               --
-F2   frozen RTL, first closure pass          ECO, stopped        -0.609    -135.8 +0.003     0         --       --               --
+F2   frozen RTL, first closure pass          ECO, stopped        -0.609    -136   +0.003     0         --       --               --
+F3   frozen RTL, closure pass                sign-off            +0.047    0      +0.031     0         0        78,879           1,219,732
+F4   F3 with electrical fixes                sign-off            -1.317    -12.2  +0.022     0         5        78,993           1,221,117
 ===  ======================================  ==================  ========  =====  =========  ========  =======  ===============  =====================
 
 2 Records
@@ -44,6 +46,10 @@ F2   frozen RTL, first closure pass          ECO, stopped        -0.609    -135.
 - ``f2_first_closure_pass.rst``: the first pass with sign-off's parasitic
   scale, repair at global route and the split clock leaves, and the two
   ECO versions tried on its routed database.
+- ``f3_closure_pass.rst``: the pass that met timing and antennas in every
+  mode, with the flow's figures against sign-off's.
+- ``f4_electrical_pass.rst``: the electrical fixes, the weak driver that
+  lost setup again and the ECO route that broke the routing rules.
 
 3 Function checks
 =================
