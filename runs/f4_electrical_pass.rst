@@ -68,3 +68,9 @@ set only in the repair stages (placement, clock tree, global route, ECO),
 after stitching. The leaf split also splits any tree buffer that drives
 more than eight loads; on run F4's tree that left no buffer above eight.
 Neither change has been through a whole run.
+
+A pass at commit 90d30ce with both changes read -0.101 ns setup at
+global route and, on the extraction of its routed database, -0.126 ns
+setup, +0.104 ns slow hold and +0.027 ns fast hold in ``func``. Its ECO
+had started to repair when the pass was stopped, so it has no sign-off
+result and no row in the run table.
