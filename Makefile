@@ -47,7 +47,7 @@ $(KEYS)/hold_shift:   $(KEYS)/cts flow/hold.tcl constraints/shift.sdc FORCE ; $(
 $(KEYS)/hold_capture: $(KEYS)/hold_shift constraints/capture.sdc FORCE ; $(key)
 $(KEYS)/global_route: $(KEYS)/hold_capture flow/global_route.tcl FORCE ; $(key)
 $(KEYS)/detail_route: $(KEYS)/global_route flow/detail_route.tcl FORCE ; $(key)
-$(KEYS)/eco:          $(KEYS)/detail_route flow/eco.tcl constraints/func.sdc FORCE ; $(key)
+$(KEYS)/eco:          $(KEYS)/detail_route flow/eco.tcl flow/extract.tcl constraints/func.sdc FORCE ; $(key)
 $(KEYS)/final:        $(KEYS)/eco flow/final.tcl FORCE ; $(key)
 $(KEYS)/gds:          $(KEYS)/final scripts/stream_gds.py FORCE ; $(key)
 $(KEYS)/views:        $(KEYS)/final flow/views.sh flow/views_common.tcl flow/views_extract.tcl flow/views_model.tcl flow/views.tcl \

@@ -15,24 +15,83 @@ set_thread_count [expr {2 * $threads}]
 # Parasitics of the routed wires
 # ----------------------------------------------------------------------------
 
+# The ECO repairs against the Liberty limits only, which are sign-off's, and
+# not the flow's tighter slew limit of the earlier stages, so that it touches
+# only the nets that sign-off finds over a limit.
 set ::clock_tree_built 1
 read_mode func
-set_max_transition $repair_max_transition [current_design]
-extract_corners $build_dir/eco_before.spef
-utl::report [format "ECO before repair: setup WNS %.3f ns, slow hold WNS %.3f ns, fast hold WNS %.3f ns" \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] \
-  [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] min]] \
-  [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]
 
-# A full route of the repaired placement also moves the clock wires, and on
-# run F2 it left setup at -0.703 ns and hold at -0.201 ns from -0.609 ns and
-# +0.003 ns before. The routed database is therefore kept as it is when it
-# already meets timing, and the ECO's result is kept only if its worst slack
-# is better than the routed database's.
+# Extraction runs in a session of its own (see extract.tcl), and this
+# session reads its SPEF at each corner.
+proc extract_stage {stage spef} {
+  global corners
+  exec env STAGE=$stage SPEF=$spef openroad -exit -no_init -threads $::threads flow/extract.tcl \
+    > [file rootname $spef].log 2>@1
+  foreach corner $corners {
+    read_spef -corner $corner [file rootname $spef]_$corner.spef
+  }
+}
+extract_stage detail_route $build_dir/eco_before.spef
+
+# The worst of setup at the slow corner and hold at both corners, and the
+# count of slew, capacitance and fanout misses against the Liberty limits.
 proc worst_slack {} {
   expr {min([sta::time_sta_ui [sta::worst_slack_cmd max]],
             [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] min]],
             [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]])}
+}
+
+# The counts are read from report_check_types, since the fanout count
+# command crashed on this database when called before any report.
+proc electrical_counts {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set text [utl::teeStringEnd]
+  set counts [dict create slew 0 capacitance 0 fanout 0]
+  set section ""
+  foreach line [split $text \n] {
+    if {[regexp {^max (slew|capacitance|fanout)\s*$} $line -> section]} continue
+    if {[string match "*(VIOLATED)*" $line]} {
+      if {$section eq ""} {
+        utl::error FLW 41 "A violation outside a section of report_check_types: $line"
+      }
+      dict incr counts $section
+    }
+  }
+  return $counts
+}
+
+# The macro output pins over their capacitance limit.
+proc macro_cap_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_capacitance -violators
+  set text [utl::teeStringEnd]
+  set found {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> inst_name pin_name]} continue
+    set inst [[block] findInst $inst_name]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+    lappend found [$inst findITerm $pin_name]
+  }
+  return $found
+}
+
+proc electrical_misses {} {
+  set total 0
+  dict for {kind count} [electrical_counts] {
+    incr total $count
+  }
+  return $total
+}
+
+proc report_state {when} {
+  set counts [electrical_counts]
+  utl::report [format "ECO %s: setup WNS %.3f ns, slow hold WNS %.3f ns, fast hold WNS %.3f ns, slew %d, capacitance %d, fanout %d misses" \
+    $when \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] min]] \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]] \
+    [dict get $counts slew] [dict get $counts capacitance] [dict get $counts fanout]]
 }
 
 proc keep_routed {reason} {
@@ -46,59 +105,238 @@ proc keep_routed {reason} {
   exit 0
 }
 
-set before [worst_slack]
-if {$before >= 0} {
-  keep_routed [format "worst slack %.3f ns" $before]
+proc signal_net {net} {
+  expr {[$net getSigType] ni {POWER GROUND}}
+}
+
+# The ECO's own margins: hold is repaired only where it misses, and a clock
+# pin slew at the slow corner above the limit has its net buffered at its
+# sinks. Run F5's probe read 152 ps at the typical corner, sign-off's corner
+# for that limit, where this extraction read 215 ps at the slow one, so
+# 0.19 ns here stands for about 134 ps at typical against 150 ps.
+set eco_hold_margin      0.01
+set eco_clock_slew_limit 0.19
+set eco_macro_buffer     sg13g2_buf_4
+
+# Clock nets whose register pins see more slew at the slow corner than the
+# limit get a buffer at the centre of their sinks, and repeaters along the
+# wire from their driver when it is long. The limit stands for sign-off's
+# 150 ps at the typical corner: run F5's probe read 152 ps at typ where this
+# extraction read 215 ps at slow.
+proc clock_pin_slew {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  get_property $pin slew_max
+}
+
+set clock_nets {}
+foreach net [[block] getNets] {
+  if {![signal_net $net]} continue
+  set worst 0.0
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend sinks $iterm
+    if {[[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] isSequential]} {
+      set worst [expr {max($worst, [clock_pin_slew $iterm])}]
+    }
+  }
+  if {$worst > $eco_clock_slew_limit} {
+    lappend clock_nets [list $net $sinks $worst]
+  }
+}
+report_state "before repair"
+set before_slack [worst_slack]
+set before_misses [electrical_misses]
+utl::report "ECO: [llength $clock_nets] clock nets over the clock pin slew limit."
+if {$before_slack >= 0 && $before_misses == 0 && ![llength $clock_nets]} {
+  keep_routed [format "worst slack %.3f ns, no electrical miss and no clock net over its slew" $before_slack]
+}
+
+# ----------------------------------------------------------------------------
+# State of the routed placement
+# ----------------------------------------------------------------------------
+
+# Each cell's master, place and orientation, and each net's pins, so that
+# only the cells that the repair adds, resizes or moves, and only the nets
+# whose pins change, lose their wires.
+proc cell_state {} {
+  set state [dict create]
+  foreach inst [[block] getInsts] {
+    dict set state [$inst getName] \
+      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+
+# Any error from here on, such as a router that cannot read a wire, leaves
+# the routed database as it was.
+if {[catch {
+remove_fillers
+set cells_before [cell_state]
+set pins_before [dict create]
+foreach net [[block] getNets] {
+  if {[signal_net $net]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
 }
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
-remove_fillers
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
-repair_setup $eco_setup_margin 75
-repair_timing -hold -hold_margin $hold_margin -max_utilization 75
+global_route -start_incremental
 
+set clock_buffers 0
+foreach entry $clock_nets {
+  lassign $entry net sinks worst
+  set xs 0
+  set ys 0
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] ok x y
+    incr xs $x
+    incr ys $y
+  }
+  set x [expr {$xs / [llength $sinks]}]
+  set y [expr {$ys / [llength $sinks]}]
+  set pins [lmap iterm $sinks { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+  set buffer [insert_buffer -buffer_cell $clock_repeater -load_pins $pins \
+    -location [list [microns $x] [microns $y]] -buffer_name ecoclk -net_name ecoclk_net]
+  incr clock_buffers
+  set input [[[sta::sta_to_db_inst $buffer] findITerm A] getNet]
+  set driver [$input getFirstOutput]
+  lassign [$driver getAvgXY] ok x0 y0
+  set count [expr {int(ceil([microns [expr {abs($x - $x0) + abs($y - $y0)}]] / $clock_repeater_spacing)) - 1}]
+  for {set step $count} {$step >= 1} {incr step -1} {
+    insert_buffer -net [[$driver getNet] getName] -buffer_cell $clock_repeater \
+      -location [list [microns [expr {$x0 + ($x - $x0) * $step / ($count + 1)}]] \
+                      [microns [expr {$y0 + ($y - $y0) * $step / ($count + 1)}]]] \
+      -buffer_name ecoclk -net_name ecoclk_net
+    incr clock_buffers
+  }
+  utl::report [format "ECO: clock net %s, %d sinks at up to %.3f ns, buffered at its sinks with %d repeaters" \
+    [$net getName] [llength $sinks] $worst [expr {max($count, 0)}]]
+}
+utl::report "ECO: $clock_buffers clock buffers."
+
+# A macro output drives its loads through a buffer at its pin where the
+# wire breaks the pin's capacitance limit, since design repair cannot size
+# the macro.
+set macro_buffers 0
+foreach iterm [macro_cap_violators] {
+  lassign [$iterm getAvgXY] ok x y
+  set loads [lmap load [[$iterm getNet] getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
+  set pins [lmap load $loads { get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]" }]
+  insert_buffer -buffer_cell $eco_macro_buffer -load_pins $pins \
+    -location [list [microns $x] [microns $y]] -buffer_name ecomacro -net_name ecomacro_net
+  incr macro_buffers
+}
+utl::report "ECO: $macro_buffers buffers at macro outputs."
+
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_setup $eco_setup_margin 75
+repair_timing -hold -hold_margin $eco_hold_margin -max_utilization 75
+
+# Only new and resized cells are legalized: every other cell is locked in
+# its routed place for the detailed placement, and set back after it.
+set locked {}
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} continue
+  if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Touched nets
+# ----------------------------------------------------------------------------
+
+set touched [dict create]
+set changed_cells 0
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} continue
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [signal_net $net]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+foreach net [[block] getNets] {
+  if {![signal_net $net]} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name 1
+  }
+}
+set removed 0
+foreach name [dict keys $touched] {
+  set net [[block] findNet $name]
+  if {$net eq "NULL"} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr removed
+  }
+}
+utl::report "ECO: $changed_cells cells added, resized or moved; [dict size $touched] nets touched, $removed of them lost their wires."
+
+global_route -end_incremental
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
-# An incremental detailed route on this database ended on DRT-0206
-# (unconnected pins) after reading over 600,000 violations, so every signal
-# wire is removed and the block is routed again on the repaired placement.
-set removed 0
-foreach net [[block] getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr removed
-}
-utl::report "Removed the wires of $removed nets."
-
-dict for {layer adjustment} $route_adjustment {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_iterations 50 -congestion_report_file $report_dir/eco_congestion.rpt
-repair_antennas $antenna_diode -iterations $antenna_rounds -ratio_margin $antenna_margin
-check_placement -verbose
-
-detailed_route \
-  -droute_end_iter $route_end_iteration \
-  -output_drc $report_dir/eco_drc.rpt \
-  -or_seed 1 \
-  -verbose 1
-for {set round 1} {$round <= $antenna_route_rounds} {incr round} {
-  if {![repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin]} break
+proc route {report} {
+  global route_end_iteration
   detailed_route \
     -droute_end_iter $route_end_iteration \
-    -output_drc $report_dir/eco_drc_antenna_$round.rpt \
+    -output_drc $report \
     -or_seed 1 \
     -verbose 1
 }
-check_antennas -report_file $report_dir/eco_antennas.rpt
+
+# The router's count of rule violations left after its last iteration, from
+# its report; a missing report counts as a failure.
+proc route_violations {report} {
+  if {![file exists $report]} {
+    utl::error FLW 40 "The router wrote no report $report."
+  }
+  set file [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+  return $count
+}
+
+set drc_report $report_dir/eco_drc.rpt
+route $drc_report
+for {set round 1} {$round <= $antenna_route_rounds} {incr round} {
+  if {![repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin]} break
+  set drc_report $report_dir/eco_drc_antenna_$round.rpt
+  route $drc_report
+}
+set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.rpt]
+set violations [route_violations $drc_report]
 
 # ----------------------------------------------------------------------------
 # Fill and checks
@@ -110,15 +348,31 @@ connect_supplies
 check_supplies
 utl::report "Instances after the ECO: [llength [[block] getInsts]]"
 
-# The routed result is extracted again, for the stage's timing reports.
-extract_corners $build_dir/eco.spef
-utl::report [format "ECO after routing: setup WNS %.3f ns, slow hold WNS %.3f ns, fast hold WNS %.3f ns" \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] \
-  [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] min]] \
-  [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]
+# The routed result is saved as a candidate and extracted again.
+save_checkpoint eco_candidate
+extract_stage eco_candidate $build_dir/eco_after.spef
+report_state "after routing"
+utl::report "ECO after routing: $violations routing violations, $antenna_nets nets over the antenna ratio"
 
-set after [worst_slack]
-if {$after <= $before} {
-  keep_routed [format "worst slack %.3f ns after the ECO against %.3f ns before" $after $before]
+} message]} {
+  keep_routed "the ECO stopped on: $message"
 }
-save_checkpoint eco
+
+# The result is kept only if it breaks no routing or antenna rule, misses no
+# more electrical limits, and its worst slack is better.
+if {$violations > 0 || $antenna_nets > 0} {
+  keep_routed "the ECO's route left $violations routing violations and $antenna_nets antenna nets"
+}
+set after_slack [worst_slack]
+set after_misses [electrical_misses]
+if {$after_misses > $before_misses} {
+  keep_routed "the ECO left $after_misses electrical misses against $before_misses before"
+}
+if {$after_slack <= $before_slack && $after_misses == $before_misses} {
+  keep_routed [format "worst slack %.3f ns after the ECO against %.3f ns before" $after_slack $before_slack]
+}
+utl::report "ECO: the repaired and routed database is kept."
+foreach corner $corners {
+  file copy -force $build_dir/eco_after_$corner.spef $build_dir/eco_$corner.spef
+}
+file rename -force $build_dir/eco_candidate.odb $build_dir/eco.odb

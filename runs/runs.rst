@@ -27,6 +27,7 @@ P2   frozen RTL, register move A/B           placement           -0.780    --   
 F2   frozen RTL, first closure pass          ECO, stopped        -0.609    -136   +0.003     0         --       --               --
 F3   frozen RTL, closure pass                sign-off            +0.047    0      +0.031     0         0        78,879           1,219,732
 F4   F3 with electrical fixes                sign-off            -1.317    -12.2  +0.022     0         5        78,993           1,221,117
+F5   90d30ce, routed database without ECO    sign-off (probe)    -0.126    -0.13  +0.027     0         0        --               1,236,600
 ===  ======================================  ==================  ========  =====  =========  ========  =======  ===============  =====================
 
 2 Records
@@ -50,6 +51,8 @@ F4   F3 with electrical fixes                sign-off            -1.317    -12.2
   mode, with the flow's figures against sign-off's.
 - ``f4_electrical_pass.rst``: the electrical fixes, the weak driver that
   lost setup again and the ECO route that broke the routing rules.
+- ``f5_routed_probe.rst``: sign-off of commit 90d30ce's routed database
+  before its ECO, which set what the incremental ECO mends.
 
 3 Function checks
 =================
