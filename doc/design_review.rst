@@ -67,8 +67,8 @@ testbench; the others are flow and sign-off runs recorded in ``runs/``.
        ``axil_clk``.
      - ``axil_clk`` exists only in ``func``, whose SDC carries the latency;
        the test modes put ``test_clk`` on every root. Sign-off ``slack`` in
-       ``func`` at the slow and fast corners passed in run F3 (worst hold
-       +0.047 ns at the fast corner); run F1 had missed.
+       ``func`` at the slow and fast corners passed in run F6 (worst hold
+       +0.027 ns at the fast corner); run F1 had missed.
    * - R6
      - Back to back, the tail of symbol n is still in the pipeline when
        symbol n+1 loads its settings, so a modulation change demaps it with
@@ -122,9 +122,10 @@ testbench; the others are flow and sign-off runs recorded in ``runs/``.
      - medium
      - Logic is designed to 7.3 ns of underated delay a stage.
      - Sign-off ``slack`` with extracted parasitics and derates passed in
-       run F3 (``func`` setup +0.047 ns at the slow corner). Run F4 missed
-       by 1.317 ns on one die-crossing net driven by a weak gate, which is
-       listed as open.
+       run F6 (``func`` setup +0.034 ns at the slow corner, after the ECO
+       on the routed database). Run F4 missed by 1.317 ns on one
+       die-crossing net driven by a weak gate, so the path's margin before
+       the ECO stays small.
    * - D1
      - An in-guard echo of 0.3 at Tu/12 gives each pilot class its own
        gain, so a single-symbol class comparison picks a data class every

@@ -15,20 +15,15 @@ so its views come from one netlist and no timing across an inner hierarchy
 has to be reconciled.
 
 Every figure below names the run that gave it. The figures come from run
-F3, a complete ``make signoff`` at commit fe70af7, and the release run's
-figures will replace them where they differ. Run F3 is not signed off. The
-only design check that fails is the electrical one, which finds a clock
-buffer with a fanout of 16, a test-mode net with a slew of 3.2 ns and SRAM
-outputs loaded up to 73 fF against 64 fF. Its other failures are rows of
-the pending list that no longer describe the run, and every timing,
-antenna, clock, DRC, LVS and IR check passes.
+F6, a complete ``make signoff`` in a clean clone of commit 6dfc04d, which
+ended in SIGNOFF PASS and is the release run of version 1.0.
 
-The outline below is that of run F3.
+The outline below is that of run F6.
 
 =================  ========================  =========
 Item               Value                     Source
 =================  ========================  =========
-Size               2,428.80 x 1,527.12 um    run F3
+Size               2,428.80 x 1,527.12 um    run F6
 Origin             lower left corner at 0,0  abstract
 Signal pins        235                       abstract
 Supply pins        5 VDD and 5 VSS           abstract
@@ -41,7 +36,7 @@ Routing layers     Metal1 to TopMetal1       abstract
 Signal pins are 0.2 um wide and reach 0.72 um into the block from its
 edge, on Metal3 on the west and east edges and on Metal2 on the north and
 south edges. Each bus is placed in bit order at one step. The tables below
-are generated from the abstract by ``make views``, here from run F3.
+are generated from the abstract by ``make views``, here from run F6.
 
 .. include:: integration_pins.rst
 
@@ -72,7 +67,7 @@ of ``clk`` at the block's pins, either way, at every corner and with its own
 skew and jitter included. ``axil_clk`` has exactly twice the period of
 ``clk``. ``test_clk`` must stay low in functional mode.
 
-The insertion delays below are taken from the timing models of run F3, from
+The insertion delays below are taken from the timing models of run F6, from
 a sharp edge at the block's pin. The mean is the average arrival at the
 block's registers as the model check times it, from which every port budget
 counts.
@@ -80,17 +75,17 @@ counts.
 ======  ===========  ===============  ==========  ================
 Corner  Clock        Min to max (ns)  Mean (ns)   Source
 ======  ===========  ===============  ==========  ================
-slow    ``clk``      2.29 to 3.46     3.04        run F3
-slow    axil_clk     1.04 to 1.14     1.11        run F3
-typ     ``clk``      1.44 to 2.17     1.91        run F3
-typ     axil_clk     0.65 to 0.71     0.69        run F3
-fast    ``clk``      0.96 to 1.44     1.28        run F3
-fast    axil_clk     0.43 to 0.48     0.46        run F3
+slow    ``clk``      2.30 to 3.63     3.04        run F6
+slow    axil_clk     1.04 to 1.14     1.09        run F6
+typ     ``clk``      1.45 to 2.26     1.91        run F6
+typ     axil_clk     0.65 to 0.71     0.68        run F6
+fast    ``clk``      0.97 to 1.49     1.28        run F6
+fast    axil_clk     0.43 to 0.47     0.45        run F6
 ======  ===========  ===============  ==========  ================
 
 The spread of ``clk`` includes the macros' clock pins, which are tapped
-ahead of the registers for the SRAM read path, by 0.46 to 0.74 ns against
-the registers' mean at the slow corner in run F3.
+ahead of the registers for the SRAM read path, by 0.47 to 0.74 ns against
+the registers' mean at the slow corner in run F6.
 
 3.2 Resets
 ----------
@@ -168,7 +163,7 @@ ports. It is requested as follows:
    matched.
 
 A request made between bursts ended 5,121 ``clk`` cycles later in the
-gate-level run of the final netlist of run F3. The results are given below.
+gate-level run of the final netlist of run F6. The results are given below.
 
 ================  =====  ==================================================
 Pin               Dir    Meaning
@@ -202,7 +197,7 @@ takes four times its length in test-clock cycles. In capture (``scan_en``
 low), only the group selected by ``test_group`` pulses, so one group is
 captured at a time.
 
-The chains of run F3 are listed below. Chains ``2g`` and ``2g + 1`` lie in
+The chains of run F6 are listed below. Chains ``2g`` and ``2g + 1`` lie in
 group ``g``.
 
 =====  =====  ======  ==============  ===============
@@ -226,7 +221,7 @@ order and each chain's length and ports.
 --------------------
 
 The windows below count from the ``test_clk`` edge at the pin that pulses
-the group, in shift, as timed on run F3. A scan input must not change inside
+the group, in shift, as timed on run F6. A scan input must not change inside
 its window, and a scan output changes inside its window. Each window spans
 both chains of the group and is rounded outward. The tree delay is the
 group's mean clock arrival from the ``test_clk`` pin, and all times are in
@@ -235,10 +230,10 @@ ns.
 =====  ==========  ==================  ==================  ==========  ==================  ==================
 Group  Tree, slow  scan_in held, slow  scan_out, slow      Tree, fast  scan_in held, fast  scan_out, fast
 =====  ==========  ==================  ==================  ==========  ==================  ==================
-0      3.70        1.70 to 3.08        4.82 to 5.49        1.51        0.57 to 1.30        1.95 to 2.25
-1      3.84        1.61 to 3.17        4.36 to 5.63        1.52        0.47 to 1.28        1.72 to 2.19
-2      2.79        1.59 to 2.35        3.52 to 4.24        1.12        0.51 to 1.00        1.36 to 1.69
-3      3.32        1.31 to 2.96        4.34 to 5.12        1.37        0.44 to 1.27        1.80 to 2.06
+0      3.71        1.66 to 3.06        4.92 to 5.50        1.51        0.55 to 1.29        1.99 to 2.23
+1      3.86        1.63 to 3.14        4.33 to 5.41        1.52        0.48 to 1.27        1.71 to 2.13
+2      2.75        1.53 to 2.27        3.31 to 4.30        1.11        0.50 to 0.97        1.30 to 1.72
+3      3.34        1.33 to 2.95        4.36 to 4.97        1.37        0.45 to 1.26        1.79 to 2.02
 =====  ==========  ==================  ==================  ==========  ==================  ==================
 
 A tester that changes each chain's input at the falling ``test_clk`` edge
@@ -249,7 +244,7 @@ before its group's pulse and strobes its output before the next
 -----------------
 
 Each group draws its shift current in the test-clock periods in which it
-pulses. The figures below were taken on run F3's database from the scan
+pulses. The figures below were taken on run F6's database from the scan
 simulation's shift activity, in which every other pulse of a group toggles
 each of its flip-flops, split by the group that pulses. The draw of a group
 is its power over its own periods, which is four times its share of the
@@ -258,14 +253,14 @@ whole window.
 =====  ======  ================  ==============  ================  ==============
 Group  Flops   Slow draw (mW)    Slow (mA)       Fast draw (mW)    Fast (mA)
 =====  ======  ================  ==============  ================  ==============
-0      2,272   47.9              44.3            70.6              53.5
-1      1,968   45.1              41.8            66.8              50.6
-2      1,415   36.6              33.9            55.9              42.4
-3      2,324   36.2              33.5            52.5              39.7
+0      2,272   48.3              44.7            71.2              53.9
+1      1,968   45.5              42.1            67.4              51.0
+2      1,415   36.8              34.1            56.2              42.6
+3      2,324   36.3              33.6            52.6              39.9
 =====  ======  ================  ==============  ================  ==============
 
-Averaged over the four groups the shift draws 41.3 mW at the slow corner
-and 61.3 mW at the fast corner, leakage included. These are static averages
+Averaged over the four groups the shift draws 41.6 mW at the slow corner
+and 61.7 mW at the fast corner, leakage included. These are static averages
 over a test-clock period. The current within one period peaks higher at
 each pulse, and that peak was not analysed.
 
@@ -279,13 +274,13 @@ pins are the 20 x 20 um TopMetal1 squares under those taps (section 2 gives
 their positions), and the block's grid carries the current from there.
 
 The peaks and the block's own static IR drop, measured from the taps, are
-given below for run F3.
+given below for run F6.
 
 ===========================  ===========  ===================  ===========================
 Case                         Power        Static drop          Source
 ===========================  ===========  ===================  ===========================
-functional burst             97.6 mW      0.19% (2.3 mV)       sign-off power and ir
-shift, at 1.25 x the burst   122.1 mW     0.23% (2.5 mV)       shift IR check
+functional burst             98.3 mW      0.20% (2.4 mV)       sign-off power and ir
+shift, at 1.25 x the burst   122.9 mW     0.23% (2.5 mV)       shift IR check
 ===========================  ===========  ===================  ===========================
 
 The burst is mode 3, 64QAM, symbols back to back with the transform engine
@@ -352,8 +347,8 @@ fast    1.32 V, -40 C    cells at -40 C, macros at -55 C
 
 The model writer keeps one clock-to-output arc for each output, from the
 latest path, so hold at the chip would be optimistic wherever an output's
-earliest path is shorter (by up to 1.16 ns at the slow corner on the
-AXI4-Lite handshake outputs in run F3). Each corner therefore has a second
+earliest path is shorter (by up to 0.90 ns at the slow corner on the
+AXI4-Lite handshake outputs in run F6). Each corner therefore has a second
 library for min analysis, in which each output arc is lowered by the
 block's own spread between its latest and earliest arrival at the same
 load. It is read as the min library of the corner (``read_liberty -min``
@@ -362,8 +357,8 @@ in OpenSTA). ``VDD`` and ``VSS`` are supply pins of the models.
 The models hold nominal delays. The 5% derates of the block's sign-off are
 not in them, because the model writer leaves derates out. The chip's own
 derates apply to the clock-to-output arcs, but not to the setup and hold
-values of the inputs, which at the slow corner of run F3 are then up to
-0.29 ns optimistic against the block's derated timing. The block's sign-off
+values of the inputs, which at the slow corner of run F6 are then up to
+0.28 ns optimistic against the block's derated timing. The block's sign-off
 holds its side of the port budgets of section 4.1 with its derates, so a
 chip that keeps to the budgets needs no margin of its own at the ports.
 
@@ -371,7 +366,7 @@ chip that keeps to the budgets needs no margin of its own at the ports.
 -----------------------
 
 ``make check-views`` compares the views with the final database, and each
-check has been seen to fail on a planted fault. On run F3 all nine planted
+check has been seen to fail on a planted fault. On run F6 all nine planted
 faults were caught.
 
 .. list-table:: Checks of the views
@@ -379,7 +374,7 @@ faults were caught.
    :widths: 30 40 30
 
    * - Check
-     - Result on run F3
+     - Result on run F6
      - Planted faults caught
    * - Abstract against the database: pins, layers, sides, size, and
        obstructions that cover the block outside the pins

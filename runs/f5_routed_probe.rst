@@ -62,3 +62,12 @@ ECO on this database stopped in the router with DRT-1010 (non-orthogonal
 wires at macro and port pins, on nets it had not touched); a second
 detailed route of the same database without extraction in the session
 routed clean, so extraction now runs in a session of its own.
+
+5 ECO on the probe's database
+=============================
+
+The final ECO (commit 6dfc04d) was run on the same routed database in the
+probe's folder, followed by ``make final gds`` and ``signoff run``. It
+ended in SIGNOFF PASS (func setup +0.034 ns, hold +0.027 ns, clock pin
+slew 105 ps, no electrical miss). That folder was not a clean clone, so
+the release rests on run F6, which repeated the result from one.

@@ -28,6 +28,7 @@ F2   frozen RTL, first closure pass          ECO, stopped        -0.609    -136 
 F3   frozen RTL, closure pass                sign-off            +0.047    0      +0.031     0         0        78,879           1,219,732
 F4   F3 with electrical fixes                sign-off            -1.317    -12.2  +0.022     0         5        78,993           1,221,117
 F5   90d30ce, routed database without ECO    sign-off (probe)    -0.126    -0.13  +0.027     0         0        --               1,236,600
+F6   6dfc04d, incremental ECO, release       sign-off            +0.034    0      +0.027     0         0        80,144           1,236,775
 ===  ======================================  ==================  ========  =====  =========  ========  =======  ===============  =====================
 
 2 Records
@@ -53,6 +54,8 @@ F5   90d30ce, routed database without ECO    sign-off (probe)    -0.126    -0.13
   lost setup again and the ECO route that broke the routing rules.
 - ``f5_routed_probe.rst``: sign-off of commit 90d30ce's routed database
   before its ECO, which set what the incremental ECO mends.
+- ``f6_release_pass.rst``: the clean pass with the incremental ECO that
+  ended in SIGNOFF PASS and released version 1.0.
 
 3 Function checks
 =================

@@ -12,66 +12,58 @@ on IHP SG13G2 at 120 MHz with ten single-port SRAM macros.
 The routed block of run F3, with cells coloured by unit: pilot banks
 (A0 to A3, B0 to B3) in the west corners, work banks (W0, W1) on the north
 and south edges, carriers in from the west, LLRs out to the east, the
-register port on the north edge and the test pins on the south edge.
+register port on the north edge and the test pins on the south edge. Run
+F6 has the same placement apart from the ten cells of its ECO.
 
 ## Release
 
-Version 1.0 is not released. **The design is not signed off.** The best
-routed database comes from run F3, one uninterrupted `make signoff` from a
-clean checkout of commit fe70af7. Its verdict was SIGNOFF FAIL: every
-check passed on its own figures except `electrical`, and five rows of the
-pending list, which still described run F1, failed as rows under which
-nothing fails. The next run, F4 at commit 4608749, cleared part of the
-electrical misses but lost setup and broke the routing rules in its ECO.
-The commit landed here carries fixes for both that have not been through a
-whole run. Every open class is listed below and in `signoff/pending` with
-its figures.
+Version 1.0 is released from commit 6dfc04d. Run F6, one uninterrupted
+`make signoff RECORD=--record` from a clean clone of that commit, ended in
+**SIGNOFF PASS** with every project check passing, and `signoff run
+--release` on run F6's results passed too. The pending list is empty.
 
 ### Closed
 
-Each of these passed sign-off in run F3, the best routed database so far.
+Each of these passed sign-off in run F6.
 
 - Outline fixed at the freeze: 2,428.80 x 1,527.12 um, 3,709,069 um2
   against the limit of 3,725,000 um2 (sign-off `goals`).
-- Flow parasitics at sign-off's RC scale: the flow's extraction read
-  sign-off's setup and fast hold to the picosecond on run F1's database
-  and on run F3's.
+- Flow parasitics at sign-off's RC scale: the ECO's extraction read
+  sign-off's func setup (+0.034 ns) and fast hold (+0.027 ns) in run F6.
 - Setup and hold in func, shift and capture at every corner: worst setup
-  +0.047 ns (func), worst hold +0.031 ns (shift and capture, fast).
-- Antennas: no net over the ratio, after repair at global route and
-  after detailed routing.
+  +0.034 ns (func), worst hold +0.027 ns (fast).
+- Antennas: no net over the ratio.
 - Clock trees: `test_clk` and `axil_clk` buffered at their pins, repeaters
-  on the gated test clocks, die-spanning leaf nets split; clock pin slew
-  148 ps at typ.
+  on the gated test clocks, die-spanning leaf nets split, and two leaf nets
+  whose driver stood 450 um from its registers buffered at their sinks by
+  the ECO; clock pin slew 105 ps at typ.
+- Electrical: every slew, capacitance and fanout limit, with the SRAM
+  outputs buffered at their pins where the wire broke the 64 fF limit.
 - `rtl` on the final database, DRC, LVS, routing, IR, power, gatesim,
   equivalence, crossings, coverage and mutants.
-- `runs/signoff.csv` recorded by run F3's `--record`.
+- `runs/signoff.csv` recorded by run F6's `--record`.
 - Hand-off views built by `make views` and their checks (abstract, timing
-  models, shift-group map) passing on run F3's database.
+  models, shift-group map) passing on run F6's database.
 
 ### Open
 
-- `electrical` (run F3): a tree buffer driving 16 loads, a net behind
-  `test_mode` at 3.2 ns of slew and two SRAM outputs at 73 and 67 fF. Run
-  F4 cleared the last two and missed setup instead; its fixes and two more
-  (a 0.75 ns repair slew limit and a fanout split of tree buffers) are
-  committed but have not been through a whole run.
-- Run F4 missed func setup by 1.317 ns on a weak gate's die-crossing net,
-  and its ECO route broke the routing rules. These stand in
-  `signoff/pending` with run F3's figures beside them.
-- Release 1.0 and `signoff run --release` wait for a SIGNOFF PASS.
 - The macro clock lead of 1.26 to 2.02 ns that the specification derives
   is not in the flow, which keeps 0.5 ns and repairs the macro input hold
   with buffers.
+- Setup on the path from a pilot bank's request register to
+  `u_transform.exponent[7]` passes by 0.034 ns and has swung by over
+  1 ns between runs with one weak gate's routing; the ECO mends it on the
+  routed database, but the margin before the ECO is small.
+- The tree stage splits leaf nets by the spread of their sinks and does
+  not count the driver's distance; the ECO buffers what it leaves.
 - In RTL simulation from an all-ones start, the bank port's two-client
   assertion fires before reset takes effect.
 
 ## Targets and results
 
-Figures come from run F3 (`make signoff` in a clean clone of commit
-fe70af7, 68 minutes for the flow and sign-off on six threads, twelve
-in detailed routing and eight for sign-off) unless the last column names
-another source. Sign-off timing uses extracted parasitics at max RC for the
+Figures come from run F6 (`make signoff RECORD=--record` in a clean clone
+of commit 6dfc04d, on six threads, twelve in detailed routing and the ECO,
+and eight for sign-off) unless the last column names another source. Sign-off timing uses extracted parasitics at max RC for the
 slow corner and min RC for the fast one, 5% derates and the uncertainties
 of the specification.
 
@@ -84,17 +76,17 @@ of the specification.
 | Gate-level runs, synthesized and final netlist | every run from 4 starts | 24 of 24 | sign-off `gatesim` |
 | RTL coverage over all runs | 90% of lines and of branches | 99.92% / 99.82% | sign-off `coverage` |
 | Mutants caught | 26 of 30 / 14 of 20 | 27 of 30 / 16 of 20 | sign-off `mutants` |
-| Setup, slow corner, 3 modes | met | +0.047 ns func, +1.380 ns shift, +0.866 ns capture | sign-off `slack` |
-| Hold, fast corner, 3 modes | met | +0.047 ns func, +0.031 ns shift, +0.031 ns capture | sign-off `slack` |
-| Clock pin slew, typical corner | at most 150 ps | 148 ps | sign-off `clocks` |
-| Static IR drop, functional burst | 1.6% at the burst peak | 0.19% (2.3 mV) at 97.6 mW | sign-off `ir` |
-| Static IR drop, shift | 2% at 1.25 x the larger peak | 0.23% (2.5 mV) at 122.1 mW | `make ir-shift` |
-| Burst and shift peaks | stated | 97.6 mW burst, 41.3 mW shift | sign-off `power`, `make ir-shift` |
+| Setup, slow corner, 3 modes | met | +0.034 ns func, +1.082 ns shift, +0.780 ns capture | sign-off `slack` |
+| Hold, fast corner, 3 modes | met | +0.027 ns func, +0.027 ns shift, +0.027 ns capture | sign-off `slack` |
+| Clock pin slew, typical corner | at most 150 ps | 105 ps | sign-off `clocks` |
+| Static IR drop, functional burst | 1.6% at the burst peak | 0.19% on VDD, 0.20% (2.41 mV) on VSS at 98.3 mW | sign-off `ir` |
+| Static IR drop, shift | 2% at 1.25 x the larger peak | 0.23% (2.5 mV) at 122.9 mW | `make ir-shift` |
+| Burst and shift peaks | stated | 98.3 mW burst, 41.6 mW shift | sign-off `power`, `make ir-shift` |
 | DRC, LVS, routing | clean | 0 DRC markers, LVS clean, 0 router violations | sign-off `drc`, `lvs`, `routing` |
 | Antennas | none | 0 nets over the ratio | sign-off `antenna` |
 | Die area | at most 3,725,000 um2 | 3,709,069 um2 (2,428.80 x 1,527.12 um) | sign-off `goals` |
-| Utilization | 54% at the floorplan | 54.0% at the floorplan, 59.5% routed | sign-off `placement` |
-| Placed instances | about 33,000 (estimate) | 78,879 placed, 63,831 synthesized | sign-off `size` |
+| Utilization | 54% at the floorplan | 54.0% at the floorplan, 60.0% routed | sign-off `placement` |
+| Placed instances | about 33,000 (estimate) | 80,144 placed, 63,831 synthesized | sign-off `size` |
 
 The estimate of about 33,000 instances is set against the synthesized
 netlist in the specification's table of cells by unit. `INTERP_TAPS` is at
@@ -102,20 +94,20 @@ its smallest value, 4, and nothing was added or cut to reach a size.
 
 ## Project's own checks
 
-Each was run on run F3's final database by `make signoff` and each has
+Each was run on run F6's final database by `make signoff` and each has
 been seen to fail on a bad input, as noted.
 
-| Check | Command | Result on F3 | Seen failing on |
+| Check | Command | Result on F6 | Seen failing on |
 |---|---|---|---|
 | Scan shift through all eight chains, group pulses in turn, capture of one group | `make scan-sim` | SCAN PASS, 2,324 pulses a group through chains of 707 to 1,162 flops | a swapped chain, a capture gate fault, a mid-pattern test reset |
 | Shift IR drop, both peaks stated | `make ir-shift` | 0.23% (2.5 mV) on VDD and VSS | the old grid (2.4% and 2.7%), a missing activity file |
-| Clock insertion and skew per clock and group | `make clock-skew` | clk 3.26 ns mean, 0.93 ns spread at slow; macros 0.59 ns ahead | the tree without early macro taps |
+| Clock insertion and skew per clock and group | `make clock-skew` | clk 3.26 ns mean, 1.07 ns spread at slow; macros 0.56 ns ahead | the tree without early macro taps |
 | Floorplan, pins, layers and chains | `make check-final` | targets met | its own fault test (`make check-floorplan`) |
 | Four-state reset simulation | `bash scripts/xcheck.sh` | 357 cycles checked, 0 with an unknown control output | a copy whose `m_llr_tvalid` keeps its value in reset (19 cycles unknown) |
 | Abstract against the final database | `make check-abstract` | 237 pins, sides, layers and size equal | a moved pin, an open TopMetal1, pins under obstructions, a wider block |
 | Timing models against the block's port timing | `make check-model` | largest difference 0.084 ns slow, 0.052 ns typ, 0.036 ns fast; 0.167 ns allowed | the fast models timed at slow, an LLR arc 0.3 ns early |
 | Shift-group map against the shift simulation | `make check-scan-map` | 7,979 flops on 8 chains, every position, group and the pulse order | two swapped positions, a missing flop, a wrong pulse order |
-| Shift power of each group | `make shift-groups` | largest group 0 at 47.9 mW (44.3 mA) while it pulses, slow corner | group activity files whose macros lost their enables' states |
+| Shift power of each group | `make shift-groups` | largest group 0 at 48.3 mW (44.7 mA) while it pulses, slow corner | group activity files whose macros lost their enables' states |
 
 The planted faults of the view checks ran too: 9 faults caught, 0 missed.
 
@@ -162,8 +154,8 @@ holds every result and is rebuilt from the committed files.
 `make views` builds the views from the final database: both netlists, the
 abstract, a timing model of each corner written in a session of its own,
 SPEF at sign-off's RC scale, the SDC of each mode and corner, and the
-shift-group map. In run F3, `make views checks` took 7 minutes after the
-68 minutes of flow and sign-off, with at most four sessions of one thread
+shift-group map. In run F6, `make views checks` took 15 minutes after the
+94 minutes of flow and sign-off, with at most four sessions of one thread
 at a time for the views. The integration notes describe each view.
 
 The views are not committed. Every view, the abstract and the timing
