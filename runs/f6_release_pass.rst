@@ -38,8 +38,10 @@ violation, after one antenna round that added two diodes.
 3 Result
 ========
 
-SIGNOFF PASS, 29 checks passed, with lock, frozen, rebuilt, levels and
-faults not applicable. The flow's figures after the ECO equal sign-off's.
+SIGNOFF PASS, 28 checks passed, with lock, frozen, rebuilt, levels,
+faults and record (renewed by ``--record``) not applicable. ``signoff run
+--release`` on the same results took 29 minutes and ended in SIGNOFF PASS
+with 29 checks passed. The flow's figures after the ECO equal sign-off's.
 
 =========================  ============  =============  ============
 Figure                     Run F5 probe  Run F6, flow   Run F6
