@@ -12,8 +12,9 @@ on IHP SG13G2 at 120 MHz with ten single-port SRAM macros.
 The routed block of run F3, with cells coloured by unit: pilot banks
 (A0 to A3, B0 to B3) in the west corners, work banks (W0, W1) on the north
 and south edges, carriers in from the west, LLRs out to the east, the
-register port on the north edge and the test pins on the south edge. Run
-F6 has the same placement apart from the few cells that its ECO added.
+register port on the north edge and the test pins on the south edge. The
+release run F6 keeps the same floorplan and macro places, but its tree and
+repair buffers differ, and its layout has not been drawn.
 
 ## Release
 
