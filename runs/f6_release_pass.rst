@@ -59,6 +59,10 @@ The flow's own shift and capture figures read lower than sign-off's. The
 cause was not traced, since both pass with margin. Hold, DRC, LVS, antenna, IR (0.20% on VSS) and
 every function check passed as in the probe.
 
+The placement density of the final database (``make picture``) is in
+``density_f6.png``: cell area over free area averages 54.2%, with a 95th
+percentile of 86.0% in 20 um bins outside the macro halos.
+
 4 Left
 ======
 

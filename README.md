@@ -9,12 +9,11 @@ on IHP SG13G2 at 120 MHz with ten single-port SRAM macros.
 
 ![Routed block](doc/images/layout_routed.png)
 
-The routed block of run F3, with cells coloured by unit: pilot banks
-(A0 to A3, B0 to B3) in the west corners, work banks (W0, W1) on the north
-and south edges, carriers in from the west, LLRs out to the east, the
-register port on the north edge and the test pins on the south edge. The
-release run F6 keeps the same floorplan and macro places, but its tree and
-repair buffers differ, and its layout has not been drawn.
+The routed block of run F6 (`make picture`), with cells coloured by unit:
+pilot banks (A0 to A3, B0 to B3) in the west corners, work banks (W0, W1)
+on the north and south edges, carriers in from the west, LLRs out to the
+east, the register port on the north edge and the test pins on the south
+edge.
 
 ## Release
 
