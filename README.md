@@ -47,6 +47,9 @@ Each of these passed sign-off in run F6.
 
 ### Open
 
+No sign-off item is open, so the pending list is empty. The points below
+are known limits of the implementation that no sign-off check fails on.
+
 - The macro clock lead of 1.26 to 2.02 ns that the specification derives
   is not in the flow, which keeps 0.5 ns and repairs the macro input hold
   with buffers.
