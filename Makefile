@@ -352,6 +352,40 @@ check-scan-map: scan-map $(SCAN)/sim/Vscan_shift_tb
 	@grep -q '^Shift-group map' $(SCAN)/map_sim.log && grep -q '^SCAN PASS' $(SCAN)/map_sim.log
 
 # ============================================================================
+# RTL bench from an all-ones start
+# ============================================================================
+
+# Every register and macro bit starts at one before reset, and the RTL
+# assertions are compiled in. A failed assertion stops the run with a
+# non-zero exit.
+ONES       := build/sim_ones
+ONES_TESTS ?= $(shell python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+ONES_SRAM  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+ONES_LIB   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+.PHONY: sim-ones
+sim-ones: $(ONES)/obj/Vbench
+	@for test in $(ONES_TESTS); do \
+	  $< +verilator+rand+reset+1 +test=$$test > $(ONES)/$$test.log 2>&1; status=$$?; \
+	  grep -E '^BENCH (PASS|FAIL)|Assertion failed' $(ONES)/$$test.log | head -5 | sed "s/^/$$test: /"; \
+	  [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(ONES)/$$test.log && ! grep -q 'Assertion failed' $(ONES)/$$test.log \
+	    || { echo "sim-ones: $$test failed, see $(ONES)/$$test.log"; exit 1; }; \
+	done
+
+# The clock mux is built from its Liberty function and the clock gate comes
+# from tb/scan_cells.sv, as in the scan simulation.
+$(ONES)/obj/Vbench: $(RTL_FILES) tb/bareilly_ceq_tb.sv tb/scan_cells.sv
+	@mkdir -p $(ONES)
+	$(YOSYS) -q -p "read_liberty -ignore_miss_func $(ONES_LIB); write_verilog -noattr $(ONES)/cells.v"
+	verilator --binary --timing --assert --timescale 1ns/1ps -j 4 --top-module bareilly_ceq_tb \
+	  -Mdir $(ONES)/obj -o Vbench -DFUNCTIONAL --x-initial unique --x-assign unique \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" \
+	  $(ONES)/cells.v tb/scan_cells.sv $(ONES_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  $(ONES_SRAM)/RM_IHPSG13_1P_512x32_c2_bm_bist.v $(ONES_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	  $(RTL_FILES) tb/bareilly_ceq_tb.sv > $(ONES)/build.log 2>&1 || { grep -m 20 '%Error' $(ONES)/build.log; exit 1; }
+
+# ============================================================================
 # Pictures and tables
 # ============================================================================
 

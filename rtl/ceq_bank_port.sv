@@ -120,10 +120,25 @@ module ceq_bank_port #(
   end
 
   // Client contract
+  // Simulation checks from the first reset on, because a random start can
+  // raise both requests before the reset has passed the synchronizer.
+  // Synthesis reads the check as before, since any change to it reorders the
+  // mapped netlist.
+`ifdef SYNTHESIS
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(c0_req && c1_req));
     end
   end
+`else
+  initial begin
+    do @(posedge clk); while (rst !== 1'b1);
+    forever @(posedge clk) begin
+      if (!rst) begin
+        assert (!(c0_req && c1_req));
+      end
+    end
+  end
+`endif
 
 endmodule

@@ -169,12 +169,24 @@ module ceq_combiner
   end
 
   // Every shared unit needs the cycle after a carrier, so carriers in two
-  // consecutive cycles would collide
+  // consecutive cycles would collide. As in the bank port, simulation checks
+  // from the first reset on and synthesis reads the check as before.
+`ifdef SYNTHESIS
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(i29_valid && valid[30]));
     end
   end
+`else
+  initial begin
+    do @(posedge clk); while (rst !== 1'b1);
+    forever @(posedge clk) begin
+      if (!rst) begin
+        assert (!(i29_valid && valid[30]));
+      end
+    end
+  end
+`endif
 
   assign c43_valid = valid[43];
 
