@@ -79,24 +79,26 @@ $(FLOW)/global_place.odb: $(KEYS)/global_place $(FLOW)/pdn.odb
 	$(OPENROAD) flow/global_place.tcl > $(LOGS)/global_place.log 2>&1 || (tail -20 $(LOGS)/global_place.log; exit 1)
 
 # Stitching closes the scan paths, so every mode's constraints are checked
-# from here on.
+# from here on, at each corner in a session of its own.
+TIMING_CORNERS := slow fast
+
 stitch: $(FLOW)/stitch.odb
 $(FLOW)/stitch.odb: $(KEYS)/stitch $(FLOW)/global_place.odb
 	$(OPENROAD) flow/stitch.tcl > $(LOGS)/stitch.log 2>&1 || (tail -20 $(LOGS)/stitch.log; exit 1)
-	@for mode in $(MODES); do \
-	  STAGE=stitch MODE=$$mode $(OPENROAD) flow/timing.tcl > $(LOGS)/stitch_$$mode.log 2>&1 \
-	    || { tail -20 $(LOGS)/stitch_$$mode.log; rm -f $@; exit 1; }; \
-	  cat $(FLOW)/reports/stitch_$$mode.summary; \
-	done
+	@for mode in $(MODES); do for corner in $(TIMING_CORNERS); do \
+	  STAGE=stitch MODE=$$mode CORNER=$$corner $(OPENROAD) flow/timing.tcl > $(LOGS)/stitch_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(LOGS)/stitch_$${mode}_$$corner.log; rm -f $@; exit 1; }; \
+	  cat $(FLOW)/reports/stitch_$${mode}_$$corner.summary; \
+	done; done
 
 place: $(FLOW)/place.odb
 $(FLOW)/place.odb: $(KEYS)/place $(FLOW)/stitch.odb
 	$(OPENROAD) flow/place.tcl > $(LOGS)/place.log 2>&1 || (tail -20 $(LOGS)/place.log; exit 1)
-	@for mode in $(MODES); do \
-	  STAGE=place MODE=$$mode $(OPENROAD) flow/timing.tcl > $(LOGS)/place_$$mode.log 2>&1 \
-	    || { tail -20 $(LOGS)/place_$$mode.log; rm -f $@; exit 1; }; \
-	  cat $(FLOW)/reports/place_$$mode.summary; \
-	done
+	@for mode in $(MODES); do for corner in $(TIMING_CORNERS); do \
+	  STAGE=place MODE=$$mode CORNER=$$corner $(OPENROAD) flow/timing.tcl > $(LOGS)/place_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(LOGS)/place_$${mode}_$$corner.log; rm -f $@; exit 1; }; \
+	  cat $(FLOW)/reports/place_$${mode}_$$corner.summary; \
+	done; done
 
 # ----------------------------------------------------------------------------
 # Clock tree, routing and views
@@ -104,11 +106,11 @@ $(FLOW)/place.odb: $(KEYS)/place $(FLOW)/stitch.odb
 
 # Each timing report from the tree on uses propagated clocks.
 define timing_reports
-	@for mode in $(MODES); do \
-	  STAGE=$(1) MODE=$$mode $(OPENROAD) flow/timing.tcl > $(LOGS)/$(1)_$$mode.log 2>&1 \
-	    || { tail -20 $(LOGS)/$(1)_$$mode.log; exit 1; }; \
-	  cat $(FLOW)/reports/$(1)_$$mode.summary; \
-	done
+	@for mode in $(MODES); do for corner in $(TIMING_CORNERS); do \
+	  STAGE=$(1) MODE=$$mode CORNER=$$corner $(OPENROAD) flow/timing.tcl > $(LOGS)/$(1)_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(LOGS)/$(1)_$${mode}_$$corner.log; exit 1; }; \
+	  cat $(FLOW)/reports/$(1)_$${mode}_$$corner.summary; \
+	done; done
 endef
 
 cts: $(FLOW)/cts.odb
