@@ -395,7 +395,7 @@ $(ONES)/obj/Vbench: $(RTL_FILES) tb/bareilly_ceq_tb.sv tb/scan_cells.sv
 PICTURE_ODB ?= build/final/bareilly_ceq.odb
 PICTURE_DIR ?= build/picture
 
-.PHONY: picture cell-table sram-timing
+.PHONY: picture cell-table cell-kinds sram-timing
 picture:
 	@mkdir -p $(PICTURE_DIR)
 	PICTURE_ODB=$(PICTURE_ODB) PICTURE_DIR=$(PICTURE_DIR) $(OPENROAD) scripts/layout_picture.tcl \
@@ -405,6 +405,20 @@ picture:
 # Synthesized cells and area by unit, for the specification
 cell-table: build/synth/bareilly_ceq.v
 	python3 scripts/cells_by_unit.py build/synth/bareilly_ceq.v
+
+# Cells that the flow adds to the synthesized netlist, by kind, from the
+# stage checkpoints and the final database
+KINDS_NETLIST ?= build/synth/bareilly_ceq.v
+KINDS_STAGES  ?= $(FLOW)
+KINDS_FINAL   ?= build/final/bareilly_ceq.odb
+KINDS_REPORT  ?= $(FLOW)/reports/cell_kinds.txt
+export KINDS_NETLIST KINDS_STAGES KINDS_FINAL KINDS_REPORT
+
+cell-kinds: $(KINDS_FINAL)
+	@mkdir -p $(LOGS)
+	$(OPENROAD) scripts/cell_kinds.tcl > $(LOGS)/cell_kinds.log 2>&1 || { grep -E 'ERROR' $(LOGS)/cell_kinds.log; exit 1; }
+	@cat $(KINDS_REPORT)
+	@grep -E 'WARNING FLW' $(LOGS)/cell_kinds.log || true
 
 # Setup and hold of the SRAM inputs and the bounds of the macro clock lead
 sram-timing:
