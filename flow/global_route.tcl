@@ -36,7 +36,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_setup $setup_margin 75
+repair_setup $route_setup_margin 75
 repair_timing -hold -hold_margin $route_hold_margin -max_utilization 75 \
   -max_buffer_percent $hold_buffer_percent
 global_route -start_incremental

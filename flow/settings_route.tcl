@@ -7,32 +7,48 @@
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 
-# The kit's fanout limit of eight binds clock nets too.
+# Group muxes and gates stand at the hub, in a row at this pitch. The hub
+# lies on the clk pin's line and about as far from the test_clk pin.
+set clock_hub      {1214.0 765.0}
+set hub_pitch      12.0
+set trunk_buffer   sg13g2_buf_16
+set trunk_spacing  600.0
+
+# Each leaf driver is loaded for 0.16 ns of slew at the slow corner, about
+# 110 ps at typical against the 150 ps limit: 23 fF on a sg13g2_slgcp_1
+# and 50 fF on a sg13g2_buf_2, whose delays then agree within 20 ps. Loads
+# are counted in fF from the scan flop's clock pin and the clock wire at
+# the slow corner.
+set leaf_gate_load   23.0
+set leaf_buffer      sg13g2_buf_2
+set leaf_buffer_load 50.0
+set sink_pin_cap     2.75
+set leaf_wire_cap    0.16
+
+# The kit's fanout limit of eight binds clock nets too. The tree builder
+# skips a net that already holds a buffer of its list, so the leaf buffer
+# is left out of it.
 set cts_root_buffer      sg13g2_buf_8
-set cts_buffers          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8}
 set cts_cluster_size     8
-set cts_cluster_diameter 60
-set cts_buffer_distance  100
-set cts_leaf_buffer      sg13g2_buf_4
+set cts_cluster_diameter 100
+set cts_buffer_distance  300
 
-# A leaf net is split where its sinks span more than twice this, in half
-# perimeter, which is about 100 fF of wire and pins on a buf_8 driver.
-set cts_leaf_span        200
-
-# A gated branch that arrives ahead of its group's mean by more than the
-# tolerance gets one buffer for each step of the shortfall, at most the limit.
-set gate_balance_tolerance 0.2
-set gate_balance_step      0.1
-set gate_balance_limit     8
-
+# The ECO buffers a clock leaf over the slew limit at its sinks, with
+# repeaters along the way.
 set clock_repeater         sg13g2_buf_8
 set clock_repeater_spacing 300.0
 
-# The macros' clock pins lead the registers' mean arrival by about this much,
-# for the SRAM read path and the hold of their inputs.
-set macro_clock_early    0.5
+# The macros' clock pins should lead the registers' mean arrival by the
+# lower bound of the lead window, for the hold of their inputs.
+set macro_clock_early    1.25
 set hold_margin          0.05
 set eco_setup_margin     0.05
+
+# Run F6 left setup at -0.101 ns after global route and at -0.126 ns on the
+# routed database, so setup is repaired at global route with a margin for
+# the routed parasitics.
+set route_setup_margin   0.2
 
 # Run F2's router estimate read hold 40 ps better than its extraction, so
 # hold is repaired at global route to twice the usual margin.

@@ -133,6 +133,17 @@ workload = "test=workload"
 from_ns  = "burst_start_ns"
 to_ns    = "burst_end_ns"
 
+# Release 1.1 goals for the clock network and the burst, below release
+# 1.0's 25.0 mW and 98.3 mW
+
+[[goal]]
+figure = "clock_power_mw"
+max    = 21.0
+
+[[goal]]
+figure = "power_mw"
+max    = 98.3
+
 # The extra rules run on one core and take over an hour on this die, so the
 # whole run checks the main rules, as a release of this size does.
 [decks]
