@@ -101,6 +101,19 @@ set head [insert_buffer -load_pins $gate_pins -buffer_cell $trunk_buffer -buffer
   -net_name test_clk_trunk_net -location [list $x $y]]
 utl::report "test_clk trunk: [build_trunk $head] repeaters to the hub."
 
+# A group gate that feeds a mux away from the hub (group 3's also feeds the
+# register file's mux) gets a trunk to it.
+foreach gate [instances_matching $group_gates] {
+  lassign [$gate getLocation] x y
+  foreach load [loads_of [[$gate findITerm GCLK] getNet]] {
+    lassign [$load getAvgXY] ok load_x load_y
+    if {[microns [expr {abs($load_x - $x) + abs($load_y - $y)}]] < $trunk_spacing / 2} continue
+    set head [insert_buffer -load_pins [pins_of [list $load]] -buffer_cell $trunk_buffer -buffer_name gated_trunk \
+      -net_name gated_trunk_net -location [list [microns $x] [microns $y]]]
+    utl::report "[$gate getName] to [[$load getInst] getName]: [build_trunk $head] repeaters."
+  }
+}
+
 # axil_clk reaches only its mux.
 lassign [pin_centre axil_clk] x y
 insert_buffer -net axil_clk -buffer_cell $cts_root_buffer -buffer_name axil_clk_root \
@@ -135,7 +148,8 @@ proc leaf_load {iterms} {
 }
 
 proc split_sinks {iterms limit} {
-  if {[llength $iterms] <= 1 || [leaf_load $iterms] <= $limit} {
+  global leaf_max_sinks
+  if {[llength $iterms] <= 1 || ([llength $iterms] <= $leaf_max_sinks && [leaf_load $iterms] <= $limit)} {
     return [list $iterms]
   }
   lassign [sink_box $iterms] x0 y0 x1 y1
@@ -229,67 +243,108 @@ clock_tree_synthesis \
   -repair_clock_nets
 
 # ----------------------------------------------------------------------------
-# Early clock of the macros
+# Macro branches
 # ----------------------------------------------------------------------------
 
-set ::clock_tree_built 1
-read_mode func
-set_max_transition $repair_max_transition [current_design]
-estimate_parasitics -placement
-
-# The tree builder balances each macro against the registers with a string
-# of delay buffers. Each macro's clock pin moves up its string to the last
-# buffer that is at least the early margin ahead of the registers' mean
-# arrival, and the buffers that are left without loads are removed.
-set register_mean [mean_clock_arrival clk slow]
-set macro_target [expr {$register_mean - $macro_clock_early}]
-utl::report [format "Register mean clock arrival %.3f ns, macro target %.3f ns" $register_mean $macro_target]
-
-proc output_arrival {iterm} {
-  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  return [get_property $pin arrival_max_rise]
+# The macros leave the group trees for branches of their own from the
+# group mux output, a sg13g2_buf_16 at the hub and trunk repeaters to each
+# bank stack, which is the earliest clock the structure offers. The BIST
+# clock pin is tied to the clock pin and moves with it. Tree buffers left
+# with no loads but dummy ones are removed.
+proc root_net {net} {
+  global group_nets
+  while {$net ni $group_nets} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] eq "sg13g2_mux2_2"} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
 }
 
-set removed 0
+proc prune {net} {
+  while {$net ne "NULL"} {
+    set loads [loads_of $net]
+    foreach load $loads {
+      if {![string match clkload* [[$load getInst] getName]]} {
+        return
+      }
+    }
+    foreach load $loads {
+      odb::dbInst_destroy [$load getInst]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(clkbuf|delaybuf)_} [[$driver getInst] getName]]} {
+      return
+    }
+    set upstream [[[$driver getInst] findITerm A] getNet]
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+    incr ::pruned
+    set net $upstream
+  }
+}
+
+proc split_by_span {iterms span} {
+  lassign [sink_box $iterms] x0 y0 x1 y1
+  if {[llength $iterms] <= 1 || [microns [expr {$x1 - $x0 + $y1 - $y0}]] <= $span} {
+    return [list $iterms]
+  }
+  set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}]
+  set keyed [lsort -integer -index 0 [lmap iterm $iterms { list [lindex [$iterm getAvgXY] $axis] $iterm }]]
+  set half [expr {[llength $keyed] / 2}]
+  concat [split_by_span [lmap entry [lrange $keyed 0 [expr {$half - 1}]] { lindex $entry 1 }] $span] \
+         [split_by_span [lmap entry [lrange $keyed $half end] { lindex $entry 1 }] $span]
+}
+
+set macro_pins [dict create]
 foreach inst [[block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set clock_pin [$inst findITerm A_CLK]
-  set net [$clock_pin getNet]
-  set chosen ""
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
-    set chosen $net
-    if {[output_arrival $driver] <= $macro_target} break
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  if {$chosen eq ""} continue
-  if {[output_arrival [$chosen getFirstOutput]] > $macro_target} {
-    utl::warn FLW 40 "No buffer on the clock path of [$inst getName] is early enough, so it takes the earliest."
-  }
-  set old_net [$clock_pin getNet]
-  if {$old_net eq $chosen} continue
+  dict lappend macro_pins [root_net [$clock_pin getNet]] $clock_pin
+}
 
-  # The BIST clock pin is tied to the clock pin and moves with it.
-  foreach pin [list $clock_pin [$inst findITerm A_BIST_CLK]] {
-    if {[$pin getNet] eq $old_net} {
-      $pin disconnect
-      $pin connect $chosen
+set pruned 0
+dict for {root clock_pins} $macro_pins {
+  set mux [[$root getFirstOutput] getInst]
+  lassign [$mux getLocation] x y
+  foreach part [split_by_span $clock_pins $macro_stack_span] {
+    set pins {}
+    set old_nets {}
+    foreach clock_pin $part {
+      set old_net [$clock_pin getNet]
+      lappend old_nets $old_net
+      foreach pin [list $clock_pin [[$clock_pin getInst] findITerm A_BIST_CLK]] {
+        if {[$pin getNet] eq $old_net} {
+          $pin disconnect
+          $pin connect $root
+          lappend pins $pin
+        }
+      }
+    }
+    set head [insert_buffer -load_pins [pins_of $pins] -buffer_cell $trunk_buffer -buffer_name macro_branch \
+      -net_name macro_branch_net -location [list [microns $x] [microns $y]]]
+    utl::report "Macro branch of [llength $part] macros from [$root getName]: [build_trunk $head] repeaters."
+    foreach old_net [lsort -unique $old_nets] {
+      prune $old_net
     }
   }
-  utl::report [format "[$inst getName] clock moved to [$chosen getName] at %.3f ns" [output_arrival [$chosen getFirstOutput]]]
+}
+utl::report "Removed $pruned tree buffers left without loads."
 
-  set net $old_net
-  while {$net ne $chosen && [llength [$net getITerms]] == 1} {
-    set buffer [[$net getFirstOutput] getInst]
-    set upstream [[$buffer findITerm A] getNet]
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
-    set net $upstream
-    incr removed
+set ::clock_tree_built 1
+read_mode func
+estimate_parasitics -placement
+set register_mean [mean_clock_arrival clk slow]
+foreach inst [[block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set lead [expr {$register_mean - [get_property [get_pins [$inst getName]/A_CLK] arrival_max_rise]}]
+  utl::report [format "%s leads the registers' mean by %.3f ns" [$inst getName] $lead]
+  if {$lead < $macro_clock_early} {
+    utl::warn FLW 40 [format "%s leads by less than %.2f ns." [$inst getName] $macro_clock_early]
   }
 }
-utl::report "Removed $removed clock buffers left without loads."
 
 detailed_placement
 

@@ -24,6 +24,7 @@ set leaf_buffer      sg13g2_buf_2
 set leaf_buffer_load 50.0
 set sink_pin_cap     2.75
 set leaf_wire_cap    0.16
+set leaf_max_sinks   8
 
 # The kit's fanout limit of eight binds clock nets too. The tree builder
 # skips a net that already holds a buffer of its list, so the leaf buffer
@@ -40,8 +41,11 @@ set clock_repeater         sg13g2_buf_8
 set clock_repeater_spacing 300.0
 
 # The macros' clock pins should lead the registers' mean arrival by the
-# lower bound of the lead window, for the hold of their inputs.
+# lower bound of the lead window, for the hold of their inputs. Macros
+# within this span (half perimeter) share one branch, which keeps the
+# branch's last stage to about 50 fF.
 set macro_clock_early    1.25
+set macro_stack_span     400.0
 set hold_margin          0.05
 set eco_setup_margin     0.05
 
