@@ -358,7 +358,12 @@ read_mode func
 set_max_transition $repair_max_transition [current_design]
 estimate_parasitics -placement
 
+# The gate copies' test enables hang on scan_en, which functional mode
+# holds, and repair skips a held net, so the holds are lifted while design
+# repair runs (run F7 left 2,398 test enable pins at up to 6.6 ns of slew).
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_setup $setup_margin 72
 repair_timing -hold -hold_margin $hold_margin -max_utilization 72 \
   -max_buffer_percent $hold_buffer_percent
