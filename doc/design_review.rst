@@ -162,3 +162,130 @@ testbench; the others are flow and sign-off runs recorded in ``runs/``.
      - ``m_llr_tuser`` is high with ``m_llr_tvalid`` on the first data beat
        of each symbol (interface specification, section 3).
      - Every bit-exact run checks ``m_llr_tuser`` on every beat.
+
+2 Clock distribution of release 1.1
+===================================
+
+The clock distribution of specification section 14.1 was reviewed as a
+plan, before it was built, against the requirements and the specification
+alone. Each row gives the case that was worked through it, the finding,
+what the flow now does and the run that covers it. Run F8 is the release
+run of release 1.1 (``runs/f8_release.rst``); runs D1 to D8 are the tree
+trials on run F6's placement (``runs/d1_clock_distribution.rst``).
+
+.. list-table:: Findings on the clock distribution
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Case and finding
+     - Severity
+     - Outcome
+     - Covered by
+   * - K1
+     - Mean register insertion at the slow corner: trunk 0.59 ns, mux
+       0.2 ns, about 1.1 ns of buffered distance, cluster and leaf stages
+       0.4 to 0.5 ns, so 2.35 to 2.50 ns against the goal of 2.2 ns. The
+       clock of the west groups runs 1.2 mm east to the hub and back.
+     - high
+     - Not met. A mux for each group where its registers start, on a
+       spine from the ``clk`` pin, is estimated at 2.05 to 2.15 ns and is
+       not built.
+     - ``make clock-skew`` on run F8; signoff/pending.
+   * - K2
+     - Four trees are built independently, so group means may differ by
+       0.2 to 0.4 ns and the spread over all registers exceed 0.5 ns.
+     - high
+     - Taking the macros out of the trees (D7) brought the group means
+       within 0.13 ns on run F6's placement. No group is padded.
+     - ``make clock-skew`` on runs D7 and F8.
+   * - K3
+     - Macro lead re-derived for this tree: window from about 1.1 to
+       1.2 ns upwards (1.38 ns as derived from run F8's tree); the hub
+       gives the banks 0.6 to 1.1 ns (0.78 to 0.99 ns in run F8). A macro
+       moved to its tree's root net drives the root wire unbuffered (0.7
+       to 1.4 ns of slew against the SRAM's 0.595 ns).
+     - high
+     - Macros get branches from their group mux with trunk repeaters (at
+       most 0.25 ns of slew on run D7's estimate). The lead stays below
+       the window, and hold repair buffers the macro inputs.
+     - Sign-off electrical and hold on run F8; signoff/pending.
+   * - K4
+     - Section 13.3 used one lead at both corners, while the lead is tree
+       delay and shrinks at the fast corner to about half.
+     - medium
+     - The window is derived per corner and the fast bounds are referred
+       to the slow corner by the tree's own ratio (section 13.3,
+       ``make sram-timing``).
+     - ``make sram-timing`` with run F8's figures.
+   * - K5
+     - The register file on ``axil_clk`` arrives about 1.2 ns before the
+       ``clk`` registers, about 1 ns more than in release 1.0, so paths
+       from it into the core need more hold delay.
+     - medium
+     - Left to hold repair. Delay ahead of the ``axil_clk`` mux input
+       would remove it and is not built.
+     - Sign-off hold on run F8, hold buffers counted by ``make
+       cell-kinds``.
+   * - K6
+     - The gate of group 3 drives the register file's mux 1.5 mm away
+       with no repeater: about 1.6 ns of slew in the test modes.
+     - high
+     - Every mux away from the hub gets a trunk from its gate (two
+       repeaters).
+     - Sign-off electrical in shift and capture on run F8; the ECO finds
+       no clock net to buffer.
+   * - K7
+     - Gate copies at the leaves clock every cycle whether enabled or not
+       (about 2,000 copies, about +5 mW), and the wire between the old
+       gate positions and the leaves is no longer gated, so 21 mW of
+       clock power is not credible.
+     - high
+     - Not met by this plan. Copies by region with a small gated subtree
+       each, or gating in the RTL, are the levers; neither is built.
+     - Sign-off ``clock_power_mw`` on run F8; signoff/pending.
+   * - K8
+     - Shift and capture through the hub: the gate enables arrive after
+       the gate's edge at both corners, chains stay within one group, and
+       the group gates' test enable is tied low in the RTL.
+     - low
+     - No change.
+     - Sign-off timing in shift and capture on run F8, ``make scan-sim``.
+   * - K9
+     - Hold in every mode, including the leaf mismatch between a lightly
+       loaded gate copy and a fully loaded buffer (about 0.09 ns at slow).
+     - medium
+     - Hold repair in each mode and at global route.
+     - Sign-off hold in every mode and corner on run F8.
+   * - K10
+     - A leaf buffer loaded to 50 fF can drive up to 15 registers, over
+       the fanout limit of eight.
+     - medium
+     - Leaf parts hold at most eight sinks.
+     - Sign-off electrical on run F8.
+   * - K11
+     - The 110 enable nets now reach about 2,000 gate copies, and scan_en
+       gains about 2,000 test enable loads.
+     - medium
+     - Design repair buffers them after the tree.
+     - Sign-off timing and electrical on run F8.
+   * - K12
+     - The tree builder might trace through the leaf buffers or leave
+       them on the root nets.
+     - medium
+     - The trees are built on the group nets only, and the leaf buffer is
+       kept out of the builder's list (run D6 first found every net
+       skipped, CTS-0105).
+     - Tree stage log of run F8 (five clock nets found).
+   * - K13
+     - About 2,000 copies of 110 latch-based gates may not match by name
+       in the equivalence check.
+     - medium
+     - Copies are named after their gate.
+     - Sign-off ``equiv`` on run F8.
+   * - K14
+     - The copies and leaf buffers add about 64,000 um2, and the gate cell
+       has one drive strength only.
+     - low
+     - The leaves are sized for that drive.
+     - Sign-off utilization and clock slew on run F8.

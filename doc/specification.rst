@@ -655,36 +655,42 @@ lead ``L``. The lead helps the read path and the hold of the macro inputs,
 and it takes as much from the setup of the macro inputs and from the hold
 of the capture register. The bounds below use sections 13.1 and 13.2, the
 uncertainties of 0.25 ns (setup) and 0.05 ns (hold) and the 5% derates on
-data paths. They also rest on three assumptions, the first two taken from
-the clock trees of run F1:
+data paths. They also rest on the clock trees of run F8 (section 14.1):
 
-- The derates on the parted branches of the macro and register trees cost
-  0.15 ns at the slow corner and 0.07 ns at the fast corner.
-- A register arrives up to 0.34 ns before and 0.24 ns after the mean at
-  the slow corner, and up to 0.14 ns either way at the fast corner.
+- The macro and register branches part at the group mux. The derates on
+  the parted branches cost 0.10 ns at the slow corner and 0.04 ns at the
+  fast corner.
+- A register arrives up to 0.25 ns before and 0.43 ns after the mean at
+  the slow corner, and up to 0.10 ns before and 0.20 ns after it at the
+  fast corner.
+- The lead is clock tree delay, so at the fast corner it is 0.39 times the
+  lead at the slow corner (0.35 against 0.90 ns in run F8).
 - The capture register lies within 0.2 ns of wire of ``A_DOUT``, and the
   shortest input path is a flip-flop that drives the macro pin directly.
 
-=====  ============================  ==================================================  ========
-Bound  Path                          Terms (ns)                                          L (ns)
-=====  ============================  ==================================================  ========
-lower  read path setup, slow         1.05 x (6.54 + 0.20) + 0.41 + 0.15 + 0.34 - 8.083   -0.11
-lower  input hold, slow              1.04 + 0.05 + 0.15 + 0.34 - 0.95 x 0.34             1.26
-lower  input hold, fast              0.50 + 0.05 + 0.07 + 0.14 - 0.95 x 0.16             0.61
-upper  read path hold, fast          0.95 x 2.33 + 0.06 - 0.05 - 0.07 - 0.14             2.02
-upper  read path hold, slow          0.95 x 6.32 + 0.18 - 0.05 - 0.15 - 0.24             5.74
-=====  ============================  ==================================================  ========
+The table below gives each bound at its corner and as a lead at the slow
+corner.
 
-The read path needs no lead, so the window is set by the input hold at
-the slow corner and the read path hold at the fast corner, 1.26 to
-2.02 ns. The lead is chosen as 1.3 ns, close to the lower bound, because a
-shortfall there costs only hold buffers on input paths with ample setup
-margin, while a lead beyond the upper bound would need delay on the read
-data. At 1.3 ns an input path may take up to (8.333 - 0.25 - 0.15 - 0.24 -
-0.62 - 1.3) / 1.05 = 5.50 ns from the register's clock to the macro pin
-at the slow corner. The flow still uses a lead of 0.5 ns (section 14.1), and
-the 1.3 ns lead has not been through the flow. ``make sram-timing`` reproduces
-every figure of sections 13.1 to 13.3 from the kit's Liberty tables.
+=====  ============================  ================  ================
+Bound  Path                          L at corner (ns)  L at slow (ns)
+=====  ============================  ================  ================
+lower  read path setup, slow         -0.25             -0.25
+lower  input hold, slow              1.12              1.12
+lower  input hold, fast              0.54              1.38
+upper  read path hold, slow          5.60              5.60
+upper  read path hold, fast          1.99              5.09
+=====  ============================  ================  ================
+
+The window is 1.38 to 5.09 ns at the slow corner, set by the input hold at
+the fast corner. The hub of section 14.1 gives the macros their clock from
+the group mux through one or two trunk repeaters, the earliest clock that
+the structure offers, and in run F8 they lead by 0.78 to 0.99 ns at the
+slow corner, below the window. The shortfall is met by hold buffers on the
+macro inputs, and hold is met in every mode. A lead inside the window
+needs the macro clocks taken ahead of the hub, from a copy of each group
+mux near the banks, which is not built. ``make sram-timing`` reproduces
+every figure of sections 13.1 to 13.3 from the kit's Liberty tables and
+these assumptions.
 
 13.4 Cells by unit
 ------------------
@@ -767,40 +773,94 @@ which agrees with the scan-sized area within 1%.
 14.1 Trees
 ----------
 
-Each group has one clock tree, which starts at its clock mux and so carries
-``clk`` in functional mode and the group's gated ``test_clk`` in both test
-modes. The register file's branch starts at its own mux on ``axil_clk``.
-Leaf clusters hold at most eight sinks, because the kit's fanout limit of
-eight binds clock nets too, and tree buffers stand at most 100 um apart.
+Every clock of the block enters through one structure. The four group
+muxes and the four group gates stand together at the clock hub at
+(1,214, 765) um, near the die centre on the line of the ``clk`` pin, the
+muxes in a row at a 12 um pitch and each gate two rows below its mux. The
+hub cells are placed before the trees and held there. Each group's tree
+starts at its mux output, so it carries ``clk`` in functional mode and the
+group's gated ``test_clk`` in both test modes. The register file's tree
+starts at its own mux on ``axil_clk``, which stands by the register file.
 
-Below a clock gate whose few registers lie far apart, the tree builder can
-leave a leaf net that spans the die (1.1 mm and 345 fF in run F1, with
-278 ps of slew at the typical corner against the limit of 150 ps). After
-the tree is built, every clock net whose sinks span more than 400 um in
-half perimeter, or that has more than eight sinks, is split in halves
-along its longer side until each part spans at most 200 um and holds at
-most eight sinks, and each part gets a ``sg13g2_buf_4`` at its centre.
-Where a net splits into more than eight parts, or a tree buffer drives
-more than eight loads, the loads are grouped again under buffers of their
-own. A clock gate whose registers arrive more than 0.2 ns ahead of their
-group's mean on the same clock gets one ``sg13g2_buf_8`` at its clock pin
-for each 0.1 ns of the shortfall, at most eight.
+The trunks are sized below. A trunk runs straight from a ``sg13g2_buf_16``
+at its start to the centre of its loads, with ``sg13g2_buf_16`` repeaters
+evenly spaced at most 600 um apart, about 0.16 ns a stage at the slow
+corner.
 
-``test_clk`` reaches only the four group gates, the shift phase counter and
-the test reset synchronizer, and ``axil_clk`` only its mux, so each gets one
-``sg13g2_buf_8`` at its pin as its tree. The group gates stand by the
-``test_clk`` pin on the south edge while their muxes stand at the roots of
-the group trees, up to 1.6 mm away, and no tree covers that wire. Each of
-these nets gets a ``sg13g2_buf_8`` repeater every 300 um, and the net of
-group 3, which feeds two muxes, is first split into one branch for each.
-Without the repeaters the gate of group 3 drove 391 fF at 2.46 ns of slew.
+======================================  ==========  =========
+Trunk                                   Length      Repeaters
+======================================  ==========  =========
+``clk`` pin to the group muxes          1,204 um    2
+``test_clk`` pin to the group gates     1,380 um    2
+group 3 gate to the axil_clk mux        1,480 um    2
+group mux to a pair of macros           700 to      1 or 2
+                                        1,560 um
+======================================  ==========  =========
 
-The tree builder matches the macros to the registers with strings of
-delay buffers. Each macro's clock pin is then moved up its string to the
-last buffer that lies at least 0.5 ns ahead of the registers' mean arrival
-at the slow corner. Section 13.3 derives a window of 1.26 to 2.02 ns for
-this lead. The flow keeps 0.5 ns, and the hold of the macro inputs, which
-the window's lower bound stands for, is met by hold repair instead.
+The ``test_clk`` root at its pin also drives the shift phase counter and
+the test reset synchronizer. ``axil_clk`` gets one ``sg13g2_buf_16`` at its
+pin.
+
+Every register hangs below exactly one leaf driver, which stands at the
+centre of its registers: a copy of its own clock gate, on the same clock,
+enable and test enable nets, for a gated register, and a ``sg13g2_buf_2``
+for a free one. A driver's registers are split in halves along the longer
+side until they are at most eight and their load, 2.75 fF a clock pin and
+0.16 fF/um over one and a half times their half perimeter, is at most
+23 fF on a gate copy and 50 fF on a buffer. Both drivers then give about
+0.16 ns of slew at the slow corner (about 110 ps at typical against the
+150 ps limit) and delays of 0.24 to 0.27 ns within 20 ps of each other,
+so gated and free registers arrive together. Run F8 placed 2,029 gate
+copies and 674 leaf buffers.
+
+The tool's tree builder then builds one tree on each group mux output and
+on the register file's mux output, with the leaf drivers and the macros as
+sinks: clusters of at most eight sinks within 100 um, ``sg13g2_buf_4`` and
+``sg13g2_buf_8`` at most 300 um apart. The leaf buffer is kept out of its
+buffer list, since the builder skips a net that already holds a buffer of
+that list. No leaf net is split and no branch is padded afterwards. The
+trees take about six levels of 0.2 to 0.25 ns at the slow corner, so the
+expected mean register insertion is 0.58 ns to the muxes, 0.3 ns in the
+mux, 1.2 to 1.4 ns in the tree and 0.25 ns in the leaf driver, 2.3 to
+2.5 ns in all. This misses the 2.2 ns goal of release 1.1. The trunk
+from the west pin to the centre and the six binary levels of the trees
+set it. A mux for each group where its registers start and a spine from
+the ``clk`` pin are estimated at 2.05 to 2.15 ns and have not been built.
+
+The tree builder balances the macros against the registers. Each pair of
+macros within 400 um is then taken off its tree and given a branch of its
+own from its group's mux output, a ``sg13g2_buf_16`` at the hub and trunk
+repeaters, which is the earliest clock the hub offers, and the tree
+buffers left without loads are removed. The BIST clock pin is tied to the
+clock pin and moves with it.
+
+The gate copies' test enables hang on the ``scan_en`` buffers of
+placement, which gain about 2,000 loads. Design repair after the tree and
+at global route lifts the holds on ``scan_en`` and ``test_mode``, because
+functional mode holds them and repair skips a held net.
+
+The figures of run F8 in functional mode are below (``make clock-skew`` on
+the final database). Release 1.1 aims at a mean of at most 2.2 ns and a
+spread of at most 0.35 ns within a group and 0.5 ns over all registers at
+the slow corner.
+
+=================  ==========  =========  =========  ==========
+Sinks              Corner      Mean (ns)  Min (ns)   Max (ns)
+=================  ==========  =========  =========  ==========
+all registers      slow        2.323      2.071      2.749
+group 0            slow        2.386      2.089      2.749
+group 1            slow        2.264      2.071      2.424
+group 2            slow        2.371      2.120      2.575
+group 3            slow        2.281      2.085      2.372
+macros             slow        1.425      1.330      1.542
+all registers      fast        0.955      0.852      1.158
+macros             fast        0.608      0.565      0.671
+=================  ==========  =========  =========  ==========
+
+The spread over all registers is 0.68 ns and within the groups 0.29 to
+0.66 ns. Group 0's latest registers stand by the pilot banks A, where the
+tree detours round the macros. The ``axil_clk`` registers arrive at 0.83
+to 0.92 ns at the slow corner.
 
 14.2 Scan port timing
 ---------------------

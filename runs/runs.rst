@@ -29,6 +29,12 @@ F3   frozen RTL, closure pass                sign-off            +0.047    0    
 F4   F3 with electrical fixes                sign-off            -1.317    -12.2  +0.022     0         5        78,993           1,221,117
 F5   90d30ce, routed database without ECO    sign-off (probe)    -0.126    -0.13  +0.027     0         0        --               1,236,600
 F6   6dfc04d, incremental ECO, release       sign-off            +0.034    0      +0.027     0         0        80,144           1,236,775
+D7   frozen RTL, hub clock distribution      global route        +0.077    0      +0.100     0         --       --               --
+P3   frozen RTL, transform region            placement           +0.026    0      --         --        --       --               --
+F7   5ac628f, release 1.1 candidate          sign-off            +0.165    0      +0.060     0         0        79,846           1,244,123
+P7   F7 routed database without ECO          sign-off (probe)    +0.072    0      +0.060     0         --       --               --
+P8   F8 routed database without ECO          sign-off (probe)    +0.290    0      +0.052     0         --       --               --
+F8   32d1535, release 1.1                    sign-off            +0.328    0      +0.052     0         0        80,374           1,249,487
 ===  ======================================  ==================  ========  =====  =========  ========  =======  ===============  =====================
 
 2 Records
@@ -56,6 +62,11 @@ F6   6dfc04d, incremental ECO, release       sign-off            +0.034    0    
   before its ECO, which set what the incremental ECO mends.
 - ``f6_release_pass.rst``: the clean pass with the incremental ECO that
   ended in SIGNOFF PASS and released version 1.0.
+- ``d1_clock_distribution.rst``: the clock distribution trials D1 to D8 on
+  run F6's placement, the transform region of run P3 and the trace of the
+  flow's test-mode setup.
+- ``f8_release.rst``: runs F7 and F8 of release 1.1, their probes before
+  the ECO, the clock network and the cells that the flow adds.
 
 3 Function checks
 =================

@@ -34,13 +34,16 @@ setup_uncertainty = 0.25
 hold_uncertainty = 0.05
 derate = 0.05
 
-# The macro and register clock branches part below the group clock mux, and
+# The macro and register clock branches part at the group clock mux, and
 # the 5% derates on the parted branches are charged to every path between
-# them. Registers lie within the spread of run F1 around their mean arrival,
-# against which the flow sets the macro lead.
-clock_derate_cost = {"slow": 0.15, "fast": 0.07}
-register_early = {"slow": 0.34, "fast": 0.14}
-register_late = {"slow": 0.24, "fast": 0.14}
+# them. Registers lie within the spread of run F8 around their mean
+# arrival, against which the flow sets the macro lead. The lead is clock
+# tree delay, so at the fast corner it is the slow corner's lead times the
+# ratio that run F8's macros show.
+clock_derate_cost = {"slow": 0.10, "fast": 0.04}
+register_early = {"slow": 0.25, "fast": 0.10}
+register_late = {"slow": 0.43, "fast": 0.20}
+lead_ratio = {"slow": 1.0, "fast": 0.39}
 
 # The capture register is placed beside the macro, and its wire is taken as
 # zero for hold.
@@ -179,22 +182,22 @@ read_slow = max(read["slow", macro][1] for macro in macros)
 bounds = []
 lower_read = ((1 + derate) * (read_slow + read_wire) + flop["slow"]["setup"]
               + clock_derate_cost["slow"] + register_early["slow"] - (period - setup_uncertainty))
-bounds.append(("lower", "read path setup, slow", lower_read))
+bounds.append(("lower", "read path setup", "slow", lower_read))
 for corner in ("slow", "fast"):
     value = (macro_hold[corner] + hold_uncertainty + clock_derate_cost[corner] + register_early[corner]
              - (1 - derate) * flop[corner]["clock_to_q"][0])
-    bounds.append(("lower", f"input hold, {corner}", value))
+    bounds.append(("lower", "input hold", corner, value))
 for corner in ("slow", "fast"):
     value = ((1 - derate) * min(read[corner, macro][0] for macro in macros)
              - flop[corner]["hold"] - hold_uncertainty - clock_derate_cost[corner] - register_late[corner])
-    bounds.append(("upper", f"read path hold, {corner}", value))
+    bounds.append(("upper", "read path hold", corner, value))
 
-print("\nMacro clock lead against the registers' mean arrival (ns)")
-for side, name, value in bounds:
-    print(f"{side:<6} {name:<24} {value:6.2f}")
-lower = max(value for side, _, value in bounds if side == "lower")
-upper = min(value for side, _, value in bounds if side == "upper")
-print(f"window {lower:.2f} to {upper:.2f}")
+print("\nMacro clock lead against the registers' mean arrival (ns), at its corner and as the slow lead")
+for side, name, corner, value in bounds:
+    print(f"{side:<6} {name + ', ' + corner:<24} {value:6.2f} {value / lead_ratio[corner]:6.2f}")
+lower = max(value / lead_ratio[corner] for side, _, corner, value in bounds if side == "lower")
+upper = min(value / lead_ratio[corner] for side, _, corner, value in bounds if side == "upper")
+print(f"window {lower:.2f} to {upper:.2f} at the slow corner")
 
 if lower > upper:
     print("ERROR: no lead meets every bound")

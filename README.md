@@ -20,47 +20,59 @@ edge.
 Version 1.0 is released from commit 6dfc04d. Run F6, one uninterrupted
 `make signoff RECORD=--record` from a clean clone of that commit, ended in
 **SIGNOFF PASS** with every project check passing, and `signoff run
---release` on run F6's results passed too. The pending list is empty.
+--release` on run F6's results passed too. Release 1.0 stays buildable from
+its commit, and the integration notes, the targets table below and
+`runs/signoff.csv` are those of run F6.
 
-### Closed
+Version 1.1 is not released. Run F8, one uninterrupted `make signoff
+RECORD=--record` from a clean clone of commit 32d1535, ended in **SIGNOFF
+FAIL** on one SRAM output 0.83 fF over its capacitance limit and on the two
+power goals, with every other sign-off check and every project check
+passing (`runs/f8_release.rst`). Its open items stand in `signoff/pending`,
+so `signoff run` now reads them as open, and `signoff run --release` was
+not run. Release 1.1 builds a designed clock distribution: the group muxes
+and gates at a hub, trunks from the clock pins, a copy of each clock gate
+or a buffer as the leaf driver of every register, one tree per group, and
+branches of their own for the macros (specification, section 14.1).
 
-Each of these passed sign-off in run F6.
+| Item | Release 1.0 (run F6) | Release 1.1 target | Run F8 |
+|---|---|---|---|
+| `clk` mean register insertion, slow, func | 3.26 ns | at most 2.2 ns | 2.323 ns, open |
+| `clk` register spread within each group, slow | 0.48 to 0.73 ns | at most 0.35 ns | 0.29 to 0.66 ns, open |
+| `clk` register spread over all registers, slow | 1.07 ns | at most 0.5 ns | 0.68 ns, open |
+| Macro clock lead | 0.47 to 0.74 ns (window stated 1.26 to 2.02) | inside the window derived from the tree | 0.78 to 0.99 ns against 1.38 to 5.09 ns, open |
+| Func setup, slow, routed database before the ECO | -0.126 ns (probe F5) | at least +0.10 ns | +0.290 ns (probe P8), met |
+| Hold, fast, every mode, before the ECO | +0.027 ns | met | +0.052 ns (probe P8), met |
+| Clock pin slew, typical, before the ECO | 152 ps (probe F5), 105 ps after | at most 150 ps, no clock net left to the ECO | 112 ps (probe P8); the ECO buffered one tree net, open |
+| Clock network power, sign-off `clock_power_mw` | 24.97 mW | at most 21 mW | 27.34 mW, open |
+| Burst power, sign-off `power_mw` | 98.32 mW | below 98.3 mW | 101.14 mW, open |
+| Hold buffers inserted (`make cell-kinds`) | 1,723 | fewer than in 1.0 | 713, met |
 
-- Outline fixed at the freeze: 2,428.80 x 1,527.12 um, 3,709,069 um2
-  against the limit of 3,725,000 um2 (sign-off `goals`).
-- Flow parasitics at sign-off's RC scale: the ECO's extraction read
-  sign-off's func setup (+0.034 ns) and fast hold (+0.027 ns) in run F6.
-- Setup and hold in func, shift and capture at every corner: worst setup
-  +0.034 ns (func), worst hold +0.027 ns (fast).
-- Antennas: no net over the ratio.
-- Clock trees: `test_clk` and `axil_clk` buffered at their pins, repeaters
-  on the gated test clocks, die-spanning leaf nets split, and two leaf nets
-  whose driver stood 450 um from its registers buffered at their sinks by
-  the ECO; clock pin slew 105 ps at typ.
-- Electrical: every slew, capacitance and fanout limit, with the SRAM
-  outputs buffered at their pins where the wire broke the 64 fF limit.
-- `rtl` on the final database, DRC, LVS, routing, IR, power, gatesim,
-  equivalence, crossings, coverage and mutants.
-- `runs/signoff.csv` recorded by run F6's `--record`.
-- Hand-off views built by `make views` and their checks (abstract, timing
-  models, shift-group map) passing on run F6's database.
+The flow's test-mode timing now loads one corner a session, as sign-off
+does, and agrees with sign-off on every endpoint of run F6
+(`runs/d1_clock_distribution.rst`). A region for the transform engine cost
+14% of placed wire length for 28 ps of slack (run P3), so the placer's
+position is kept.
 
 ### Open
 
-No sign-off item is open, so the pending list is empty. The points below
-are known limits of the implementation that no sign-off check fails on.
+These items of release 1.1 are open, each a row of `signoff/pending`:
 
-- The macro clock lead of 1.26 to 2.02 ns that the specification derives
-  is not in the flow, which keeps 0.5 ns and repairs the macro input hold
-  with buffers.
-- Setup on the path from a pilot bank's request register to
-  `u_transform.exponent[7]` passes by 0.034 ns and has swung by over
-  1 ns between runs with one weak gate's routing; the ECO mends it on the
-  routed database, but the margin before the ECO is small.
-- The tree stage splits leaf nets by the spread of their sinks and does
-  not count the driver's distance; the ECO buffers what it leaves.
-- In RTL simulation from an all-ones start, the bank port's two-client
-  assertion fires before reset takes effect.
+- Bank W1's `A_DOUT[48]` carries 64.83 fF against 64 fF in sign-off's
+  extraction; the ECO read it under the limit and needs a margin there.
+- Clock network power 27.34 mW and burst power 101.14 mW: the 2,029 gate
+  copies at the leaves clock every cycle, and the wire from the former gate
+  positions is no longer gated.
+- Mean insertion 2.323 ns and the spreads above: the trunk from the west
+  pin to the hub and about six tree levels set the mean; routing widened
+  group 0's spread by the pilot banks A.
+- The macro lead stays below the derived window; hold buffers on the macro
+  inputs meet hold.
+- The ECO buffered one tree net that its 0.19 ns slow-corner stand-in for
+  the 150 ps limit flagged, where sign-off read 112 ps at typical.
+
+Each of these targets was missed by the tree trials D1 to D8 and by runs
+F7 and F8 (`runs/d1_clock_distribution.rst`, `runs/f8_release.rst`).
 
 ## Targets and results
 
@@ -89,7 +101,7 @@ of the specification.
 | Antennas | none | 0 nets over the ratio | sign-off `antenna` |
 | Die area | at most 3,725,000 um2 | 3,709,069 um2 (2,428.80 x 1,527.12 um) | sign-off `goals` |
 | Utilization | 54% at the floorplan | 54.0% at the floorplan, 60.0% routed | sign-off `placement` |
-| Placed instances | about 33,000 (estimate) | 80,144 placed, 63,831 synthesized | sign-off `size` |
+| Placed instances | about 33,000 (estimate) | 80,144 placed with the ten macros (80,134 standard cells, sign-off `placed_cells`), 63,831 synthesized | sign-off `size` |
 
 The estimate of about 33,000 instances is set against the synthesized
 netlist in the specification's table of cells by unit. `INTERP_TAPS` is at
@@ -104,7 +116,9 @@ been seen to fail on a bad input, as noted.
 |---|---|---|---|
 | Scan shift through all eight chains, group pulses in turn, capture of one group | `make scan-sim` | SCAN PASS, 2,324 pulses a group through chains of 707 to 1,162 flops | a swapped chain, a capture gate fault, a mid-pattern test reset |
 | Shift IR drop, both peaks stated | `make ir-shift` | 0.23% (2.5 mV) on VDD and VSS | the old grid (2.4% and 2.7%), a missing activity file |
-| Clock insertion and skew per clock and group | `make clock-skew` | clk 3.26 ns mean, 1.07 ns spread at slow; macros 0.56 ns ahead | the tree without early macro taps |
+| Clock insertion and skew per clock and group | `make clock-skew` | clk 3.26 ns mean, 1.07 ns spread at slow; macros 0.56 ns ahead (run F8: 2.323 ns, 0.68 ns, 0.78 to 0.99 ns ahead) | the tree without early macro taps |
+| Cells added by the flow, by kind | `make cell-kinds` | 16,303 added, 3,343 clock tree, 1,723 hold (run F8: 16,533, 3,570, 713) | a missing stage database, the final netlist given as the synthesized one |
+| RTL bench from an all-ones start | `make sim-ones` | every bench test passes with assertions on (not part of `make signoff`) | the bank port's client check before the reset fix |
 | Floorplan, pins, layers and chains | `make check-final` | targets met | its own fault test (`make check-floorplan`) |
 | Four-state reset simulation | `bash scripts/xcheck.sh` | 357 cycles checked, 0 with an unknown control output | a copy whose `m_llr_tvalid` keeps its value in reset (19 cycles unknown) |
 | Abstract against the final database | `make check-abstract` | 237 pins, sides, layers and size equal | a moved pin, an open TopMetal1, pins under obstructions, a wider block |
