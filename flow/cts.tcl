@@ -120,13 +120,16 @@ insert_buffer -net axil_clk -buffer_cell $cts_root_buffer -buffer_name axil_clk_
   -net_name axil_clk_root_net -location [list $x $y]
 
 # ----------------------------------------------------------------------------
-# Leaf drivers
+# Region drivers and leaf buffers
 # ----------------------------------------------------------------------------
 
-# Every register hangs below exactly one leaf driver that stands among its
-# registers: a copy of its clock gate for a gated register and a buffer of
-# about the gate's delay for the rest. The group trees then end at the leaf
-# drivers, and gated and free registers arrive together.
+# Every register hangs below a leaf buffer that stands among its
+# registers, and every leaf buffer below a region driver that stands among
+# its leaf buffers: a copy of the register's clock gate for a gated
+# register, and a sg13g2_buf_1, whose delay is the gate's within 40 ps at
+# the same load, for the rest. The group trees end at the region drivers,
+# so gated and free registers arrive through the same two levels, and the
+# leaf buffers of a gated region clock only when its gate is open.
 proc sink_box {iterms} {
   set xs {}
   set ys {}
@@ -138,63 +141,116 @@ proc sink_box {iterms} {
   list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
 }
 
-# A part is split in halves along its longer side until its pins and its
-# wire, taken as one and a half times the half perimeter, stay within the
-# load limit of its driver.
+proc centre {iterms} {
+  lassign [sink_box $iterms] x0 y0 x1 y1
+  list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+}
+
+# A leaf's load is its registers' clock pins and its wire, taken as one and
+# a half times the half perimeter of its pins.
 proc leaf_load {iterms} {
   global sink_pin_cap leaf_wire_cap
   lassign [sink_box $iterms] x0 y0 x1 y1
   expr {[llength $iterms] * $sink_pin_cap + 1.5 * [microns [expr {$x1 - $x0 + $y1 - $y0}]] * $leaf_wire_cap}
 }
 
-proc split_sinks {iterms limit} {
-  global leaf_max_sinks
-  if {[llength $iterms] <= 1 || ([llength $iterms] <= $leaf_max_sinks && [leaf_load $iterms] <= $limit)} {
-    return [list $iterms]
+# A region's load is its leaf buffers' inputs and the wire between the
+# leaves' centres.
+proc region_load {leaves} {
+  global leaf_buffer_pin_cap leaf_wire_cap
+  set xs {}
+  set ys {}
+  foreach leaf $leaves {
+    lassign [centre $leaf] x y
+    lappend xs $x
+    lappend ys $y
   }
-  lassign [sink_box $iterms] x0 y0 x1 y1
-  set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}]
-  set keyed [lsort -integer -index 0 [lmap iterm $iterms { list [lindex [$iterm getAvgXY] $axis] $iterm }]]
-  set half [expr {[llength $keyed] / 2}]
-  set first [lmap entry [lrange $keyed 0 [expr {$half - 1}]] { lindex $entry 1 }]
-  set second [lmap entry [lrange $keyed $half end] { lindex $entry 1 }]
-  concat [split_sinks $first $limit] [split_sinks $second $limit]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  expr {[llength $leaves] * $leaf_buffer_pin_cap + 1.5 * [microns $span] * $leaf_wire_cap}
 }
 
-proc centre {iterms} {
-  lassign [sink_box $iterms] x0 y0 x1 y1
-  list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+# A set is split in halves along its longer side until it stays within the
+# fanout limit and the load limit of its driver. Each item is a list of
+# pins, located by its centre; a leaf's items are single pins.
+proc split_items {items limit load_proc} {
+  global leaf_max_sinks
+  if {[llength $items] <= 1 || ([llength $items] <= $leaf_max_sinks && [$load_proc $items] <= $limit)} {
+    return [list $items]
+  }
+  set xs {}
+  set ys {}
+  foreach item $items {
+    lassign [centre $item] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set keyed [lsort -real -index 0 [lmap item $items { list [lindex [centre $item] $axis] $item }]]
+  set half [expr {[llength $keyed] / 2}]
+  concat [split_items [lmap entry [lrange $keyed 0 [expr {$half - 1}]] { lindex $entry 1 }] $limit $load_proc] \
+         [split_items [lmap entry [lrange $keyed $half end] { lindex $entry 1 }] $limit $load_proc]
+}
+
+proc split_leaves {iterms} {
+  global leaf_buffer_load
+  lmap leaf [split_items [lmap iterm $iterms { list $iterm }] $leaf_buffer_load leaf_load] { concat {*}$leaf }
+}
+
+proc split_regions {leaves} {
+  global region_load
+  split_items $leaves $region_load region_load
+}
+
+# Leaf buffers on each leaf of a region, whose pins hang on one net.
+proc insert_leaves {region} {
+  global leaf_buffer
+  foreach leaf $region {
+    lassign [centre $leaf] x y
+    insert_buffer -buffer_cell $leaf_buffer -load_pins [pins_of $leaf] \
+      -location [list [microns $x] [microns $y]] -buffer_name leafbuf -net_name leafbuf_net
+    incr ::leaf_buffers
+  }
+}
+
+proc region_centre {region} {
+  centre [concat {*}$region]
 }
 
 set gate_copies 0
+set leaf_buffers 0
+set region_buffers 0
 foreach gate [[block] getInsts] {
   if {[[$gate getMaster] getName] ne $clock_gate_cell || [string match $group_gates [$gate getName]]} continue
   set output [[$gate findITerm GCLK] getNet]
-  set parts [split_sinks [loads_of $output] $leaf_gate_load]
-  lassign [centre [lindex $parts 0]] x y
-  $gate setLocation $x $y
+  set regions [split_regions [split_leaves [loads_of $output]]]
   set copy 0
-  foreach part [lrange $parts 1 end] {
-    set name [$gate getName]_leaf[incr copy]
-    set inst [odb::dbInst_create [block] [$gate getMaster] $name]
-    foreach iterm [$gate getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        [$inst findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+  foreach region $regions {
+    lassign [region_centre $region] x y
+    if {!$copy} {
+      $gate setLocation $x $y
+    } else {
+      set name [$gate getName]_leaf$copy
+      set inst [odb::dbInst_create [block] [$gate getMaster] $name]
+      foreach iterm [$gate getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          [$inst findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
       }
+      set net [odb::dbNet_create [block] ${name}_clk]
+      [$inst findITerm GCLK] connect $net
+      foreach iterm [concat {*}$region] {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
     }
-    set net [odb::dbNet_create [block] ${name}_clk]
-    [$inst findITerm GCLK] connect $net
-    foreach iterm $part {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    lassign [centre $part] x y
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
+    incr copy
+    insert_leaves $region
   }
-  incr gate_copies $copy
+  incr gate_copies [expr {$copy - 1}]
 }
-utl::report "Placed $gate_copies copies of clock gates among their registers."
+utl::report "Placed $gate_copies copies of clock gates among their leaf buffers."
 
 set group_nets {}
 foreach {group patterns} $group_roots {
@@ -205,7 +261,6 @@ foreach {group patterns} $group_roots {
   }
 }
 
-set leaf_buffers 0
 foreach net $group_nets {
   set registers {}
   foreach iterm [loads_of $net] {
@@ -215,14 +270,15 @@ foreach net $group_nets {
     }
   }
   if {![llength $registers]} continue
-  foreach part [split_sinks $registers $leaf_buffer_load] {
-    lassign [centre $part] x y
-    insert_buffer -buffer_cell $leaf_buffer -load_pins [pins_of $part] \
-      -location [list [microns $x] [microns $y]] -buffer_name leafbuf -net_name leafbuf_net
-    incr leaf_buffers
+  foreach region [split_regions [split_leaves $registers]] {
+    lassign [region_centre $region] x y
+    insert_buffer -buffer_cell $region_buffer -load_pins [pins_of [concat {*}$region]] \
+      -location [list [microns $x] [microns $y]] -buffer_name regionbuf -net_name regionbuf_net
+    incr region_buffers
+    insert_leaves $region
   }
 }
-utl::report "Inserted $leaf_buffers leaf buffers."
+utl::report "Inserted $region_buffers region buffers and $leaf_buffers leaf buffers."
 detailed_placement
 
 # ----------------------------------------------------------------------------

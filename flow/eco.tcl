@@ -61,8 +61,10 @@ proc electrical_counts {} {
   return $counts
 }
 
-# The macro output pins over their capacitance limit.
-proc macro_cap_violators {} {
+# The macro output pins whose load at the slow corner exceeds the given
+# share of their capacitance limit, and any the timer reads over it.
+proc macro_cap_violators {share} {
+  global eco_macro_cap_limit
   utl::teeStringBegin
   report_check_types -max_capacitance -violators
   set text [utl::teeStringEnd]
@@ -72,6 +74,24 @@ proc macro_cap_violators {} {
     set inst [[block] findInst $inst_name]
     if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
     lappend found [$inst findITerm $pin_name]
+  }
+  foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || $iterm in $found} continue
+      utl::teeStringBegin
+      report_net -corner slow -digits 5 [[$iterm getNet] getName]
+      set text [utl::teeStringEnd]
+      if {![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
+        utl::error FLW 41 "No capacitance read for [[$iterm getNet] getName]."
+      }
+      if {$high eq ""} {
+        set high $low
+      }
+      if {$high > $share * $eco_macro_cap_limit} {
+        lappend found $iterm
+      }
+    }
   }
   return $found
 }
@@ -117,6 +137,13 @@ proc signal_net {net} {
 set eco_hold_margin      0.01
 set eco_clock_slew_limit 0.19
 set eco_macro_buffer     sg13g2_buf_4
+
+# The SRAMs' Liberty limits their outputs to 64 fF at every corner. Run F8
+# buffered the three outputs over it on the routed extraction, and its
+# reroute left a fourth at 64.83 fF (60.1 and 59.5 fF on two more), so an
+# output above 90% of the limit is buffered too.
+set eco_macro_cap_limit 0.064
+set eco_macro_cap_share 0.90
 
 # Clock nets whose register pins see more slew at the slow corner than the
 # limit get a buffer at the centre of their sinks, and repeaters along the
@@ -234,7 +261,7 @@ utl::report "ECO: $clock_buffers clock buffers."
 # wire breaks the pin's capacitance limit, since design repair cannot size
 # the macro.
 set macro_buffers 0
-foreach iterm [macro_cap_violators] {
+foreach iterm [macro_cap_violators $eco_macro_cap_share] {
   lassign [$iterm getAvgXY] ok x y
   set loads [lmap load [[$iterm getNet] getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
   set pins [lmap load $loads { get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]" }]

@@ -14,16 +14,19 @@ set hub_pitch      12.0
 set trunk_buffer   sg13g2_buf_16
 set trunk_spacing  600.0
 
-# Each leaf driver is loaded for 0.16 ns of slew at the slow corner, about
-# 110 ps at typical against the 150 ps limit: 23 fF on a sg13g2_slgcp_1
-# and 50 fF on a sg13g2_buf_2, whose delays then agree within 20 ps. Loads
-# are counted in fF from the scan flop's clock pin and the clock wire at
-# the slow corner.
-set leaf_gate_load   23.0
-set leaf_buffer      sg13g2_buf_2
-set leaf_buffer_load 50.0
-set sink_pin_cap     2.75
-set leaf_wire_cap    0.16
+# Each leaf buffer (sg13g2_buf_2) is loaded for 0.16 ns of slew at the
+# slow corner, about 110 ps at typical against the 150 ps limit, and each
+# region driver, a clock gate copy (sg13g2_slgcp_1) or a sg13g2_buf_1,
+# for about 0.2 ns, which is no limit's concern on a net without register
+# clock pins. Loads are counted in fF from the scan flop's clock pin, the
+# leaf buffer's input and the clock wire at the slow corner.
+set leaf_buffer         sg13g2_buf_2
+set leaf_buffer_load    50.0
+set region_buffer       sg13g2_buf_1
+set region_load         30.0
+set sink_pin_cap        2.75
+set leaf_buffer_pin_cap 2.45
+set leaf_wire_cap       0.16
 set leaf_max_sinks   8
 
 # The kit's fanout limit of eight binds clock nets too. The tree builder

@@ -34,7 +34,7 @@ foreach file [list $netlist_file {*}[lmap stage $stages { string cat $stage_dir/
 # tree stage a wire buffer that drives a clock net belongs to the tree.
 set rules {
   {clock tree}         cts                                              clock {wire*}
-  {clock tree}         cts                                              any   {clkbuf_* clkload* delaybuf_* leafbuf* *trunk* macro_branch* *_leaf[0-9]* clock_repeater* clock_branch* gatebalance* *_root*}
+  {clock tree}         cts                                              any   {clkbuf_* clkload* delaybuf_* leafbuf* regionbuf* *trunk* macro_branch* *_leaf[0-9]* clock_repeater* clock_branch* gatebalance* *_root*}
   {clock tree}         eco                                              any   {ecoclk*}
   {hold repair}        {cts hold_shift hold_capture global_route eco}   any   {hold*}
   {setup repair}       {place cts global_route eco}                     any   {rebuffer* split* clone*}
