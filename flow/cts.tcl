@@ -126,8 +126,8 @@ insert_buffer -net axil_clk -buffer_cell $cts_root_buffer -buffer_name axil_clk_
 # Every register hangs below a leaf buffer that stands among its
 # registers, and every leaf buffer below a region driver that stands among
 # its leaf buffers: a copy of the register's clock gate for a gated
-# register, and a sg13g2_buf_1, whose delay is the gate's within 40 ps at
-# the same load, for the rest. The group trees end at the region drivers,
+# register, and a sg13g2_buf_1, about 40 ps faster than the gate at the
+# same load, for the rest. The group trees end at the region drivers,
 # so gated and free registers arrive through the same two levels, and the
 # leaf buffers of a gated region clock only when its gate is open.
 proc sink_box {iterms} {
@@ -222,6 +222,13 @@ set region_buffers 0
 foreach gate [[block] getInsts] {
   if {[[$gate getMaster] getName] ne $clock_gate_cell || [string match $group_gates [$gate getName]]} continue
   set output [[$gate findITerm GCLK] getNet]
+  if {$output eq "NULL" || ![llength [loads_of $output]]} continue
+  foreach load [loads_of $output] {
+    set master [[$load getInst] getMaster]
+    if {![$master isSequential] || [$master isBlock] || [$master getName] eq $clock_gate_cell} {
+      utl::error FLW 43 "[$gate getName] clocks [[$load getInst] getName], which is not a register."
+    }
+  }
   set regions [split_regions [split_leaves [loads_of $output]]]
   set copy 0
   foreach region $regions {
@@ -285,8 +292,8 @@ detailed_placement
 # Group trees
 # ----------------------------------------------------------------------------
 
-# The trees are built on the group nets only, so the trunks and the leaf
-# nets keep their drivers.
+# The trees are built on the group nets only, so the trunks and the region
+# and leaf nets keep their drivers.
 clock_tree_synthesis \
   -clk_nets [lmap net $group_nets { $net getName }] \
   -root_buf $cts_root_buffer \

@@ -79,11 +79,11 @@ proc macro_cap_violators {share} {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
       if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || $iterm in $found} continue
-      utl::teeStringBegin
+      utl::redirectStringBegin
       report_net -corner slow -digits 5 [[$iterm getNet] getName]
-      set text [utl::teeStringEnd]
+      set text [utl::redirectStringEnd]
       if {![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
-        utl::error FLW 41 "No capacitance read for [[$iterm getNet] getName]."
+        utl::error FLW 44 "No capacitance read for [[$iterm getNet] getName]."
       }
       if {$high eq ""} {
         set high $low
@@ -144,6 +144,7 @@ set eco_macro_buffer     sg13g2_buf_4
 # output above 90% of the limit is buffered too.
 set eco_macro_cap_limit 0.064
 set eco_macro_cap_share 0.90
+set eco_dont_use        {sg13g2_buf_1 sg13g2_buf_2}
 
 # Clock nets whose register pins see more slew at the slow corner than the
 # limit get a buffer at the centre of their sinks, and repeaters along the
@@ -271,7 +272,13 @@ foreach iterm [macro_cap_violators $eco_macro_cap_share] {
 }
 utl::report "ECO: $macro_buffers buffers at macro outputs."
 
+# A net that the repair creates has no parasitics until it is routed, so
+# repair sizes its buffer on a wire load model. Run F9's ECO put a
+# sg13g2_buf_1 on 350 um of wire to an SRAM address pin, which then read
+# 0.72 ns of slew against 0.595 ns, so the weakest buffers are kept out.
+set_dont_use $eco_dont_use
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+unset_dont_use $eco_dont_use
 repair_setup $eco_setup_margin 75
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization 75
 

@@ -27,7 +27,7 @@ set region_load         30.0
 set sink_pin_cap        2.75
 set leaf_buffer_pin_cap 2.45
 set leaf_wire_cap       0.16
-set leaf_max_sinks   8
+set leaf_max_sinks      8
 
 # The kit's fanout limit of eight binds clock nets too. The tree builder
 # skips a net that already holds a buffer of its list, so the leaf buffer
