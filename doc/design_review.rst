@@ -169,9 +169,10 @@ testbench; the others are flow and sign-off runs recorded in ``runs/``.
 The clock distribution of specification section 14.1 was reviewed as a
 plan, before it was built, against the requirements and the specification
 alone. Each row gives the case that was worked through it, the finding,
-what the flow now does and the run that covers it. Run F8 is the release
-run of release 1.1 (``runs/f8_release.rst``); runs D1 to D8 are the tree
-trials on run F6's placement (``runs/d1_clock_distribution.rst``).
+what the flow now does and the run that covers it. Run F8 is the first
+full run of this distribution (``runs/f8_release.rst``), and release 1.1
+was signed off by run F11 (``runs/f9_release.rst``); runs D1 to D8 are the
+tree trials on run F6's placement (``runs/d1_clock_distribution.rst``).
 
 .. list-table:: Findings on the clock distribution
    :header-rows: 1
@@ -289,3 +290,13 @@ trials on run F6's placement (``runs/d1_clock_distribution.rst``).
      - low
      - The leaves are sized for that drive.
      - Sign-off utilization and clock slew on run F8.
+
+The region level of section 14.1, a gate copy or buffer over the leaf
+buffers, was added after run F8 for the clock power goal and was not part
+of the plan reviewed above. Its code was read against that section before
+run F9, for the connections of the gate copies, loads moved twice and the
+edge cases of the splitting, and no connection fault was found. Two guards
+came of it, for a gate without loads and for a gate that clocks anything
+but registers, which this netlist does not have. Runs R1 to R6
+(``runs/r1_clock_regions.rst``) and runs F9 to F11
+(``runs/f9_release.rst``) cover it.

@@ -655,16 +655,16 @@ lead ``L``. The lead helps the read path and the hold of the macro inputs,
 and it takes as much from the setup of the macro inputs and from the hold
 of the capture register. The bounds below use sections 13.1 and 13.2, the
 uncertainties of 0.25 ns (setup) and 0.05 ns (hold) and the 5% derates on
-data paths. They also rest on the clock trees of run F8 (section 14.1):
+data paths. They also rest on the clock trees of run F11 (section 14.1):
 
 - The macro and register branches part at the group mux. The derates on
   the parted branches cost 0.10 ns at the slow corner and 0.04 ns at the
   fast corner.
-- A register arrives up to 0.25 ns before and 0.43 ns after the mean at
-  the slow corner, and up to 0.10 ns before and 0.20 ns after it at the
+- A register arrives up to 0.39 ns before and 0.35 ns after the mean at
+  the slow corner, and up to 0.15 ns before and 0.13 ns after it at the
   fast corner.
-- The lead is clock tree delay, so at the fast corner it is 0.39 times the
-  lead at the slow corner (0.35 against 0.90 ns in run F8).
+- The lead is clock tree delay, so at the fast corner it is 0.38 times the
+  lead at the slow corner (0.40 against 1.06 ns in run F11).
 - The capture register lies within 0.2 ns of wire of ``A_DOUT``, and the
   shortest input path is a flip-flop that drives the macro pin directly.
 
@@ -674,17 +674,17 @@ corner.
 =====  ============================  ================  ================
 Bound  Path                          L at corner (ns)  L at slow (ns)
 =====  ============================  ================  ================
-lower  read path setup, slow         -0.25             -0.25
-lower  input hold, slow              1.12              1.12
-lower  input hold, fast              0.54              1.38
-upper  read path hold, slow          5.60              5.60
-upper  read path hold, fast          1.99              5.09
+lower  read path setup, slow         -0.11             -0.11
+lower  input hold, slow              1.26              1.26
+lower  input hold, fast              0.59              1.55
+upper  read path hold, slow          5.68              5.68
+upper  read path hold, fast          2.06              5.41
 =====  ============================  ================  ================
 
-The window is 1.38 to 5.09 ns at the slow corner, set by the input hold at
+The window is 1.55 to 5.41 ns at the slow corner, set by the input hold at
 the fast corner. The hub of section 14.1 gives the macros their clock from
 the group mux through one or two trunk repeaters, the earliest clock that
-the structure offers, and in run F8 they lead by 0.78 to 0.99 ns at the
+the structure offers, and in run F11 they lead by 0.95 to 1.20 ns at the
 slow corner, below the window. The shortfall is met by hold buffers on the
 macro inputs, and hold is met in every mode. A lead inside the window
 needs the macro clocks taken ahead of the hub, from a copy of each group
@@ -801,31 +801,38 @@ The ``test_clk`` root at its pin also drives the shift phase counter and
 the test reset synchronizer. ``axil_clk`` gets one ``sg13g2_buf_16`` at its
 pin.
 
-Every register hangs below exactly one leaf driver, which stands at the
-centre of its registers: a copy of its own clock gate, on the same clock,
-enable and test enable nets, for a gated register, and a ``sg13g2_buf_2``
-for a free one. A driver's registers are split in halves along the longer
-side until they are at most eight and their load, 2.75 fF a clock pin and
-0.16 fF/um over one and a half times their half perimeter, is at most
-23 fF on a gate copy and 50 fF on a buffer. Both drivers then give about
+Every register hangs below a leaf buffer (``sg13g2_buf_2``), and every leaf
+buffer below a region driver. A gated register's region driver is a copy
+of its own clock gate, on the same clock, enable and test enable nets, and
+a free register's is a ``sg13g2_buf_1``, which is about 40 ps faster than
+the gate at the same load. A driver's registers are split in halves along
+the longer side until each leaf has at most eight registers and 50 fF of
+load, counted as 2.75 fF a clock pin and 0.16 fF/um over one and a half
+times the half perimeter. The leaves are then split the same way into
+regions of at most eight leaves and 30 fF, counted as 2.45 fF a leaf
+buffer and the wire between the leaves' centres. A leaf buffer gives about
 0.16 ns of slew at the slow corner (about 110 ps at typical against the
-150 ps limit) and delays of 0.24 to 0.27 ns within 20 ps of each other,
-so gated and free registers arrive together. Run F8 placed 2,029 gate
-copies and 674 leaf buffers.
+150 ps limit), and a region driver about 0.2 ns on a net that reaches no
+register. The leaf buffers of a gated region clock only while its gate is
+open, which is about a tenth of the workload, so most of the network below
+the trees is quiet. Run F11 placed 484 gate copies, 375 region
+buffers and 1,746 leaf buffers.
 
 The tool's tree builder then builds one tree on each group mux output and
-on the register file's mux output, with the leaf drivers and the macros as
-sinks: clusters of at most eight sinks within 100 um, ``sg13g2_buf_4`` and
-``sg13g2_buf_8`` at most 300 um apart. The leaf buffer is kept out of its
-buffer list, since the builder skips a net that already holds a buffer of
-that list. No leaf net is split and no branch is padded afterwards. The
-trees take about six levels of 0.2 to 0.25 ns at the slow corner, so the
-expected mean register insertion is 0.58 ns to the muxes, 0.3 ns in the
-mux, 1.2 to 1.4 ns in the tree and 0.25 ns in the leaf driver, 2.3 to
-2.5 ns in all. This misses the 2.2 ns goal of release 1.1. The trunk
-from the west pin to the centre and the six binary levels of the trees
-set it. A mux for each group where its registers start and a spine from
-the ``clk`` pin are estimated at 2.05 to 2.15 ns and have not been built.
+on the register file's mux output, with the region drivers and the macros
+as sinks: clusters of at most eight sinks within 100 um, ``sg13g2_buf_4``
+and ``sg13g2_buf_8`` at most 300 um apart. The leaf buffer and the region
+buffer are kept out of its buffer list, since the builder skips a net that
+already holds a buffer of that list. No net is split and no branch is
+padded afterwards. Each group spans the die, so its tree takes four binary
+levels and a cluster level of 0.15 to 0.2 ns at the slow corner, plus the
+mux, which drives the macro branches and the wire to the tree's root. The
+expected mean register insertion is 0.54 ns to the muxes, 0.4 to 0.55 ns
+in the mux, 1.0 to 1.2 ns in the tree, 0.2 ns in the region driver and
+0.22 ns in the leaf buffer, 2.4 to 2.7 ns in all. This misses the 2.2 ns
+goal of release 1.1, and the region level adds 0.16 ns of insertion and
+0.13 ns of spread to the leaf drivers of run F8 for about 9 mW less clock
+power (runs R1 to R6).
 
 The tree builder balances the macros against the registers. Each pair of
 macros within 400 um is then taken off its tree and given a branch of its
@@ -835,32 +842,34 @@ buffers left without loads are removed. The BIST clock pin is tied to the
 clock pin and moves with it.
 
 The gate copies' test enables hang on the ``scan_en`` buffers of
-placement, which gain about 2,000 loads. Design repair after the tree and
+placement. Design repair after the tree and
 at global route lifts the holds on ``scan_en`` and ``test_mode``, because
 functional mode holds them and repair skips a held net.
 
-The figures of run F8 in functional mode are below (``make clock-skew`` on
-the final database). Release 1.1 aims at a mean of at most 2.2 ns and a
+The figures of run F11 in functional mode are below (``make clock-skew``
+on the final database). Release 1.1 aims at a mean of at most 2.2 ns and a
 spread of at most 0.35 ns within a group and 0.5 ns over all registers at
 the slow corner.
 
 =================  ==========  =========  =========  ==========
 Sinks              Corner      Mean (ns)  Min (ns)   Max (ns)
 =================  ==========  =========  =========  ==========
-all registers      slow        2.323      2.071      2.749
-group 0            slow        2.386      2.089      2.749
-group 1            slow        2.264      2.071      2.424
-group 2            slow        2.371      2.120      2.575
-group 3            slow        2.281      2.085      2.372
-macros             slow        1.425      1.330      1.542
-all registers      fast        0.955      0.852      1.158
-macros             fast        0.608      0.565      0.671
+all registers      slow        2.511      2.126      2.857
+group 0            slow        2.585      2.289      2.857
+group 1            slow        2.451      2.153      2.615
+group 2            slow        2.567      2.318      2.705
+group 3            slow        2.450      2.126      2.657
+macros             slow        1.453      1.310      1.557
+all registers      fast        1.019      0.871      1.146
+macros             fast        0.616      0.559      0.670
 =================  ==========  =========  =========  ==========
 
-The spread over all registers is 0.68 ns and within the groups 0.29 to
-0.66 ns. Group 0's latest registers stand by the pilot banks A, where the
-tree detours round the macros. The ``axil_clk`` registers arrive at 0.83
-to 0.92 ns at the slow corner.
+The spread over all registers is 0.73 ns and within the groups 0.39 to
+0.57 ns. The region and leaf stages each vary by about 0.17 ns with their
+loads, a region with one leaf arrives about 0.1 ns early, and a free
+register's ``sg13g2_buf_1`` is about 50 ps faster than a gate copy with
+the same leaves. The ``axil_clk`` registers arrive at 0.93 to 1.07 ns at
+the slow corner.
 
 14.2 Scan port timing
 ---------------------

@@ -35,6 +35,11 @@ F7   5ac628f, release 1.1 candidate          sign-off            +0.165    0    
 P7   F7 routed database without ECO          sign-off (probe)    +0.072    0      +0.060     0         --       --               --
 P8   F8 routed database without ECO          sign-off (probe)    +0.290    0      +0.052     0         --       --               --
 F8   32d1535, release 1.1                    sign-off            +0.328    0      +0.052     0         0        80,374           1,249,487
+R1   frozen RTL, clock region drivers        tree stage          --        --     --         --        --       --               --
+F9   0741406, release 1.1 candidate          sign-off            +0.236    0      +0.051     0         0        79,328           1,201,996
+F10  8204c54, ECO without weak buffers       sign-off            +0.237    0      +0.051     0         0        79,330           1,202,056
+P11  F10 routed database without ECO         sign-off (probe)    +0.237    0      +0.051     0         --       --               --
+F11  437edf1, release 1.1                    sign-off            +0.237    0      +0.051     0         0        79,330           1,202,056
 ===  ======================================  ==================  ========  =====  =========  ========  =======  ===============  =====================
 
 2 Records
@@ -67,6 +72,10 @@ F8   32d1535, release 1.1                    sign-off            +0.328    0    
   flow's test-mode setup.
 - ``f8_release.rst``: runs F7 and F8 of release 1.1, their probes before
   the ECO, the clock network and the cells that the flow adds.
+- ``r1_clock_regions.rst``: the clock region trials R1 to R6 on run F8's
+  placement, for the clock power goal.
+- ``f9_release.rst``: runs F9 to F11 and probe P11, the release run of
+  version 1.1.
 
 3 Function checks
 =================

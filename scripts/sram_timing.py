@@ -36,14 +36,14 @@ derate = 0.05
 
 # The macro and register clock branches part at the group clock mux, and
 # the 5% derates on the parted branches are charged to every path between
-# them. Registers lie within the spread of run F8 around their mean
+# them. Registers lie within the spread of run F11 around their mean
 # arrival, against which the flow sets the macro lead. The lead is clock
 # tree delay, so at the fast corner it is the slow corner's lead times the
-# ratio that run F8's macros show.
+# ratio that run F11's macros show.
 clock_derate_cost = {"slow": 0.10, "fast": 0.04}
-register_early = {"slow": 0.25, "fast": 0.10}
-register_late = {"slow": 0.43, "fast": 0.20}
-lead_ratio = {"slow": 1.0, "fast": 0.39}
+register_early = {"slow": 0.39, "fast": 0.15}
+register_late = {"slow": 0.35, "fast": 0.13}
+lead_ratio = {"slow": 1.0, "fast": 0.38}
 
 # The capture register is placed beside the macro, and its wire is taken as
 # zero for hold.

@@ -9,7 +9,7 @@ on IHP SG13G2 at 120 MHz with ten single-port SRAM macros.
 
 ![Routed block](doc/images/layout_routed.png)
 
-The routed block of run F6 (`make picture`), with cells coloured by unit:
+The routed block of run F11 (`make picture`), with cells coloured by unit:
 pilot banks (A0 to A3, B0 to B3) in the west corners, work banks (W0, W1)
 on the north and south edges, carriers in from the west, LLRs out to the
 east, the register port on the north edge and the test pins on the south
@@ -17,67 +17,69 @@ edge.
 
 ## Release
 
-Version 1.0 is released from commit 6dfc04d. Run F6, one uninterrupted
+Version 1.1 is released from commit 437edf1. Run F11, one uninterrupted
 `make signoff RECORD=--record` from a clean clone of that commit, ended in
 **SIGNOFF PASS** with every project check passing, and `signoff run
---release` on run F6's results passed too. Release 1.0 stays buildable from
-its commit, and the integration notes, the targets table below and
-`runs/signoff.csv` are those of run F6.
+--release` on run F11's results passed too (`runs/f9_release.rst`). The
+integration notes, the targets tables below, the picture above and
+`runs/signoff.csv` are those of run F11.
 
-Version 1.1 is not released. Run F8, one uninterrupted `make signoff
-RECORD=--record` from a clean clone of commit 32d1535, ended in **SIGNOFF
-FAIL** on one SRAM output 0.83 fF over its capacitance limit and on the two
-power goals, with every other sign-off check and every project check
-passing (`runs/f8_release.rst`). Its open items stand in `signoff/pending`,
-so `signoff run` now reads them as open, and `signoff run --release` was
-not run. Release 1.1 builds a designed clock distribution: the group muxes
-and gates at a hub, trunks from the clock pins, a copy of each clock gate
-or a buffer as the leaf driver of every register, one tree per group, and
-branches of their own for the macros (specification, section 14.1).
+Version 1.0 stays released from commit 6dfc04d (run F6, SIGNOFF PASS and
+the release bars passed) and buildable from that commit.
 
-| Item | Release 1.0 (run F6) | Release 1.1 target | Run F8 |
+Release 1.1 takes the same frozen RTL and outline and builds a designed
+clock distribution: the group muxes and gates at a hub, trunks from the
+clock pins, a copy of each clock gate or a buffer as the region driver
+over the leaf buffers of every register, one tree per group, and branches
+of their own for the macros (specification, section 14.1). The table
+gives the targets of release 1.1 for both releases.
+
+| Item | Release 1.0 (run F6) | Release 1.1 target | Release 1.1 (run F11) |
 |---|---|---|---|
-| `clk` mean register insertion, slow, func | 3.26 ns | at most 2.2 ns | 2.323 ns, open |
-| `clk` register spread within each group, slow | 0.48 to 0.73 ns | at most 0.35 ns | 0.29 to 0.66 ns, open |
-| `clk` register spread over all registers, slow | 1.07 ns | at most 0.5 ns | 0.68 ns, open |
-| Macro clock lead | 0.47 to 0.74 ns (window stated 1.26 to 2.02) | inside the window derived from the tree | 0.78 to 0.99 ns against 1.38 to 5.09 ns, open |
-| Func setup, slow, routed database before the ECO | -0.126 ns (probe F5) | at least +0.10 ns | +0.290 ns (probe P8), met |
-| Hold, fast, every mode, before the ECO | +0.027 ns | met | +0.052 ns (probe P8), met |
-| Clock pin slew, typical, before the ECO | 152 ps (probe F5), 105 ps after | at most 150 ps, no clock net left to the ECO | 112 ps (probe P8); the ECO buffered one tree net, open |
-| Clock network power, sign-off `clock_power_mw` | 24.97 mW | at most 21 mW | 27.34 mW, open |
-| Burst power, sign-off `power_mw` | 98.32 mW | below 98.3 mW | 101.14 mW, open |
-| Hold buffers inserted (`make cell-kinds`) | 1,723 | fewer than in 1.0 | 713, met |
+| `clk` mean register insertion, slow, func | 3.26 ns | at most 2.2 ns | 2.511 ns, open |
+| `clk` register spread within each group, slow | 0.48 to 0.73 ns | at most 0.35 ns | 0.39 to 0.57 ns, open |
+| `clk` register spread over all registers, slow | 1.07 ns | at most 0.5 ns | 0.73 ns, open |
+| Macro clock lead | 0.47 to 0.74 ns (window stated 1.26 to 2.02) | inside the window derived from the tree | 0.95 to 1.20 ns against 1.55 to 5.41 ns, open |
+| Func setup, slow, routed database before the ECO | -0.126 ns (probe F5) | at least +0.10 ns | +0.237 ns (probe P11), met |
+| Hold, fast, every mode, before the ECO | +0.027 ns | met | +0.051 ns (probe P11), met |
+| Clock pin slew, typical, before the ECO | 152 ps (probe F5), 105 ps after | at most 150 ps, no clock net left to the ECO | 116.8 ps (probe P11), no clock net buffered by the ECO, met |
+| Clock network power, sign-off `clock_power_mw` | 24.97 mW | at most 21 mW | 17.73 mW, met |
+| Burst power, sign-off `power_mw` | 98.32 mW | below 98.3 mW | 91.04 mW, met |
+| Hold buffers inserted (`make cell-kinds`) | 1,723 | fewer than in 1.0 | 803, met |
 
-The flow's test-mode timing now loads one corner a session, as sign-off
-does, and agrees with sign-off on every endpoint of run F6
-(`runs/d1_clock_distribution.rst`). A region for the transform engine cost
-14% of placed wire length for 28 ps of slack (run P3), so the placer's
-position is kept.
+Every other figure of release 1.0 holds in release 1.1: the limits, the
+outline, the macro slots, the pin sides, the RTL apart from the bank
+port's simulation check, SIGNOFF PASS in every mode and every project
+check. The flow's test-mode timing loads one corner a session, as
+sign-off does, and agrees with sign-off on every endpoint of run F6
+(`runs/d1_clock_distribution.rst`). A region for the transform engine
+cost 14% of placed wire length for 28 ps of slack (run P3), so the
+placer's position is kept.
 
 ### Open
 
-These items of release 1.1 are open, each a row of `signoff/pending`:
+These targets of release 1.1 are missed, each a row of `signoff/pending`
+with its best figure and cause:
 
-- Bank W1's `A_DOUT[48]` carries 64.83 fF against 64 fF in sign-off's
-  extraction; the ECO read it under the limit and needs a margin there.
-- Clock network power 27.34 mW and burst power 101.14 mW: the 2,029 gate
-  copies at the leaves clock every cycle, and the wire from the former gate
-  positions is no longer gated.
-- Mean insertion 2.323 ns and the spreads above: the trunk from the west
-  pin to the hub and about six tree levels set the mean; routing widened
-  group 0's spread by the pilot banks A.
-- The macro lead stays below the derived window; hold buffers on the macro
-  inputs meet hold.
-- The ECO buffered one tree net that its 0.19 ns slow-corner stand-in for
-  the 150 ps limit flagged, where sign-off read 112 ps at typical.
+- Mean insertion 2.511 ns (best 2.323 ns, run F8): the trunk from the
+  west pin to the hub, the group mux's load and five tree levels over a
+  group that spans the die set it, and the region level adds a stage.
+- Register spread 0.73 ns over all registers and 0.39 to 0.57 ns within the
+  groups (best 0.68 ns and 0.29 to 0.66 ns, run F8): the region and leaf
+  stages' delays follow their loads, and free registers arrive earlier
+  than gated ones.
+- Macro lead 0.95 to 1.20 ns against the window of 1.55 to 5.41 ns: the hub offers
+  no earlier clock, and hold buffers on the macro inputs meet the input
+  hold.
 
-Each of these targets was missed by the tree trials D1 to D8 and by runs
-F7 and F8 (`runs/d1_clock_distribution.rst`, `runs/f8_release.rst`).
+Each was missed by the tree trials D1 to D8, by runs F7 and F8, and by the
+region trials R1 to R6 and runs F9 to F11 (`runs/d1_clock_distribution.rst`,
+`runs/f8_release.rst`, `runs/r1_clock_regions.rst`, `runs/f9_release.rst`).
 
 ## Targets and results
 
-Figures come from run F6 (`make signoff RECORD=--record` in a clean clone
-of commit 6dfc04d, on six threads, twelve in detailed routing and the ECO,
+Figures come from run F11 (`make signoff RECORD=--record` in a clean clone
+of commit 437edf1, on six threads, twelve in detailed routing and the ECO,
 and eight for sign-off) unless the last column names another source. Sign-off timing uses extracted parasitics at max RC for the
 slow corner and min RC for the fast one, 5% derates and the uncertainties
 of the specification.
@@ -89,19 +91,19 @@ of the specification.
 | Carrier-to-LLR latency | at most 52, fixed | 48, spread 0 | sign-off `bench`, every beat of every run |
 | Bit-exact against the model | every beat | 8 vector sets, every beat | sign-off `bench` |
 | Gate-level runs, synthesized and final netlist | every run from 4 starts | 24 of 24 | sign-off `gatesim` |
-| RTL coverage over all runs | 90% of lines and of branches | 99.92% / 99.82% | sign-off `coverage` |
+| RTL coverage over all runs | 90% of lines and of branches | 99.84% / 99.82% | sign-off `coverage` |
 | Mutants caught | 26 of 30 / 14 of 20 | 27 of 30 / 16 of 20 | sign-off `mutants` |
-| Setup, slow corner, 3 modes | met | +0.034 ns func, +1.082 ns shift, +0.780 ns capture | sign-off `slack` |
-| Hold, fast corner, 3 modes | met | +0.027 ns func, +0.027 ns shift, +0.027 ns capture | sign-off `slack` |
-| Clock pin slew, typical corner | at most 150 ps | 105 ps | sign-off `clocks` |
-| Static IR drop, functional burst | 1.6% at the burst peak | 0.19% on VDD, 0.20% (2.41 mV) on VSS at 98.3 mW | sign-off `ir` |
-| Static IR drop, shift | 2% at 1.25 x the larger peak | 0.23% (2.5 mV) at 122.9 mW | `make ir-shift` |
-| Burst and shift peaks | stated | 98.3 mW burst, 41.6 mW shift | sign-off `power`, `make ir-shift` |
+| Setup, slow corner, 3 modes | met | +0.237 ns func, +2.413 ns shift, +1.904 ns capture | sign-off `slack` |
+| Hold, fast corner, 3 modes | met | +0.056 ns func, +0.051 ns shift, +0.051 ns capture | sign-off `slack` |
+| Clock pin slew, typical corner | at most 150 ps | 117 ps | sign-off `clocks` |
+| Static IR drop, functional burst | 1.6% at the burst peak | 0.17% on VDD, 0.19% (2.24 mV) on VSS at 91.0 mW | sign-off `ir` |
+| Static IR drop, shift | 2% at 1.25 x the larger peak | 0.23% (2.5 mV) at 113.8 mW | `make ir-shift` |
+| Burst and shift peaks | stated | 91.0 mW burst, 38.3 mW shift | sign-off `power`, `make ir-shift` |
 | DRC, LVS, routing | clean | 0 DRC markers, LVS clean, 0 router violations | sign-off `drc`, `lvs`, `routing` |
 | Antennas | none | 0 nets over the ratio | sign-off `antenna` |
 | Die area | at most 3,725,000 um2 | 3,709,069 um2 (2,428.80 x 1,527.12 um) | sign-off `goals` |
-| Utilization | 54% at the floorplan | 54.0% at the floorplan, 60.0% routed | sign-off `placement` |
-| Placed instances | about 33,000 (estimate) | 80,144 placed with the ten macros (80,134 standard cells, sign-off `placed_cells`), 63,831 synthesized | sign-off `size` |
+| Utilization | 54% at the floorplan | 54.0% at the floorplan, 59.1% routed | sign-off `placement` |
+| Placed instances | about 33,000 (estimate) | 79,340 placed with the ten macros (79,330 standard cells, sign-off `placed_cells`), 63,831 synthesized | sign-off `size` |
 
 The estimate of about 33,000 instances is set against the synthesized
 netlist in the specification's table of cells by unit. `INTERP_TAPS` is at
@@ -109,22 +111,22 @@ its smallest value, 4, and nothing was added or cut to reach a size.
 
 ## Project's own checks
 
-Each was run on run F6's final database by `make signoff` and each has
+Each was run on run F11's final database by `make signoff` and each has
 been seen to fail on a bad input, as noted.
 
-| Check | Command | Result on F6 | Seen failing on |
+| Check | Command | Result on F11 | Seen failing on |
 |---|---|---|---|
 | Scan shift through all eight chains, group pulses in turn, capture of one group | `make scan-sim` | SCAN PASS, 2,324 pulses a group through chains of 707 to 1,162 flops | a swapped chain, a capture gate fault, a mid-pattern test reset |
-| Shift IR drop, both peaks stated | `make ir-shift` | 0.23% (2.5 mV) on VDD and VSS | the old grid (2.4% and 2.7%), a missing activity file |
-| Clock insertion and skew per clock and group | `make clock-skew` | clk 3.26 ns mean, 1.07 ns spread at slow; macros 0.56 ns ahead (run F8: 2.323 ns, 0.68 ns, 0.78 to 0.99 ns ahead) | the tree without early macro taps |
-| Cells added by the flow, by kind | `make cell-kinds` | 16,303 added, 3,343 clock tree, 1,723 hold (run F8: 16,533, 3,570, 713) | a missing stage database, the final netlist given as the synthesized one |
+| Shift IR drop, both peaks stated | `make ir-shift` | 0.21% (2.26 mV) on VDD, 0.23% (2.48 mV) on VSS | the old grid (2.4% and 2.7%), a missing activity file |
+| Clock insertion and skew per clock and group | `make clock-skew` | clk 2.511 ns mean, 0.73 ns spread at slow; macros 0.95 to 1.20 ns ahead (run F6: 3.26 ns, 1.07 ns, 0.47 to 0.74 ns) | the tree without early macro taps |
+| Cells added by the flow, by kind | `make cell-kinds` | 15,499 added, 3,072 clock tree, 803 hold (run F6: 16,303, 3,343, 1,723) | a missing stage database, the final netlist given as the synthesized one |
 | RTL bench from an all-ones start | `make sim-ones` | every bench test passes with assertions on (not part of `make signoff`) | the bank port's client check before the reset fix |
 | Floorplan, pins, layers and chains | `make check-final` | targets met | its own fault test (`make check-floorplan`) |
 | Four-state reset simulation | `bash scripts/xcheck.sh` | 357 cycles checked, 0 with an unknown control output | a copy whose `m_llr_tvalid` keeps its value in reset (19 cycles unknown) |
 | Abstract against the final database | `make check-abstract` | 237 pins, sides, layers and size equal | a moved pin, an open TopMetal1, pins under obstructions, a wider block |
 | Timing models against the block's port timing | `make check-model` | largest difference 0.084 ns slow, 0.052 ns typ, 0.036 ns fast; 0.167 ns allowed | the fast models timed at slow, an LLR arc 0.3 ns early |
 | Shift-group map against the shift simulation | `make check-scan-map` | 7,979 flops on 8 chains, every position, group and the pulse order | two swapped positions, a missing flop, a wrong pulse order |
-| Shift power of each group | `make shift-groups` | largest group 0 at 48.3 mW (44.7 mA) while it pulses, slow corner | group activity files whose macros lost their enables' states |
+| Shift power of each group | `make shift-groups` | largest group 0 at 44.8 mW (41.5 mA) while it pulses, slow corner | group activity files whose macros lost their enables' states |
 
 The planted faults of the view checks ran too: 9 faults caught, 0 missed.
 
@@ -171,8 +173,8 @@ holds every result and is rebuilt from the committed files.
 `make views` builds the views from the final database: both netlists, the
 abstract, a timing model of each corner written in a session of its own,
 SPEF at sign-off's RC scale, the SDC of each mode and corner, and the
-shift-group map. In run F6, `make views checks` took 15 minutes after the
-94 minutes of flow and sign-off, with at most four sessions of one thread
+shift-group map. In run F11, `make views checks` took 7 minutes after the
+86 minutes of flow and sign-off, with at most four sessions of one thread
 at a time for the views. The integration notes describe each view.
 
 The views are not committed. Every view, the abstract and the timing
