@@ -15,15 +15,15 @@ so its views come from one netlist and no timing across an inner hierarchy
 has to be reconciled.
 
 Every figure below names the run that gave it. The figures come from run
-F6, a complete ``make signoff`` in a clean clone of commit 6dfc04d, which
-ended in SIGNOFF PASS and is the release run of version 1.0.
+F11, a complete ``make signoff`` in a clean clone of commit 437edf1, which
+ended in SIGNOFF PASS and is the release run of version 1.1.
 
-The outline below is that of run F6.
+The outline below is that of run F11.
 
 =================  ========================  =========
 Item               Value                     Source
 =================  ========================  =========
-Size               2,428.80 x 1,527.12 um    run F6
+Size               2,428.80 x 1,527.12 um    run F11
 Origin             lower left corner at 0,0  abstract
 Signal pins        235                       abstract
 Supply pins        5 VDD and 5 VSS           abstract
@@ -36,7 +36,7 @@ Routing layers     Metal1 to TopMetal1       abstract
 Signal pins are 0.2 um wide and reach 0.72 um into the block from its
 edge, on Metal3 on the west and east edges and on Metal2 on the north and
 south edges. Each bus is placed in bit order at one step. The tables below
-are generated from the abstract by ``make views``, here from run F6.
+are generated from the abstract by ``make views``, here from run F11.
 
 .. include:: integration_pins.rst
 
@@ -67,7 +67,7 @@ of ``clk`` at the block's pins, either way, at every corner and with its own
 skew and jitter included. ``axil_clk`` has exactly twice the period of
 ``clk``. ``test_clk`` must stay low in functional mode.
 
-The insertion delays below are taken from the timing models of run F6, from
+The insertion delays below are taken from the timing models of run F11, from
 a sharp edge at the block's pin. The mean is the average arrival at the
 block's registers as the model check times it, from which every port budget
 counts.
@@ -75,17 +75,17 @@ counts.
 ======  ===========  ===============  ==========  ================
 Corner  Clock        Min to max (ns)  Mean (ns)   Source
 ======  ===========  ===============  ==========  ================
-slow    ``clk``      2.30 to 3.63     3.04        run F6
-slow    axil_clk     1.04 to 1.14     1.09        run F6
-typ     ``clk``      1.45 to 2.26     1.91        run F6
-typ     axil_clk     0.65 to 0.71     0.68        run F6
-fast    ``clk``      0.97 to 1.49     1.28        run F6
-fast    axil_clk     0.43 to 0.47     0.45        run F6
+slow    ``clk``      1.25 to 2.80     2.45        run F11
+slow    axil_clk     0.89 to 1.03     0.97        run F11
+typ     ``clk``      0.80 to 1.73     1.53        run F11
+typ     axil_clk     0.55 to 0.64     0.60        run F11
+fast    ``clk``      0.54 to 1.13     1.00        run F11
+fast    axil_clk     0.36 to 0.42     0.39        run F11
 ======  ===========  ===============  ==========  ================
 
 The spread of ``clk`` includes the macros' clock pins, which are tapped
-ahead of the registers for the SRAM read path, by 0.47 to 0.74 ns against
-the registers' mean at the slow corner in run F6.
+ahead of the registers for the SRAM read path, by 0.95 to 1.20 ns against
+the registers' mean at the slow corner in run F11.
 
 3.2 Resets
 ----------
@@ -163,7 +163,7 @@ ports. It is requested as follows:
    matched.
 
 A request made between bursts ended 5,121 ``clk`` cycles later in the
-gate-level run of the final netlist of run F6. The results are given below.
+gate-level run of the final netlist of run F11. The results are given below.
 
 ================  =====  ==================================================
 Pin               Dir    Meaning
@@ -197,7 +197,7 @@ takes four times its length in test-clock cycles. In capture (``scan_en``
 low), only the group selected by ``test_group`` pulses, so one group is
 captured at a time.
 
-The chains of run F6 are listed below. Chains ``2g`` and ``2g + 1`` lie in
+The chains of run F11 are listed below. Chains ``2g`` and ``2g + 1`` lie in
 group ``g``.
 
 =====  =====  ======  ==============  ===============
@@ -221,7 +221,7 @@ order and each chain's length and ports.
 --------------------
 
 The windows below count from the ``test_clk`` edge at the pin that pulses
-the group, in shift, as timed on run F6. A scan input must not change inside
+the group, in shift, as timed on run F11. A scan input must not change inside
 its window, and a scan output changes inside its window. Each window spans
 both chains of the group and is rounded outward. The tree delay is the
 group's mean clock arrival from the ``test_clk`` pin, and all times are in
@@ -230,10 +230,10 @@ ns.
 =====  ==========  ==================  ==================  ==========  ==================  ==================
 Group  Tree, slow  scan_in held, slow  scan_out, slow      Tree, fast  scan_in held, fast  scan_out, fast
 =====  ==========  ==================  ==================  ==========  ==================  ==================
-0      3.71        1.66 to 3.06        4.92 to 5.50        1.51        0.55 to 1.29        1.99 to 2.23
-1      3.86        1.63 to 3.14        4.33 to 5.41        1.52        0.48 to 1.27        1.71 to 2.13
-2      2.75        1.53 to 2.27        3.31 to 4.30        1.11        0.50 to 0.97        1.30 to 1.72
-3      3.34        1.33 to 2.95        4.36 to 4.97        1.37        0.45 to 1.26        1.79 to 2.02
+0      2.87        0.84 to 2.24        3.92 to 4.67        1.17        0.22 to 0.94        1.59 to 1.87
+1      2.73        0.46 to 2.10        3.35 to 4.40        1.12        0.07 to 0.89        1.37 to 1.77
+2      2.85        1.45 to 2.45        3.50 to 4.44        1.15        0.47 to 1.05        1.40 to 1.78
+3      2.83        0.84 to 2.38        3.58 to 4.26        1.16        0.23 to 1.01        1.47 to 1.72
 =====  ==========  ==================  ==================  ==========  ==================  ==================
 
 A tester that changes each chain's input at the falling ``test_clk`` edge
@@ -244,7 +244,7 @@ before its group's pulse and strobes its output before the next
 -----------------
 
 Each group draws its shift current in the test-clock periods in which it
-pulses. The figures below were taken on run F6's database from the scan
+pulses. The figures below were taken on run F11's database from the scan
 simulation's shift activity, in which every other pulse of a group toggles
 each of its flip-flops, split by the group that pulses. The draw of a group
 is its power over its own periods, which is four times its share of the
@@ -253,14 +253,14 @@ whole window.
 =====  ======  ================  ==============  ================  ==============
 Group  Flops   Slow draw (mW)    Slow (mA)       Fast draw (mW)    Fast (mA)
 =====  ======  ================  ==============  ================  ==============
-0      2,272   48.3              44.7            71.2              53.9
-1      1,968   45.5              42.1            67.4              51.0
-2      1,415   36.8              34.1            56.2              42.6
-3      2,324   36.3              33.6            52.6              39.9
+0      2,272   44.8              41.5            65.9              49.9
+1      1,968   42.6              39.4            62.8              47.6
+2      1,415   34.1              31.6            52.0              39.4
+3      2,324   33.1              30.6            47.7              36.1
 =====  ======  ================  ==============  ================  ==============
 
-Averaged over the four groups the shift draws 41.6 mW at the slow corner
-and 61.7 mW at the fast corner, leakage included. These are static averages
+Averaged over the four groups the shift draws 38.3 mW at the slow corner
+and 56.6 mW at the fast corner, leakage included. These are static averages
 over a test-clock period. The current within one period peaks higher at
 each pulse, and that peak was not analysed.
 
@@ -274,13 +274,13 @@ pins are the 20 x 20 um TopMetal1 squares under those taps (section 2 gives
 their positions), and the block's grid carries the current from there.
 
 The peaks and the block's own static IR drop, measured from the taps, are
-given below for run F6.
+given below for run F11.
 
 ===========================  ===========  ===================  ===========================
 Case                         Power        Static drop          Source
 ===========================  ===========  ===================  ===========================
-functional burst             98.3 mW      0.20% (2.4 mV)       sign-off power and ir
-shift, at 1.25 x the burst   122.9 mW     0.23% (2.5 mV)       shift IR check
+functional burst             91.0 mW      0.19% (2.2 mV)       sign-off power and ir
+shift, at 1.25 x the burst   113.8 mW     0.23% (2.5 mV)       shift IR check
 ===========================  ===========  ===================  ===========================
 
 The burst is mode 3, 64QAM, symbols back to back with the transform engine
@@ -347,8 +347,8 @@ fast    1.32 V, -40 C    cells at -40 C, macros at -55 C
 
 The model writer keeps one clock-to-output arc for each output, from the
 latest path, so hold at the chip would be optimistic wherever an output's
-earliest path is shorter (by up to 0.90 ns at the slow corner on the
-AXI4-Lite handshake outputs in run F6). Each corner therefore has a second
+earliest path is shorter (by up to 0.77 ns at the slow corner on the
+AXI4-Lite handshake outputs in run F11). Each corner therefore has a second
 library for min analysis, in which each output arc is lowered by the
 block's own spread between its latest and earliest arrival at the same
 load. It is read as the min library of the corner (``read_liberty -min``
@@ -357,8 +357,8 @@ in OpenSTA). ``VDD`` and ``VSS`` are supply pins of the models.
 The models hold nominal delays. The 5% derates of the block's sign-off are
 not in them, because the model writer leaves derates out. The chip's own
 derates apply to the clock-to-output arcs, but not to the setup and hold
-values of the inputs, which at the slow corner of run F6 are then up to
-0.28 ns optimistic against the block's derated timing. The block's sign-off
+values of the inputs, which at the slow corner of run F11 are then up to
+0.25 ns optimistic against the block's derated timing. The block's sign-off
 holds its side of the port budgets of section 4.1 with its derates, so a
 chip that keeps to the budgets needs no margin of its own at the ports.
 
@@ -366,7 +366,7 @@ chip that keeps to the budgets needs no margin of its own at the ports.
 -----------------------
 
 ``make check-views`` compares the views with the final database, and each
-check has been seen to fail on a planted fault. On run F6 all nine planted
+check has been seen to fail on a planted fault. On run F11 all nine planted
 faults were caught.
 
 .. list-table:: Checks of the views
@@ -374,7 +374,7 @@ faults were caught.
    :widths: 30 40 30
 
    * - Check
-     - Result on run F6
+     - Result on run F11
      - Planted faults caught
    * - Abstract against the database: pins, layers, sides, size, and
        obstructions that cover the block outside the pins
