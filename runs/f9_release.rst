@@ -62,10 +62,12 @@ run F11 was started from that commit while run F10 was still routing.
 =========
 
 SIGNOFF PASS; 28 checks passed (lock, frozen, rebuilt, levels, faults and
-record not applicable). Flow and sign-off took 85 minutes. ``make views
+record not applicable). Flow and sign-off took 86 minutes. ``make views
 checks`` passed: 9 planted view faults caught, models within 0.084, 0.052
 and 0.036 ns, SCAN PASS, shift IR 0.23%, XCHECK PASS. ``signoff run --release`` on run F11's
-results: RELEASE_LINE.
+results ended in SIGNOFF PASS with 29 checks passed in 21 minutes (its
+own ``--out``); it notes that the kit's extra rules were not run, since
+the block has over 10,000 cells.
 
 Probe P11 took run F10's routed database before the ECO, which equals run
 F11's within the ECO's log lines, carried it through ``flow/final.tcl``
