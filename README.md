@@ -47,7 +47,7 @@ gives the targets of release 1.1 for both releases.
 | Burst power, sign-off `power_mw` | 98.32 mW | below 98.3 mW | 91.04 mW, met |
 | Hold buffers inserted (`make cell-kinds`) | 1,723 | fewer than in 1.0 | 803, met |
 
-Every other figure of release 1.0 holds in release 1.1: the limits, the
+Everything else of release 1.0 is kept in release 1.1: the limits, the
 outline, the macro slots, the pin sides, the RTL apart from the bank
 port's simulation check, SIGNOFF PASS in every mode and every project
 check. The flow's test-mode timing loads one corner a session, as
