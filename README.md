@@ -76,6 +76,17 @@ Each was missed by the tree trials D1 to D8, by runs F7 and F8, and by the
 region trials R1 to R6 and runs F9 to F11 (`runs/d1_clock_distribution.rst`,
 `runs/f8_release.rst`, `runs/r1_clock_regions.rst`, `runs/f9_release.rst`).
 
+These are known limits of the flow that no sign-off check fails on:
+
+- The ECO stage keeps a result that has fewer misses than the routed
+  database it started from, even when one of its misses is new. In run F9
+  it traded two SRAM output loads for a new slew miss at bank B2's
+  `A_ADDR[4]`, which sign-off then failed (`runs/f9_release.rst`). A second
+  ECO round on the remaining misses is not built.
+- `macro_clock_early` in the route settings (1.25 ns) only sets a warning
+  threshold for the macro clock lead, and it lies below the lead window of
+  1.55 to 5.41 ns derived from the tree (specification, section 13.3).
+
 ## Targets and results
 
 Figures come from run F11 (`make signoff RECORD=--record` in a clean clone
