@@ -206,6 +206,36 @@ With acquisition symbol ``a``:
 
 Symbols are counted with the full symbol count, not the 2-bit ``n``.
 
+No code written in the first round of writes, symbols ``a + 1`` to
+``a + 4``, reaches an LLR or any other port. Every locked symbol advances
+the phase by one, and the phase jumps only at a new acquisition or a new
+forced setting, which clear the write counts. The first round therefore
+writes each bank exactly once. A locked symbol writes every pilot of its
+phase, because a symbol that is cut short is a contract error or a core
+reset, and both re-enter ACQUIRE. Symbol ``a + 4 + i`` (``i`` = 1 to 4)
+thus rewrites every word that symbol ``a + i`` wrote, with a code formed
+from the two pilot parts alone. Symbol ``a + 8``, the first to emit, takes
+its noise codes from the words of symbols ``a + 5`` to ``a + 7`` and from
+its own pilots (section 4.4), and every later symbol from still later
+words. Symbols ``a + 1`` to ``a + 7`` emit no beats, so ``m_llr_tvalid``
+stays low and ``m_llr_tdata`` stays 0 for their carriers (interface
+specification, section 3). The pilot parts, and with them the transform's
+input and the ``TAPS_A`` and ``TAPS_B`` registers, do not depend on the
+codes.
+
+A write in symbols ``a + 2`` to ``a + 4`` that read its old word, and
+formed a code that the second round replaces, would leave the ports
+unchanged as well. The read goes to the bank that its symbol writes, which
+the interpolator does not read in that symbol, and it meets no snapshot
+copy. The last copy before the acquisition, of symbol ``a`` or earlier,
+ends within 1,100 cycles of that symbol's last carrier (section 6.4), and
+symbol ``a + 2`` starts at least 2,812 cycles after that carrier (mode 1,
+more in the other modes). The first copy after the acquisition, of symbol
+``a + 4``, starts with the bank of symbol ``a + 5`` and reaches the bank of
+symbol ``a + 4`` only at its 769th sample, more than 760 cycles after the
+last pilot of ``a + 4`` was read. The copy timing, and with it
+``IR_CYCLES``, is therefore the same.
+
 4 Pilot extraction and the pilot banks
 ======================================
 
@@ -238,6 +268,22 @@ carrier, the change ``D = P - P'`` (13-bit components) gives
 
 If the bank's write count is 0 when the symbol starts, the code written is
 0 whatever ``x`` is. The same encoder ``enc(x)`` is used in section 7.
+
+The first-write decision is made when the symbol starts and is held in each
+branch's carrier input for the rest of the symbol. For a first carrier
+sampled at edge ``t``, the carrier input takes the decision from the symbol
+controller at edge ``t + 3``, when that carrier leaves the map stage, and
+the first carrier itself uses the controller's value directly. Carrier
+``j`` of the symbol is sampled at edge ``t + 2 j`` and reads the held
+decision in the cycle before edge ``t + 2 j + 3``, that is ``2 j - 1``
+edges after it was taken. Any other spacing of a symbol's carriers, and a
+first carrier on one branch only, is a contract error after which the rest
+of the symbol is dropped (interface specification, section 2.2). A first
+carrier on both branches starts a symbol of its own, which takes the
+decision again. In functional mode the held decision therefore acts only an
+odd number of edges after it was taken. A held value that is right after an
+odd number of edges and wrong after an even number gives the same codes,
+pilots and LLRs as one that holds.
 
 The code stands for the power ``dec(8 e + m) = (8 + m) 2^(e - 1) / 8``; its
 reciprocal is used through the table ``RCP[m] = round(2048 / (8 + m))``,
@@ -517,6 +563,26 @@ Carriers are never closer than two cycles at any stage, because a beat
 that follows a beat directly is a contract error and is dropped, so the
 combiner and demapper compute two products on each multiplier per
 carrier.
+
+In functional mode only the valid bits of the input stages decide what
+happens to a carrier. The data registers of the map stage and of stage 3,
+and the class power, load on the valid of the stage before them only to
+save power. Each of them loads from registers of the stage before, which
+change only at an edge that takes a beat into that stage, and the valid of
+that stage is high in the cycle after such an edge, so the new value is
+loaded at the next edge in any case. A load in any other cycle would take
+the value that the register already holds. The settings and symbol fields
+that join a carrier at the map stage change only in a cycle in which a
+first carrier is in the map stage, which is a valid cycle, and the
+first-data flag keeps its value in a cycle without a carrier. The one
+exception is a core reset, which clears the valid bits and the carrier
+counters while the count stage may take a last beat. Until the first beat
+after the reset has passed the map stage, no stage-3 data is used, because
+stage 3 is valid only with ``carrier_accept``, which the reset clears and
+which the symbol controller raises two cycles after it accepts a beat valid
+on both branches, and the reset also clears the interpolator's arrival
+logic. A count or map stage marked valid in more cycles than it holds beats
+would therefore give the same LLR beats, class sums and register values.
 
 10 Settings and status
 ======================
