@@ -314,6 +314,32 @@ grid estimates into its work bank as 16-bit complex samples ``X[i]``
 
 The copy reflects the bank contents at the end of the snapshot symbol.
 
+The copy reads the bank of the next symbol's pilot phase,
+``(h + n + 1) mod 4``, first, so that every word is read before the
+extractor rewrites it. The snapshot is decided in the cycle ``t`` that
+accepts the snapshot symbol's last carrier, and the engine takes the
+request with its settings and this phase in cycle ``t + 1``. The phase
+handed over is that of cycle ``t``, and it equals the phase of cycle
+``t - 1``, because ``h`` and ``n`` are stable for the two cycles before any
+snapshot:
+
+- A carrier accepted in cycle ``t`` cannot follow a carrier of cycle
+  ``t - 1``, which would be a too-fast beat (interface specification,
+  section 2.2). No symbol starts in cycle ``t - 1``, so ``n`` keeps its
+  value, and no snapshot is decided in that cycle either.
+- ``h`` is written only by an acquisition, by a symbol start that applies
+  a new forced phase and on entry into ACQUIRE (section 3.3). The first
+  snapshot after an acquisition at the close of symbol ``a`` ends symbol
+  ``a + 4`` (section 3.4), and a forced phase takes effect at the start of
+  symbol ``a + 1``, so at least three symbol starts lie between either
+  write and a snapshot. ACQUIRE takes no snapshot, and a core reset in
+  cycle ``t - 1`` leaves the block in ACQUIRE in cycle ``t``.
+
+This holds for every carrier stream, legal or not, every settings change,
+contract error and memory BIST, so it does not matter whether the phase is
+sampled in cycle ``t - 1`` or ``t``. ``tests/formal/run.sh`` proves it on
+the phase logic alone, from any state.
+
 6.2 Radix-4 passes
 ------------------
 

@@ -227,7 +227,22 @@ def forced():
     return Scenario("forced", 808, first_value, channels, settings, [FIRST_IDLE] + [0] * 25, phases=phases)
 
 
-SCENARIOS = (workload, mode1, mode2, layers, echo12, farpath, reacquire, forced)
+# A weak signal, 25 dB above the noise floor on branch B and 17 dB on branch
+# A, which is in a fade. Branch B carries most of the combined gain, and its
+# small pilots and LLR shift let the low bits of the lower band edge's
+# estimates reach the LLRs.
+def faded():
+    base = model.Settings(mode=1, guard=3, segments_a=1, modulation_a=1, llr_shift_a=5,
+                          segments_b=11, modulation_b=2, llr_shift_b=6,
+                          modulation_c=0, llr_shift_c=7, ici_shift=24, tap_threshold=1)
+    floor = 45.0
+    channels = (Channel([(0.0, 0.04), (0.01, polar(0.012, 50))], floor),
+                Channel([(0.004, polar(0.1, -35)), (0.02, polar(0.04, 120))], floor))
+    count = 20
+    return Scenario("faded", 909, 3, channels, [base] * count, [FIRST_IDLE] + [0] * (count - 1))
+
+
+SCENARIOS = (workload, mode1, mode2, layers, echo12, farpath, reacquire, forced, faded)
 
 
 # ----------------------------------------------------------------------------

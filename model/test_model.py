@@ -543,3 +543,53 @@ def test_forced_phase():
     assert [result.phase for result, _, _ in results[:6]] == [(3 + n) % 4 for n in range(1, 7)]
     assert not any(result.emitting for result, _, _ in results)
     assert ceq.phase_lost and ceq.acquisition == 7 and ceq.hypothesis == offset
+
+
+# ----------------------------------------------------------------------------
+# Vector sets
+# ----------------------------------------------------------------------------
+
+class EstimateBitProbe(model.CeqModel):
+    """Counts LLR beats that change when one low bit of a branch-B estimate flips."""
+
+    def __init__(self, taps, grids):
+        super().__init__(taps)
+        self.grids = grids
+        self.changed = {}
+
+    def _beats(self, settings, data_k, phase, filters, gmax, y_a, y_b):
+        words = super()._beats(settings, data_k, phase, filters, gmax, y_a, y_b)
+        for grid in self.grids:
+            source = "pilot" if phase == grid % 4 else "bank"
+            for part in range(2):
+                for bit in range(2):
+                    self.pilots[1][grid, part] ^= 1 << bit
+                    other = super()._beats(settings, data_k, phase, filters, gmax, y_a, y_b)
+                    self.pilots[1][grid, part] ^= 1 << bit
+                    key = (grid, part, bit, source)
+                    self.changed[key] = self.changed.get(key, 0) + int(np.sum(other != words))
+        return words
+
+
+def estimate_bit_reach(case, grids):
+    rng = np.random.default_rng(case.seed)
+    ceq = EstimateBitProbe(gen_cases.top_taps(), grids)
+    for index, settings in enumerate(case.settings):
+        phase = (case.phase_offset + index + 1) % 4
+        symbol, _ = gen_cases.transmit(rng, settings, phase)
+        received = [channel.apply(rng, symbol) for channel in case.channels]
+        ceq.process_symbol(settings, received[0], received[1])
+    return ceq.changed
+
+
+# Bits 0 and 1 of PI and PQ of the lowest six grid estimates of branch B,
+# taken from the symbol's own pilots and from the banks, each change at least
+# one LLR beat of the faded set
+def test_faded_set_reaches_low_estimate_bits():
+    grids = range(6)
+    changed = estimate_bit_reach(gen_cases.faded(), grids)
+    expected = {(grid, part, bit, source) for grid in grids for part in range(2) for bit in range(2)
+                for source in ("pilot", "bank")}
+    assert set(changed) == expected
+    unseen = sorted(key for key, count in changed.items() if count == 0)
+    assert not unseen

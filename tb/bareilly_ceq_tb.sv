@@ -1253,6 +1253,14 @@ module bareilly_ceq_tb;
     run_vectors("forced", 1'b0);
   endtask
 
+  // Mode 1, then a weak signal with branch A in a fade, from a core reset
+  task automatic run_mode1();
+    run_vectors("mode1", 1'b0);
+    core_reset_between(edge_count + 3, edge_count + 11);
+    wait_edges(4);
+    run_vectors("faded", 1'b0);
+  endtask
+
   // ==========================================================================
   // Registers run
   // ==========================================================================
@@ -2140,7 +2148,8 @@ module bareilly_ceq_tb;
         idle_noise = 1'b0;
         run_vectors("workload", 1'b1);
       end
-      "mode1", "mode2", "echo12", "farpath", "reacquire": run_vectors(test_name, 1'b0);
+      "mode1":     run_mode1();
+      "mode2", "echo12", "farpath", "reacquire": run_vectors(test_name, 1'b0);
       "layers":    run_layers();
       "resets":    run_resets();
       "contract":  run_contract();
