@@ -340,6 +340,14 @@ The shift of 16 takes out the twiddle's 14 fractional bits and scales each
 pass by 1/4. After five passes, place ``i`` holds tap ``d = rev4(i)``, the
 base-4 digit reversal of ``i``.
 
+Tap ``d`` is formed at place ``d_s`` of pass ``s``, where ``d_s`` is its
+base-4 digit ``s``. It therefore depends on the twiddles ``e' = d_s j 4^s``
+(``j = 0 .. Q-1``) of every pass 0 to 3 in which ``d_s`` is not 0. A tap
+whose digits 0 to 3 are all nonzero depends on all four of these passes, and
+if ``d_0`` is odd its pass-0 twiddles take every magnitude
+``round(16384 sin(2 pi m / 1024))``, ``m = 0 .. 256``. The outputs at places
+1 to 3 with ``j = 0`` are products like the others, with ``W = (16384, 0)``.
+
 6.3 Tap search
 --------------
 
@@ -350,6 +358,16 @@ when ``Pd >> 12 >= TAP_THRESHOLD``; the main tap is always picked.
 The engine reports, per branch, the main tap, the number of taps with
 ``Pd >> 12 >= TAP_THRESHOLD``, and whether a picked tap lies beyond the
 guard interval, that is ``d >= 96 * 2^GUARD`` and ``d < 992``.
+
+The powers are exact integers and the comparisons have no margin. The
+threshold test is ``Pd >= 4096 TAP_THRESHOLD``, so a tap that lies one LSB
+of either component from that power changes the count, and possibly the
+guard flag and the filter, when it is itself off by one LSB. Likewise, when
+two taps have equal power, one LSB in either of them decides the main tap.
+``TAPS_A`` and ``TAPS_B`` must therefore equal the values of the reference
+model exactly, and the taps of section 6.2 must be reproduced bit for bit.
+Note that the engine meets the taps in the digit-reversed order of pass 4,
+so the rule for equal powers needs its own comparison of ``d``.
 
 The filter chosen is the narrowest ``f`` whose passband (section 5.2)
 contains every picked tap. Filter 3 contains every tap, so one is always

@@ -227,7 +227,30 @@ def forced():
     return Scenario("forced", 808, first_value, channels, settings, [FIRST_IDLE] + [0] * 25, phases=phases)
 
 
-SCENARIOS = (workload, mode1, mode2, layers, echo12, farpath, reacquire, forced)
+# Taps one LSB from the tap threshold, noise-free and from a forced phase.
+# Both branches carry five paths at whole taps: a direct path, a twin of
+# equal power at tap 91 that loses the main-tap tie to it, and echoes at taps
+# 121, 158 and 231, whose base-4 digits 0 to 3 are all nonzero. The gains
+# were tuned on the model so that in branch A each echo tap is picked but
+# would not be with one LSB less in either component, and in branch B each
+# is missed but would be picked with one LSB more.
+def threshold():
+    base = model.Settings(mode=3, guard=1, phase_force=1, phase_value=2, segments_a=13,
+                          modulation_a=2, llr_shift_a=7, ici_shift=10, tap_threshold=20)
+    tap = 1 / 3072  # one transform tap, in Tu
+    direct = (0.0, 0.8125)
+    twin = (91 * tap, polar(0.81245, 50.454))
+    echoes_a = [(121 * tap, polar(0.44746, 29.358)), (158 * tap, polar(0.44658, 100.090)),
+                (231 * tap, polar(0.44732, -59.713))]
+    echoes_b = [(121 * tap, polar(0.44727, 29.556)), (158 * tap, polar(0.44755, 100.248)),
+                (231 * tap, polar(0.44714, -60.160))]
+    channels = (Channel([direct, twin] + echoes_a, np.inf),
+                Channel([direct, twin] + echoes_b, np.inf))
+    count = 8
+    return Scenario("threshold", 909, 2, channels, [base] * count, [FIRST_IDLE] + [0] * (count - 1))
+
+
+SCENARIOS = (workload, mode1, mode2, layers, echo12, farpath, reacquire, forced, threshold)
 
 
 # ----------------------------------------------------------------------------

@@ -243,6 +243,28 @@ def test_filter_choice_mode3(delay_us, expected):
     assert beyond == (delay >= 384)
 
 
+def test_threshold_vectors_lie_one_lsb_from_threshold():
+    case = gen_cases.threshold()
+    ceq, _ = run_stream(case)
+    limit = 4096 * case.settings[-1].tap_threshold
+    delays = [round(3072 * delay) for delay, _ in case.channels[0].paths]
+    direct, twin, echoes = delays[0], delays[1], delays[2:]
+    assert all((echo >> (2 * digit)) & 3 for echo in echoes for digit in range(4))
+    for branch, picked in ((0, True), (1, False)):
+        _, taps = model.ifft_passes(model.snapshot_samples(ceq.pilots[branch], 3))
+        power = taps[:, 0] ** 2 + taps[:, 1] ** 2
+        assert power[direct] == power[twin] > limit
+        assert np.delete(power, delays).max() < limit // 2
+        for echo in echoes:
+            x, y = np.abs(taps[echo])
+            step = -1 if picked else 1
+            assert (power[echo] >= limit) == picked
+            assert ((x + step) ** 2 + y ** 2 >= limit) != picked
+            assert (x ** 2 + (y + step) ** 2 >= limit) != picked
+    status = [model.taps_register(0, 5, True, 2), model.taps_register(0, 2, False, 0)]
+    assert list(ceq.taps_status) == status
+
+
 # ----------------------------------------------------------------------------
 # Combining and demapping
 # ----------------------------------------------------------------------------

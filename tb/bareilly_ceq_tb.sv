@@ -1253,6 +1253,14 @@ module bareilly_ceq_tb;
     run_vectors("forced", 1'b0);
   endtask
 
+  // Echoes, then taps one LSB either side of the tap threshold from a core reset
+  task automatic run_echo12();
+    run_vectors("echo12", 1'b0);
+    core_reset_between(edge_count + 3, edge_count + 11);
+    wait_edges(4);
+    run_vectors("threshold", 1'b0);
+  endtask
+
   // ==========================================================================
   // Registers run
   // ==========================================================================
@@ -2140,7 +2148,8 @@ module bareilly_ceq_tb;
         idle_noise = 1'b0;
         run_vectors("workload", 1'b1);
       end
-      "mode1", "mode2", "echo12", "farpath", "reacquire": run_vectors(test_name, 1'b0);
+      "mode1", "mode2", "farpath", "reacquire": run_vectors(test_name, 1'b0);
+      "echo12":    run_echo12();
       "layers":    run_layers();
       "resets":    run_resets();
       "contract":  run_contract();
