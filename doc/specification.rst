@@ -362,8 +362,10 @@ passes that delay, never one that merely matches the small spread.
 
 One complex-product unit serves both branches, one product a cycle, and
 the branches alternate group by group on W0 and W1. Each work bank moves
-two samples a word. Output 0 of every butterfly (twiddle 1) bypasses the
-product unit, and in the last pass the same multipliers form the tap
+two samples a word. A group is four words of one branch, and in pass 4
+branch B reads its group from W1 exactly five cycles after branch A reads
+the same group from W0. Output 0 of every butterfly (twiddle 1) bypasses
+the product unit, and in the last pass the same multipliers form the tap
 powers. The budget from the snapshot request to the filter choice, with
 worst-case traffic on the pilot banks, is below.
 
@@ -583,6 +585,32 @@ request is taken only between bursts, when no symbol is in progress; during
 the march the datapath drops carriers. ``mbist_done`` rises when the march
 ends and ``mbist_fail`` shows whether any read differed; both hold until
 the next request or core reset. The block re-acquires afterwards.
+
+The march makes one access a cycle, 5,120 in all, and holds the BIST enable
+of every macro from its first access to its last. Every macro samples its
+BIST pins at the rising edge of ``clk``, exactly as it samples its
+functional pins, because ``A_BIST_CLK`` is tied to ``A_CLK`` (section
+13.2). The word of a read therefore reaches the bank port's capture
+register at the second rising edge after the read and is compared one
+cycle later with the background that the element expects.
+
+The transform engine is not stopped by a march. A march requested within
+about 8,600 cycles of the last carrier of a snapshot symbol overlaps the
+engine's work on that snapshot. The engine then keeps its schedule, so
+``IR_CYCLES`` is unchanged, but its writes to the work banks are lost while
+the march runs, and each of its reads returns the word of the latest read
+that the bank made in or before the cycle of the engine's read, which is a
+read of the march once the first element is over. The re-acquisition
+discards the result, while ``TAPS_A`` and ``TAPS_B`` show it until the
+next snapshot completes or the core reset clears them.
+
+When such a march starts at least 512 cycles (its first element) before
+the first read of pass 4, every word that pass 4 receives comes from the
+march, as the data of one of its reads or as the background it leaves
+behind, so the result depends only on the cycle at which the march starts
+and on the settings of the snapshot symbol. Because branch B reads five
+cycles after branch A (section 6.4), ``TAPS_B`` then equals the ``TAPS_A``
+of the same snapshot with the march started five cycles earlier.
 
 13 Memories and derived sizes
 =============================

@@ -1850,6 +1850,11 @@ module bareilly_ceq_tb;
 
   int unsigned mbist_request_edge = 0;
 
+  // Request offset from the snapshot symbol's last carrier. The march starts
+  // four cycles after the request, so its fourth element begins while branch A
+  // reads its first group of pass 4.
+  localparam int OVERLAP_OFFSET = 3599;
+
   task automatic mbist_request();
     #(1.234);
     mbist_request_edge = edge_count;
@@ -1881,12 +1886,38 @@ module bareilly_ceq_tb;
     $display("BENCH %s: %s took %0d cycles", test_name, situation, cycles);
   endtask
 
+  // Burst from a fresh acquisition that ends with the snapshot after symbol
+  // a + 4, then a march requested while the engine works on it
+  task automatic march_over_snapshot(input int offset, output logic [31:0] taps_a, output logic [31:0] taps_b);
+    int          snapshot_symbol;
+    logic [31:0] cycles;
+    snapshot_symbol = emitting_first - 4;
+    settings_symbol = -1;
+    play(0, snapshot_symbol, BEATS_CHECKED);
+    drain();
+    wait_until_edge(symbol_end_edge[snapshot_symbol] + offset);
+    mbist_request();
+    wait_mbist_done($sformatf("request %0d cycles after the snapshot", offset));
+    wait_until_edge(symbol_end_edge[snapshot_symbol] + TRANSFORM_WAIT);
+    register_read(REGISTER_ADDRESS[REG_TAPS_A], taps_a);
+    register_read(REGISTER_ADDRESS[REG_TAPS_B], taps_b);
+    register_read(REGISTER_ADDRESS[REG_IR_CYCLES], cycles);
+    check(cycles[15:0] == 16'(TRANSFORM_QUIET),
+          $sformatf("request %0d cycles after the snapshot: IR_CYCLES %0d, expected %0d",
+                    offset, cycles[15:0], TRANSFORM_QUIET));
+  endtask
+
   task automatic run_mbist();
     logic [31:0] status;
     int          busy_seen;
     int          done_low;
+    logic [31:0] first_a;
+    logic [31:0] first_b;
+    logic [31:0] second_a;
+    logic [31:0] second_b;
     load_vectors(vector_name);
     check(emitting_first < symbol_total, "vector set has no emitting symbol");
+    check(emitting_first >= 8, $sformatf("first emitting symbol %0d leaves no snapshot symbol a + 4", emitting_first));
     play_from_start = 1'b1;
 
     // Request in mid-burst: the symbol finishes, then the march runs
@@ -1939,6 +1970,15 @@ module bareilly_ceq_tb;
     wait_edges(4);
     check(!mbist_done && !mbist_fail, "mbist_done not cleared by the core reset");
     expect_register(REG_STATUS, 32'h0, '1, "after the core reset");
+
+    // March over a busy transform engine, then the same five cycles later
+    march_over_snapshot(OVERLAP_OFFSET, first_a, first_b);
+    march_over_snapshot(OVERLAP_OFFSET + 5, second_a, second_b);
+    $display("BENCH %s: TAPS_A 0x%08h TAPS_B 0x%08h, then TAPS_A 0x%08h TAPS_B 0x%08h with the march five cycles later",
+             test_name, first_a, first_b, second_a, second_b);
+    check(second_b == first_a,
+          $sformatf("TAPS_B 0x%08h with the request %0d cycles after the snapshot, TAPS_A 0x%08h with it %0d cycles after",
+                    second_b, OVERLAP_OFFSET + 5, first_a, OVERLAP_OFFSET));
   endtask
 
   // ==========================================================================
