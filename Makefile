@@ -388,6 +388,19 @@ $(ONES)/obj/Vbench: $(RTL_FILES) tb/bareilly_ceq_tb.sv tb/scan_cells.sv
 	  $(RTL_FILES) tb/bareilly_ceq_tb.sv > $(ONES)/build.log 2>&1 || { grep -m 20 '%Error' $(ONES)/build.log; exit 1; }
 
 # ============================================================================
+# Unit proofs and fault cases
+# ============================================================================
+
+# The memory BIST fault cases pass when their misses are exactly those
+# listed in tests/mbist/known_misses.
+.PHONY: formal mbist-faults
+formal:
+	bash tests/formal/run.sh
+
+mbist-faults:
+	bash tests/mbist/run.sh
+
+# ============================================================================
 # Pictures and tables
 # ============================================================================
 
