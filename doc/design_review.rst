@@ -300,3 +300,98 @@ came of it, for a gate without loads and for a gate that clocks anything
 but registers, which this netlist does not have. Runs R1 to R6
 (``runs/r1_clock_regions.rst``) and runs F9 to F11
 (``runs/f9_release.rst``) cover it.
+
+3 Survivors of the mutant check of release 1.1
+==============================================
+
+Sign-off's mutant check of release 1.1 left seven mutants that no run of
+the testbench caught, three of the draw over all modules and four of the
+control draw. Each was worked through the specification for a situation in
+which a correct block and the mutant differ at a port. Four turned out to
+change nothing that a port shows in functional mode, and the specification
+now gives the reason in the section of the unit. The table below gives
+each mutant as sign-off reports it, the case, what the testbench now shows
+or why no port can show it, and what covers it. Run F12 is the sign-off run
+of release 1.1.1 (``runs/f12_release.rst``).
+
+.. list-table:: Survivors of release 1.1
+   :header-rows: 1
+   :widths: 5 27 38 30
+
+   * - No.
+     - Mutant
+     - Case and what the test shows
+     - Covered by
+   * - S1
+     - Bit 1 of the grid-3 pilot that branch B's interpolator holds in its
+       prebuffer, inverted.
+     - Only symbols of pilot phase 3 keep that pilot, and it enters the
+       estimates of the lowest data carriers (4 to 15). In the earlier
+       sets their LLRs were saturated or set by branch A. The faded set
+       (mode 1, branch B 8 dB above a faded branch A, LLR shift 6) makes
+       bits 0 and 1 of both parts of branch B's six lowest grid estimates
+       each change an LLR, which a model test checks.
+     - ``+test=mode1``; caught in run F12.
+   * - S2
+     - Bit 6 of the transform's sine table, inverted.
+     - A one-LSB product error changes a tap only at a decision boundary.
+       The threshold set places every echo of branch A one LSB above the
+       tap threshold and of branch B one LSB below it, with a main-tap tie,
+       so ``TAPS_A``, ``TAPS_B`` and the LLRs change (specification,
+       sections 6.2 and 6.3).
+     - ``+test=echo12``; caught in run F12.
+   * - S3
+     - The clock at ``A_BIST_CLK`` of work bank W0, inverted.
+     - March C- never reads twice in a row against different backgrounds,
+       so a macro sampling on the falling edge passes the same march. A
+       march over a busy transform engine feeds the engine the march's
+       read data, and branch B reads W1 five cycles after branch A reads
+       W0, so ``TAPS_B`` with the march five cycles later must equal
+       ``TAPS_A`` (specification, section 12).
+     - ``+test=mbist``; caught in run F12.
+   * - S4
+     - The reset value of branch A's count-stage valid stuck at 1 (in the
+       mutated netlist the valid is high in every cycle).
+     - Not caught. Extra valid cycles of the count and map stages reload
+       registers with the values they hold, and stage 3 is valid only
+       with ``carrier_accept``, which the reset clears (specification,
+       section 9).
+     - The argument; port traces of all twelve runs and of four random
+       stress runs equal with and without the mutant.
+   * - S5
+     - Branch B's held first-write flag, inverted (in the mutated netlist
+       the register's hold path takes the inverted value too, so the flag
+       alternates).
+     - Not caught. Every carrier reads the held flag an odd number of
+       edges after it was taken, or the symbol ends in a contract error
+       (specification, section 4.3).
+     - As S4.
+   * - S6
+     - Bit 1 of the start phase stuck at 1 where it selects the bank's
+       written flag.
+     - Not caught. It changes only codes of first writes in symbols a+2
+       to a+4, which symbols a+6 to a+8 rewrite before any symbol emits
+       (specification, section 3.4).
+     - As S4.
+   * - S7
+     - The snapshot inverted as the load condition of the phase handed to
+       the transform.
+     - Not caught. ``h`` and ``n`` are stable for the two cycles before
+       any snapshot, so the phase loaded one cycle earlier is the same
+       (specification, section 6.1).
+     - ``make formal`` proves it on the phase logic by k-induction.
+
+The argument for S4 to S6 covers functional mode. In capture only the
+selected clock group moves, so the datapath outputs carry no specified
+values there, and the RTL testbench checks only which edges they change
+on.
+
+Working through S3 found a fault of the memory BIST controller. The
+controller takes ``mbist_fail`` one cycle before the compare flag of the
+march's last read (r0 of word 511 in the last element) reaches it, so a
+fault that only that read shows, such as a coupling fault whose victim is
+word 511 and whose aggressor is word 0, is not reported. The RTL is
+frozen for release 1.1.1, and the fault is listed as a known fault.
+``make mbist-faults`` runs March C- through the controller and a pilot
+bank port with planted coupling faults and reports this case as its one
+listed miss.

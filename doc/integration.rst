@@ -177,6 +177,17 @@ Pin               Dir    Meaning
 ``STATUS`` bit 18 is high while the march runs. The block re-acquires the
 pilot phase after the march, as after a reset.
 
+Release 1.1.1 has one known fault here. ``mbist_fail`` is taken one cycle
+before the compare of the march's last read (word 511 in its last element)
+reaches it, so a fault that only this read shows, such as a coupling fault
+with word 511 as its victim and word 0 as its aggressor, leaves
+``mbist_fail`` low. Every other read of the march is reported.
+
+A march requested within about 8,600 cycles after a snapshot symbol
+overlaps the transform engine, which then computes from the march's data.
+The block discards that result when it re-acquires, but ``TAPS_A`` and
+``TAPS_B`` show it until the next snapshot completes.
+
 6 Test
 ======
 
