@@ -40,6 +40,8 @@ F9   0741406, release 1.1 candidate          sign-off            +0.236    0    
 F10  8204c54, ECO without weak buffers       sign-off            +0.237    0      +0.051     0         0        79,330           1,202,056
 P11  F10 routed database without ECO         sign-off (probe)    +0.237    0      +0.051     0         --       --               --
 F11  437edf1, release 1.1                    sign-off            +0.237    0      +0.051     0         0        79,330           1,202,056
+P12  F11 netlists, release 1.1.1 testbench   function (probe)    --        --     --         --        --       --               --
+F12  dfd7c42, release 1.1.1                  sign-off            +0.237    0      +0.051     0         0        79,330           1,202,056
 ===  ======================================  ==================  ========  =====  =========  ========  =======  ===============  =====================
 
 2 Records
@@ -76,6 +78,8 @@ F11  437edf1, release 1.1                    sign-off            +0.237    0    
   placement, for the clock power goal.
 - ``f9_release.rst``: runs F9 to F11 and probe P11, the release run of
   version 1.1.
+- ``f12_release.rst``: run F12 and probe P12, the release run of version
+  1.1.1 with the testbench that catches three of release 1.1's survivors.
 
 3 Function checks
 =================

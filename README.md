@@ -9,7 +9,8 @@ on IHP SG13G2 at 120 MHz with ten single-port SRAM macros.
 
 ![Routed block](doc/images/layout_routed.png)
 
-The routed block of run F11 (`make picture`), with cells coloured by unit:
+The routed block of run F12 (`make picture`, the same image as run F11's),
+with cells coloured by unit:
 pilot banks (A0 to A3, B0 to B3) in the west corners, work banks (W0, W1)
 on the north and south edges, carriers in from the west, LLRs out to the
 east, the register port on the north edge and the test pins on the south
@@ -17,15 +18,58 @@ edge.
 
 ## Release
 
-Version 1.1 is released from commit 437edf1. Run F11, one uninterrupted
+Version 1.1.1 is released from commit dfd7c42. Run F12, one uninterrupted
 `make signoff RECORD=--record` from a clean clone of that commit, ended in
 **SIGNOFF PASS** with every project check passing, and `signoff run
---release` on run F11's results passed too (`runs/f9_release.rst`). The
-integration notes, the targets tables below, the picture above and
-`runs/signoff.csv` are those of run F11.
+--release` on run F12's results passed too (`runs/f12_release.rst`). The
+targets tables below, the picture above and `runs/signoff.csv` are those
+of run F12.
 
-Version 1.0 stays released from commit 6dfc04d (run F6, SIGNOFF PASS and
-the release bars passed) and buildable from that commit.
+Release 1.1.1 changes the verification only: the testbench, its vector
+sets, two unit checks (`make formal`, `make mbist-faults`) and the
+documents. The RTL, constraints and flow are those of release 1.1, and
+every layout figure of run F12 (setup, hold, power, IR drop, cell counts
+and die) equals run F11's.
+
+Version 1.1 stays released from commit 437edf1 (run F11) and version 1.0
+from commit 6dfc04d (run F6), each signed off and buildable from its
+commit.
+
+### Survivors of release 1.1
+
+Sign-off's mutant check of release 1.1 left seven survivors. Three are now
+caught, and the specification shows that the other four change nothing
+that a port shows in functional mode. The design review (section 3) gives
+every case.
+
+| Mutant | Release 1.1.1 |
+|---|---|
+| Bit 1 of branch B's prebuffered grid-3 pilot inverted | caught by `+test=mode1` (faded set) |
+| Bit 6 of the transform's sine table inverted | caught by `+test=echo12` (threshold set) |
+| Work bank W0's `A_BIST_CLK` inverted | caught by `+test=mbist` (march over a busy transform engine) |
+| Branch A's count-stage valid reset to 1 | not caught: the mutated netlist holds the valid high in every cycle, extra valid cycles reload held values, and stage 3 needs `carrier_accept` (specification, section 9) |
+| Branch B's held first-write flag inverted | not caught: the mutated netlist's flag alternates every cycle, and every carrier reads it an odd number of edges after it was taken, when it is right (specification, section 4.3) |
+| Bit 1 of the start phase stuck at 1 in the written-flag lookup | not caught: only first-round codes change, and they are rewritten before any symbol emits (specification, section 3.4) |
+| Snapshot inverted as the load condition of the transform's phase | not caught: the phase is stable for two cycles before any snapshot (specification, section 6.1; `make formal`) |
+
+The arguments for the count-stage valid, the first-write flag and the
+start phase hold in functional mode. In capture only one clock group
+moves at a time, and the datapath outputs carry no specified values
+there.
+
+### Known fault
+
+The memory BIST controller takes `mbist_fail` one cycle before the
+compare of the march's last read (word 511 in the last element) reaches
+it, so a fault that only that read shows is not reported. It was found
+while testing the BIST clock edge, and `make mbist-faults` keeps the case
+(a coupling fault from word 0 to word 511) as its one listed miss. No
+sign-off check sees it, since the testbench cannot plant a macro fault.
+The RTL is frozen for this release, so the fix is left to an ECO of the
+BIST controller's tail count, and the fault stands in `signoff/pending`
+as a project row.
+
+### Clock distribution of release 1.1
 
 Release 1.1 takes the same frozen RTL and outline and builds a designed
 clock distribution: the group muxes and gates at a hub, trunks from the
@@ -58,8 +102,9 @@ placer's position is kept.
 
 ### Open
 
-These targets of release 1.1 are missed, each a row of `signoff/pending`
-with its best figure and cause:
+These targets of release 1.1 are missed, and stay missed in release
+1.1.1, whose run F12 repeats run F11's layout. Each is a row of
+`signoff/pending` with its best figure and cause:
 
 - Mean insertion 2.511 ns (best 2.323 ns, run F8): the trunk from the
   west pin to the hub, the group mux's load and five tree levels over a
@@ -89,9 +134,10 @@ These are known limits of the flow that no sign-off check fails on:
 
 ## Targets and results
 
-Figures come from run F11 (`make signoff RECORD=--record` in a clean clone
-of commit 437edf1, on six threads, twelve in detailed routing and the ECO,
-and eight for sign-off) unless the last column names another source. Sign-off timing uses extracted parasitics at max RC for the
+Figures come from run F12 (`make signoff RECORD=--record` in a clean clone
+of commit dfd7c42, on six threads, twelve in detailed routing and the ECO,
+and eight for sign-off) unless the last column names another source. Every
+layout figure of run F12 equals run F11's. Sign-off timing uses extracted parasitics at max RC for the
 slow corner and min RC for the fast one, 5% derates and the uncertainties
 of the specification.
 
@@ -100,10 +146,10 @@ of the specification.
 | Symbol of both branches, mode 3 | at most 11,234 cycles | 11,234 | sign-off `bench`, `+test=workload` |
 | Both impulse responses | within a symbol (plan 9,000) | 8,600 cycles | sign-off `bench` |
 | Carrier-to-LLR latency | at most 52, fixed | 48, spread 0 | sign-off `bench`, every beat of every run |
-| Bit-exact against the model | every beat | 8 vector sets, every beat | sign-off `bench` |
+| Bit-exact against the model | every beat | 10 vector sets, every beat | sign-off `bench` |
 | Gate-level runs, synthesized and final netlist | every run from 4 starts | 24 of 24 | sign-off `gatesim` |
 | RTL coverage over all runs | 90% of lines and of branches | 99.84% / 99.82% | sign-off `coverage` |
-| Mutants caught | 26 of 30 / 14 of 20 | 27 of 30 / 16 of 20 | sign-off `mutants` |
+| Mutants caught | 26 of 30 / 14 of 20 | 30 of 30 / 16 of 20; the four survivors change no port (see Release) | sign-off `mutants` |
 | Setup, slow corner, 3 modes | met | +0.237 ns func, +2.413 ns shift, +1.904 ns capture | sign-off `slack` |
 | Hold, fast corner, 3 modes | met | +0.056 ns func, +0.051 ns shift, +0.051 ns capture | sign-off `slack` |
 | Clock pin slew, typical corner | at most 150 ps | 117 ps | sign-off `clocks` |
@@ -122,16 +168,19 @@ its smallest value, 4, and nothing was added or cut to reach a size.
 
 ## Project's own checks
 
-Each was run on run F11's final database by `make signoff` and each has
-been seen to fail on a bad input, as noted.
+Each was run on run F12's final database by `make signoff`, unless noted,
+and each has been seen to fail on a bad input, as noted. Run F12 printed
+the same results as run F11.
 
-| Check | Command | Result on F11 | Seen failing on |
+| Check | Command | Result on F12 | Seen failing on |
 |---|---|---|---|
 | Scan shift through all eight chains, group pulses in turn, capture of one group | `make scan-sim` | SCAN PASS, 2,324 pulses a group through chains of 707 to 1,162 flops | a swapped chain, a capture gate fault, a mid-pattern test reset |
 | Shift IR drop, both peaks stated | `make ir-shift` | 0.21% (2.26 mV) on VDD, 0.23% (2.48 mV) on VSS | the old grid (2.4% and 2.7%), a missing activity file |
 | Clock insertion and skew per clock and group | `make clock-skew` | clk 2.511 ns mean, 0.73 ns spread at slow; macros 0.95 to 1.20 ns ahead (run F6: 3.26 ns, 1.07 ns, 0.47 to 0.74 ns) | the tree without early macro taps |
 | Cells added by the flow, by kind | `make cell-kinds` | 15,499 added, 3,072 clock tree, 803 hold (run F6: 16,303, 3,343, 1,723) | a missing stage database, the final netlist given as the synthesized one |
-| RTL bench from an all-ones start | `make sim-ones` | every bench test passes with assertions on (not part of `make signoff`) | the bank port's client check before the reset fix |
+| RTL bench from an all-ones start | `make sim-ones` | every bench test of release 1.1.1 passes with assertions on (run on commit 70ab85e, whose testbench is release 1.1.1's; not part of `make signoff`) | the bank port's client check before the reset fix |
+| Snapshot phase of the phase logic | `make formal` | proved by k-induction in under a second (in CI; not part of `make signoff`) | a wrong property, copies whose acquisition keeps the age, whose forced phase sets age 4, or whose `n` counts idle cycles |
+| Memory BIST against planted coupling faults | `make mbist-faults` | 8 of 9 marches as expected; the victim-511 case is the one listed miss, a known fault (in CI; not part of `make signoff`) | an empty miss list, another case listed, the planted faults turned off |
 | Floorplan, pins, layers and chains | `make check-final` | targets met | its own fault test (`make check-floorplan`) |
 | Four-state reset simulation | `bash scripts/xcheck.sh` | 357 cycles checked, 0 with an unknown control output | a copy whose `m_llr_tvalid` keeps its value in reset (19 cycles unknown) |
 | Abstract against the final database | `make check-abstract` | 237 pins, sides, layers and size equal | a moved pin, an open TopMetal1, pins under obstructions, a wider block |
@@ -174,6 +223,9 @@ project's sign-off; only its verdict SIGNOFF PASS counts as signed off.
 | `make picture` | unit map and placement density of the final database (`PICTURE_ODB` names another) |
 | `make cell-table` | synthesized cells and area by unit |
 | `make sram-timing` | SRAM setup, hold and read delay from the Liberty tables, and the macro clock lead |
+| `make sim-ones` | every testbench run from an all-ones start, with the RTL assertions on |
+| `make formal` | the proof of the snapshot phase on the phase logic (`tests/formal`) |
+| `make mbist-faults` | March C- through the BIST controller and a pilot bank port with planted coupling faults, against the listed misses in `tests/mbist/known_misses` |
 | `python3 model/gen_cases.py` | regenerates the test vectors in `tests/cases` |
 
 Each stage is rebuilt when the content of its inputs changes. `build/`
