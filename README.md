@@ -66,8 +66,8 @@ while testing the BIST clock edge, and `make mbist-faults` keeps the case
 (a coupling fault from word 0 to word 511) as its one listed miss. No
 sign-off check sees it, since the testbench cannot plant a macro fault.
 The RTL is frozen for this release, so the fix is left to an ECO of the
-BIST controller's tail count, and the fault stands in `signoff/pending`
-as a project row.
+BIST controller (a tail one cycle longer is the likely fix, not tried),
+and the fault stands in `signoff/pending` as a project row.
 
 ### Clock distribution of release 1.1
 
