@@ -386,12 +386,31 @@ selected clock group moves, so the datapath outputs carry no specified
 values there, and the RTL testbench checks only which edges they change
 on.
 
-Working through S3 found a fault of the memory BIST controller. The
-controller takes ``mbist_fail`` one cycle before the compare flag of the
-march's last read (r0 of word 511 in the last element) reaches it, so a
-fault that only that read shows, such as a coupling fault whose victim is
-word 511 and whose aggressor is word 0, is not reported. The RTL is
-frozen for release 1.1.1, and the fault is listed as a known fault.
-``make mbist-faults`` runs March C- through the controller and a pilot
-bank port with planted coupling faults and reports this case as its one
-listed miss.
+Working through S3 found a fault of the memory BIST controller, given
+below. The RTL was frozen for release 1.1.1, which lists it as a known
+fault, and ECO 1 of release 1.2 fixes it on the routed database.
+
+.. list-table:: Fault found in verification
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - A coupling fault whose victim is word 511 and whose aggressor is
+       word 0 or 510 falls, in a pilot or a work bank, is seen only by the
+       march's last read (r0 of word 511 in the last element). The
+       controller took ``mbist_fail`` one cycle before that read's compare
+       flags reached it, so ``mbist_fail`` stayed low.
+     - medium
+     - ECO 1 takes the last read's compare flags into ``mbist_fail`` in
+       the cycle that sets ``mbist_done`` (specification, section 12).
+       ``mbist_done`` keeps its cycle and no register is added. The
+       database of release 1.1.1 keeps the fault.
+     - ``make eco1-mbist-faults``: 37 planted faults in a pilot and a work
+       bank, none missed, where the frozen controller misses four
+       (``make eco1-mbist-faults-frozen``). ``+test=mbist`` on the final
+       netlist of ECO 1 in run F13.

@@ -228,3 +228,5 @@ group flip-flops.
 Its rising edge requests a march, which starts when no symbol is in
 progress. ``mbist_done`` and ``mbist_fail`` are static levels, also in
 ``STATUS``, cleared by the core reset and at the next request.
+``mbist_fail`` is high when any read of the march, the last one included,
+returned a word other than the background that it expects.

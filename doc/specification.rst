@@ -696,6 +696,14 @@ the march the datapath drops carriers. ``mbist_done`` rises when the march
 ends and ``mbist_fail`` shows whether any read differed; both hold until
 the next request or core reset. The block re-acquires afterwards.
 
+The compare flags of a read reach the controller in the third cycle after
+the read. For the march's last read (r0 of word 511 in the last element)
+that is the cycle at whose end ``mbist_done`` is set, and ``mbist_fail`` is
+set with it if that read or any earlier one differed. Release 1.1.1 took
+``mbist_fail`` from the earlier reads only, so a fault seen by the last
+read alone was not reported. ECO 1 of release 1.2 adds the last read's
+flags directly and leaves the cycle of ``mbist_done`` unchanged.
+
 The march makes one access a cycle, 5,120 in all, and holds the BIST enable
 of every macro from its first access to its last. Every macro samples its
 BIST pins at the rising edge of ``clk``, exactly as it samples its
