@@ -16,7 +16,9 @@ has to be reconciled.
 
 Every figure below names the run that gave it. The figures come from run
 F11, a complete ``make signoff`` in a clean clone of commit 437edf1, which
-ended in SIGNOFF PASS and is the release run of version 1.1.
+ended in SIGNOFF PASS and is the release run of version 1.1. Release 1.2
+is release 1.1.1 with ECO 1 on its routed database, and section 9 gives
+what ECO 1 changed; every other figure holds for release 1.2.
 
 The outline below is that of run F11.
 
@@ -177,11 +179,12 @@ Pin               Dir    Meaning
 ``STATUS`` bit 18 is high while the march runs. The block re-acquires the
 pilot phase after the march, as after a reset.
 
-Release 1.1.1 has one known fault here. ``mbist_fail`` is taken one cycle
-before the compare of the march's last read (word 511 in its last element)
-reaches it, so a fault that only this read shows, such as a coupling fault
-with word 511 as its victim and word 0 as its aggressor, leaves
-``mbist_fail`` low. Every other read of the march is reported.
+In release 1.2 every read of the march, the last one included, can raise
+``mbist_fail``. The database of release 1.1.1 has a known fault here:
+``mbist_fail`` is taken one cycle before the compare of the march's last
+read (word 511 in its last element) reaches it, so a fault that only this
+read shows, such as a coupling fault with word 511 as its victim and word
+0 as its aggressor, leaves ``mbist_fail`` low. ECO 1 fixes it (section 9).
 
 A march requested within about 8,600 cycles after a snapshot symbol
 overlaps the transform engine, which then computes from the march's data.
@@ -412,3 +415,25 @@ shift and capture constraints stand for them), the asynchronous and static
 pins are bounded in the block but not compared through the model, the
 input setup and hold values of the models do not depend on the input slew,
 and no noise or crosstalk analysis was made on the views.
+
+9 Release 1.2 and ECO 1
+=======================
+
+ECO 1 changes the next state of one register, ``mbist_fail``, so that the
+compare flags of the march's last read reach it. Five cells were added
+beside the BIST controller, three gates that no longer drive a load were
+removed, and 15 nets were routed again. No other cell moved, and the clock
+tree, ports and pins are those of release 1.1.1.
+
+Nothing changed at the pins. The abstract and the pin tables of run F13
+are byte-identical to those of release 1.1.1, so the outline, pin shapes,
+pin order and obstructions are unchanged.
+
+In timing, the clock-to-output of ``mbist_fail`` is up to 18 ps shorter at
+the slow corner (10 ps typical, 6 ps fast), because its register's output
+net was routed again with the new load. Every other arc of the timing
+models moved by at most 10 ps at the slow corner (6 ps typical, 3 ps fast)
+against run F12's models. The block's own setup and hold slack in every
+mode changed by less than 2 ps (run F13), and the scan port timing of
+section 6.2 by 1 ps at most.
+

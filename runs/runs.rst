@@ -42,6 +42,8 @@ P11  F10 routed database without ECO         sign-off (probe)    +0.237    0    
 F11  437edf1, release 1.1                    sign-off            +0.237    0      +0.051     0         0        79,330           1,202,056
 P12  F11 netlists, release 1.1.1 testbench   function (probe)    --        --     --         --        --       --               --
 F12  dfd7c42, release 1.1.1                  sign-off            +0.237    0      +0.051     0         0        79,330           1,202,056
+P13  F12 database, ECO 1 of b958e18          sign-off (probe)    +0.238    0      +0.051     0         0        79,332           1,202,078
+F13  b958e18, release 1.2 (ECO 1)            sign-off            +0.238    0      +0.051     0         0        79,332           1,202,078
 ===  ======================================  ==================  ========  =====  =========  ========  =======  ===============  =====================
 
 2 Records
@@ -80,6 +82,9 @@ F12  dfd7c42, release 1.1.1                  sign-off            +0.237    0    
   version 1.1.
 - ``f12_release.rst``: run F12 and probe P12, the release run of version
   1.1.1 with the testbench that catches three of release 1.1's survivors.
+- ``f13_eco1.rst``: run F13 and probe P13, the release run of version 1.2,
+  which applies ECO 1 of the BIST controller to the routed database of
+  release 1.1.1.
 
 3 Function checks
 =================

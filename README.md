@@ -9,8 +9,9 @@ on IHP SG13G2 at 120 MHz with ten single-port SRAM macros.
 
 ![Routed block](doc/images/layout_routed.png)
 
-The routed block of run F12 (`make picture`, the same image as run F11's),
-with cells coloured by unit:
+The routed block of release 1.2, from run F13's database of ECO 1 (`make
+picture PICTURE_ODB=build/eco1/build/final/bareilly_ceq.odb`), with cells
+coloured by unit:
 pilot banks (A0 to A3, B0 to B3) in the west corners, work banks (W0, W1)
 on the north and south edges, carriers in from the west, LLRs out to the
 east, the register port on the north edge and the test pins on the south
@@ -18,29 +19,78 @@ edge.
 
 ## Release
 
-Version 1.1.1 is released from commit dfd7c42. Run F12, one uninterrupted
-`make signoff RECORD=--record` from a clean clone of that commit, ended in
-**SIGNOFF PASS** with every project check passing, and `signoff run
---release` on run F12's results passed too (`runs/f12_release.rst`). The
-targets tables below, the picture above and `runs/signoff.csv` are those
-of run F12.
+Version 1.2 is released from commit b958e18. Release 1.2 is release 1.1.1
+with ECO 1, a functional ECO of the memory BIST controller on the routed
+database of release 1.1.1. Run F13, one uninterrupted `make signoff
+RECORD=--record` from a clean clone of that commit, rebuilt the frozen
+design's routed database, applied ECO 1 and ended in **SIGNOFF PASS** for
+`signoff/bareilly_ceq_eco1.toml`, with `frozen` and every project check
+passing on the ECO's outputs. `signoff run signoff/bareilly_ceq_eco1.toml
+--release` on run F13's results passed too (`runs/f13_eco1.rst`). The
+targets tables below and `runs/signoff.csv` are those of run F13.
 
-Release 1.1.1 changes the verification only: the testbench, its vector
-sets, two unit checks (`make formal`, `make mbist-faults`) and the
-documents. The RTL, constraints and flow are those of release 1.1, and
-every layout figure of run F12 (setup, hold, power, IR drop, cell counts
-and die) equals run F11's.
+Run F13 ran only the ECO's configuration. The frozen design's
+configuration, `signoff/bareilly_ceq.toml`, was not run in run F13; run
+F12 signed it off for release 1.1.1, CI runs its lock, design and bench on
+every landing, and `make signoff-base` runs it whole.
 
-Version 1.1 stays released from commit 437edf1 (run F11) and version 1.0
-from commit 6dfc04d (run F6), each signed off and buildable from its
-commit.
+Version 1.1.1 stays released from commit dfd7c42 (run F12), version 1.1
+from commit 437edf1 (run F11) and version 1.0 from commit 6dfc04d (run
+F6), each signed off and buildable from its commit.
+
+### ECO 1
+
+The RTL, testbench, constraints and flow of release 1.1.1 are frozen, so
+that `make` rebuilds its routed database. ECO 1 is kept in `eco/`:
+
+- `eco/ceq_mbist.patch` takes the compare flags of the march's last read
+  into `mbist_fail` in the cycle that sets `mbist_done`, with no new
+  register and no change to the cycle of `mbist_done` (specification,
+  section 12).
+- `eco/mbist_faults.patch` extends the fault cases to a work bank and to
+  both ends of the array, and lists no miss.
+- make copies the frozen design to `build/eco1`, applies both patches and
+  synthesizes the copy with the base script and settings.
+  `eco/netlist_diff.py` compares the two synthesized netlists on random
+  patterns at every register, clock gate and macro input and finds one
+  changed input, `mbist_fail`'s next state, with a cone of five cells.
+- `eco/eco1.tcl` adds those cells to the frozen final database, removes
+  the three gates that no longer drive a load, places the new cells in
+  free sites with every start cell locked, routes the touched nets
+  incrementally, checks antennas and fills. `eco/eco1_check.tcl` keeps
+  the result only if it misses nothing that the start database met. The
+  base final, GDS and view stages then run in the copy.
+
+`signoff/bareilly_ceq_eco1.toml` includes the block's limits unchanged,
+keeps every mode, crossing, scan setting, exception, workload and release
+1.1 goal of the base configuration, and adds a `[frozen]` table against
+the frozen design's final database and the ECO's own goals. The table
+gives them against run F13.
+
+| ECO 1 goal | Bound and reason | Run F13 |
+|---|---|---|
+| Cells added | at most 10: the five cone cells and an antenna diode on each new net | 5 |
+| Cells removed | at most 3: the dead gates of the old cone | 3 (`_109568_`, `_109569_`, `_109570_`, under `except`) |
+| Cells moved | 0 | 0 |
+| Nets rerouted | at most 25: the 18 nets of the added and removed cells' pins and a few neighbours that the router moves | 21 |
+| Setup, slow, each mode | run F12's less 20 ps | +0.238 ns func, +2.413 ns shift, +1.905 ns capture |
+| Hold, slow and fast, each mode | run F12's less 5 ps | +0.195/+0.056 ns func, +0.216/+0.051 ns shift, +0.216/+0.051 ns capture |
+| Burst power | run F12's plus 0.5%, 91.49 mW | 91.04 mW |
+| IR drop | run F12's plus 0.01 points, 0.196% | 0.19% |
+
+Nothing changed at the pins: the abstract and pin tables equal release
+1.1.1's. The clock-to-output of `mbist_fail` is up to 18 ps shorter at the
+slow corner, and every other arc of the timing models moved by at most
+10 ps (integration notes, section 9).
 
 ### Survivors of release 1.1
 
-Sign-off's mutant check of release 1.1 left seven survivors. Three are now
-caught, and the specification shows that the other four change nothing
-that a port shows in functional mode. The design review (section 3) gives
-every case.
+Sign-off's mutant check of release 1.1 left seven survivors. Three are
+caught since release 1.1.1, and the specification shows that the other
+four change nothing that a port shows in functional mode. The design
+review (section 3) gives every case. The ECO's configuration draws the
+same 50 mutants from the patched RTL, and run F13 gave the same verdicts:
+30 of 30 and 16 of 20, with the same four survivors.
 
 | Mutant | Release 1.1.1 |
 |---|---|
@@ -57,17 +107,17 @@ start phase hold in functional mode. In capture only one clock group
 moves at a time, and the datapath outputs carry no specified values
 there.
 
-### Known fault
+### Known fault of release 1.1.1
 
-The memory BIST controller takes `mbist_fail` one cycle before the
-compare of the march's last read (word 511 in the last element) reaches
-it, so a fault that only that read shows is not reported. It was found
-while testing the BIST clock edge, and `make mbist-faults` keeps the case
-(a coupling fault from word 0 to word 511) as its one listed miss. No
-sign-off check sees it, since the testbench cannot plant a macro fault.
-The RTL is frozen for this release, so the fix is left to an ECO of the
-BIST controller (a tail one cycle longer is the likely fix, not tried),
-and the fault stands in `signoff/pending` as a project row.
+The memory BIST controller of release 1.1.1 takes `mbist_fail` one cycle
+before the compare of the march's last read (word 511 in the last element)
+reaches it, so a fault that only that read shows is not reported. ECO 1
+fixes it in release 1.2. The fault is still present in the database of
+release 1.1.1 (and of 1.1 and 1.0), and the frozen design's `make
+mbist-faults` still shows it as its one listed miss. The ECO's fault cases
+(`make eco1-mbist-faults`) catch all 37 planted faults, and the frozen
+controller misses four of them (`make eco1-mbist-faults-frozen`). Design
+review section 3 (V1) gives the case.
 
 ### Clock distribution of release 1.1
 
@@ -102,8 +152,8 @@ placer's position is kept.
 
 ### Open
 
-These targets of release 1.1 are missed, and stay missed in release
-1.1.1, whose run F12 repeats run F11's layout. Each is a row of
+These targets of release 1.1 are missed, and stay missed in releases
+1.1.1 and 1.2, whose runs F12 and F13 repeat run F11's clock tree. Each is a row of
 `signoff/pending` with its best figure and cause:
 
 - Mean insertion 2.511 ns (best 2.323 ns, run F8): the trunk from the
@@ -134,10 +184,10 @@ These are known limits of the flow that no sign-off check fails on:
 
 ## Targets and results
 
-Figures come from run F12 (`make signoff RECORD=--record` in a clean clone
-of commit dfd7c42, on six threads, twelve in detailed routing and the ECO,
-and eight for sign-off) unless the last column names another source. Every
-layout figure of run F12 equals run F11's. Sign-off timing uses extracted parasitics at max RC for the
+Figures come from run F13 (`make signoff RECORD=--record` in a clean clone
+of commit b958e18, on six threads, twelve in detailed routing and the
+ECOs, and eight for sign-off) on the database of ECO 1, unless the last
+column names another source. Sign-off timing uses extracted parasitics at max RC for the
 slow corner and min RC for the fast one, 5% derates and the uncertainties
 of the specification.
 
@@ -150,7 +200,8 @@ of the specification.
 | Gate-level runs, synthesized and final netlist | every run from 4 starts | 24 of 24 | sign-off `gatesim` |
 | RTL coverage over all runs | 90% of lines and of branches | 99.84% / 99.82% | sign-off `coverage` |
 | Mutants caught | 26 of 30 / 14 of 20 | 30 of 30 / 16 of 20; the four survivors change no port (see Release) | sign-off `mutants` |
-| Setup, slow corner, 3 modes | met | +0.237 ns func, +2.413 ns shift, +1.904 ns capture | sign-off `slack` |
+| Memory BIST, every read reported | every planted fault | 37 of 37 planted coupling faults in a pilot and a work bank | `make eco1-mbist-faults` |
+| Setup, slow corner, 3 modes | met | +0.238 ns func, +2.413 ns shift, +1.905 ns capture | sign-off `slack` |
 | Hold, fast corner, 3 modes | met | +0.056 ns func, +0.051 ns shift, +0.051 ns capture | sign-off `slack` |
 | Clock pin slew, typical corner | at most 150 ps | 117 ps | sign-off `clocks` |
 | Static IR drop, functional burst | 1.6% at the burst peak | 0.17% on VDD, 0.19% (2.24 mV) on VSS at 91.0 mW | sign-off `ir` |
@@ -160,19 +211,22 @@ of the specification.
 | Antennas | none | 0 nets over the ratio | sign-off `antenna` |
 | Die area | at most 3,725,000 um2 | 3,709,069 um2 (2,428.80 x 1,527.12 um) | sign-off `goals` |
 | Utilization | 54% at the floorplan | 54.0% at the floorplan, 59.1% routed | sign-off `placement` |
-| Placed instances | about 33,000 (estimate) | 79,340 placed with the ten macros (79,330 standard cells, sign-off `placed_cells`), 63,831 synthesized | sign-off `size` |
+| Placed instances | about 33,000 (estimate) | 79,342 placed with the ten macros (79,332 standard cells, sign-off `placed_cells`), 64,268 synthesized from the patched RTL | sign-off `size` |
 
 The estimate of about 33,000 instances is set against the synthesized
-netlist in the specification's table of cells by unit. `INTERP_TAPS` is at
+netlist in the specification's table of cells by unit. The patched RTL
+synthesizes to 437 more cells than the frozen RTL because ABC maps the
+whole netlist again; the routed block gained two. `INTERP_TAPS` is at
 its smallest value, 4, and nothing was added or cut to reach a size.
 
 ## Project's own checks
 
-Each was run on run F12's final database by `make signoff`, unless noted,
-and each has been seen to fail on a bad input, as noted. Run F12 printed
-the same results as run F11.
+Each was run on the final database and views of ECO 1 by `make signoff`
+in run F13 (as `make eco1-checks`), unless noted, and each has been seen to
+fail on a bad input, as noted. Run F13 printed the same results as runs
+F11 and F12.
 
-| Check | Command | Result on F12 | Seen failing on |
+| Check | Command | Result on F13 | Seen failing on |
 |---|---|---|---|
 | Scan shift through all eight chains, group pulses in turn, capture of one group | `make scan-sim` | SCAN PASS, 2,324 pulses a group through chains of 707 to 1,162 flops | a swapped chain, a capture gate fault, a mid-pattern test reset |
 | Shift IR drop, both peaks stated | `make ir-shift` | 0.21% (2.26 mV) on VDD, 0.23% (2.48 mV) on VSS | the old grid (2.4% and 2.7%), a missing activity file |
@@ -180,7 +234,8 @@ the same results as run F11.
 | Cells added by the flow, by kind | `make cell-kinds` | 15,499 added, 3,072 clock tree, 803 hold (run F6: 16,303, 3,343, 1,723) | a missing stage database, the final netlist given as the synthesized one |
 | RTL bench from an all-ones start | `make sim-ones` | every bench test of release 1.1.1 passes with assertions on (run on commit 70ab85e, whose testbench is release 1.1.1's; not part of `make signoff`) | the bank port's client check before the reset fix |
 | Snapshot phase of the phase logic | `make formal` | proved by k-induction in under a second (in CI; not part of `make signoff`) | a wrong property, copies whose acquisition keeps the age, whose forced phase sets age 4, or whose `n` counts idle cycles |
-| Memory BIST against planted coupling faults | `make mbist-faults` | 8 of 9 marches as expected; the victim-511 case is the one listed miss, a known fault (in CI; not part of `make signoff`) | an empty miss list, another case listed, the planted faults turned off |
+| Memory BIST of ECO 1 against planted coupling faults | `make eco1-mbist-faults` | 39 of 39 marches as expected, no listed miss (in `make signoff` and CI) | the frozen controller, which misses four cases (`make eco1-mbist-faults-frozen`, probe P13) |
+| Memory BIST of the frozen design | `make mbist-faults` | 8 of 9 marches as expected; the victim-511 case is the one listed miss, the known fault of release 1.1.1 (in CI; not part of `make signoff`) | an empty miss list, another case listed, the planted faults turned off |
 | Floorplan, pins, layers and chains | `make check-final` | targets met | its own fault test (`make check-floorplan`) |
 | Four-state reset simulation | `bash scripts/xcheck.sh` | 357 cycles checked, 0 with an unknown control output | a copy whose `m_llr_tvalid` keeps its value in reset (19 cycles unknown) |
 | Abstract against the final database | `make check-abstract` | 237 pins, sides, layers and size equal | a moved pin, an open TopMetal1, pins under obstructions, a wider block |
@@ -216,7 +271,11 @@ project's sign-off; only its verdict SIGNOFF PASS counts as signed off.
 | `make gds` | clock trees, test-mode hold, routing, ECO, final database and GDS |
 | `make views` | the hand-off views from `build/final`: abstract, netlists, timing models, SPEF and SDC for each corner and mode, and the shift-group map |
 | `make check-views` | the views against the final database, the block's timing and the shift simulation, then each check's planted faults |
-| `make signoff` | the whole `signoff run`, then the views and the own checks |
+| `make signoff` | release 1.2: the frozen design's flow, ECO 1, the whole `signoff run` of `signoff/bareilly_ceq_eco1.toml`, then the ECO's views and the own checks |
+| `make signoff-base` | the whole `signoff run` of the frozen design, then its views and the own checks |
+| `make eco1` | the patched copy in `build/eco1`, its synthesis, the netlist difference and the ECO stage on the frozen final database |
+| `make eco1-gds`, `make eco1-views`, `make eco1-checks` | the base final, GDS and view stages and the own checks, on the ECO's database in the copy |
+| `make eco1-mbist-faults` | the ECO's fault cases on the patched controller; `eco1-mbist-faults-frozen` runs them on the frozen controller, which must fail |
 | `make checks` | the project's own checks on the final database, `check-views` among them |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | floorplan and scan targets, with the check's own fault test |
@@ -233,16 +292,20 @@ holds every result and is rebuilt from the committed files.
 
 ## Hand-off views
 
-`make views` builds the views from the final database: both netlists, the
-abstract, a timing model of each corner written in a session of its own,
-SPEF at sign-off's RC scale, the SDC of each mode and corner, and the
-shift-group map. In run F11, `make views checks` took 7 minutes after the
-86 minutes of flow and sign-off, with at most four sessions of one thread
-at a time for the views. The integration notes describe each view.
+`make eco1-views` builds the views of release 1.2 from the final database
+of ECO 1 in `build/eco1/build/final`, with the base view scripts, and
+`make views` those of the frozen design from `build/final`. Each builds
+both netlists, the abstract, a timing model of each corner written in a
+session of its own, SPEF at sign-off's RC scale, the SDC of each mode and
+corner, and the shift-group map. In run F11, `make views checks` took 7
+minutes after the 86 minutes of flow and sign-off, with at most four
+sessions of one thread at a time for the views. The integration notes
+describe each view.
 
 The views are not committed. Every view, the abstract and the timing
 models among them, is rebuilt from the final database of a commit by
-`make gds views`, so the chip team takes a commit and builds its views.
+`make eco1-views` (release 1.2) or `make gds views` (earlier releases), so
+the chip team takes a commit and builds its views.
 The pin tables of the integration notes are generated from the abstract
 by `scripts/pin_tables.py` and committed with the notes.
 
