@@ -12,7 +12,33 @@ database, applies ECO 1 to that database and runs
 ``signoff/bareilly_ceq_eco1.toml`` on the result, then builds the ECO's
 views and runs the project's checks on them. The configuration of the
 frozen design, ``signoff/bareilly_ceq.toml``, was not run; run F12 signed
-it off.
+it off. The run took 96 minutes: 51 to the frozen final database, 5 for
+the ECO stage with its extraction and timing reports, 28 for the GDS and
+sign-off, and 12 for the ECO's views and the project's checks, while CI's
+trial run shared the machine. Its verdict:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 172 s
+   PASS  frozen       7 of 7 items passed, 199 s
+   PASS  goals        22 of 22 items passed, 0 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS bareilly_ceq_eco1: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+``lock`` is not applicable in a clone that has no locked reference beside
+it, and ``record`` wrote the figures of this run.
+
+``signoff run signoff/bareilly_ceq_eco1.toml --release`` on run F13's
+results, with its own output folder, took 25 minutes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1297 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS bareilly_ceq_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults The final netlist and DEF
+of ECO 1 are byte-identical to probe P13's, and the layout picture of the
+README was drawn from run F13's database.
 
 Probe P13 ran the same ``make signoff`` (without ``--record``) on a copy of
 run F12's build folder, so that only the ECO stages, sign-off and the checks
@@ -139,6 +165,14 @@ and ``mbist_fail`` (``net5272``) that gained a load, and ``net15947``,
 which lost the load of a removed gate. No cell was resized and no antenna
 diode was needed, so no repair round ran. Detailed routing took 1.6
 minutes; the whole stage, with its extraction and check, about 6 minutes.
+The acceptance step was seen to stop the stage in probe P13 when its start
+figures were replaced by a start with one electrical miss fewer than the
+candidate:
+
+.. code-block:: text
+
+   [ERROR FLW-0070] ECO 1 misses what the start database met: 0 electrical misses against -1
+
 Sign-off's ``frozen`` check counts 5 cells added, 3 removed, 0 resized,
 0 moved and 21 nets rerouted, which includes the three nets of the removed
 gates and wires that the router moved beside the touched nets.

@@ -26,7 +26,8 @@ RECORD=--record` from a clean clone of that commit, rebuilt the frozen
 design's routed database, applied ECO 1 and ended in **SIGNOFF PASS** for
 `signoff/bareilly_ceq_eco1.toml`, with `frozen` and every project check
 passing on the ECO's outputs. `signoff run signoff/bareilly_ceq_eco1.toml
---release` on run F13's results passed too (`runs/f13_eco1.rst`). The
+--release` on run F13's results passed too, with 30 checks, in 25 minutes
+(`runs/f13_eco1.rst`). The
 targets tables below and `runs/signoff.csv` are those of run F13.
 
 Run F13 ran only the ECO's configuration. The frozen design's
