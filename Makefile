@@ -15,21 +15,11 @@ COMMON    := flow/settings.tcl flow/common.tcl
 ROUTE_SET := flow/settings_route.tcl
 MODES     := func shift capture
 
-# ECO 1 is built in a copy of the frozen design with the patches of eco/
-# applied, so that the base scripts run there unchanged and write the
-# patched synthesis, the ECO's database and its views into the copy's own
-# build folder.
-ECO1         := build/eco1
-ECO1_FLOW    := $(ECO1)/build/flow
-ECO1_FINAL   := $(ECO1)/build/final
-ECO1_COPY    := Makefile design.json rtl tb tests constraints flow scripts model
-ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
-
 export RTL_FILES
 export INTERP_TAPS
 
 .PHONY: all synth floorplan scan pdn global_place stitch place cts hold global_route detail_route eco final gds views \
-        signoff signoff-base early ir ir-shift check-floorplan checks ci clean FORCE
+        signoff early ir ir-shift check-floorplan checks ci clean FORCE
 all: gds views
 
 # ----------------------------------------------------------------------------
@@ -170,20 +160,14 @@ $(VIEW_LIST): $(KEYS)/views build/final/bareilly_ceq.odb build/final/bareilly_ce
 	bash flow/views.sh $(LOGS)
 	@grep -c . $@ | xargs printf '%s views listed in $@\n'
 
-# The whole sign-off of release 1.2, which is the frozen design with ECO 1:
-# the base flow rebuilds the frozen routed database, ECO 1 changes it, and
-# the ECO's configuration is run on the result. Its hand-off views and the
-# project's own checks then run on the ECO's outputs, whatever the verdict.
-# signoff-base signs off the frozen design alone, as release 1.1.1 did.
-# RECORD=--record renews runs/signoff.csv from this run's figures.
+# The whole sign-off: every check of signoff/bareilly_ceq.toml on the final
+# database and GDS, then the hand-off views and the project's own checks,
+# whatever the verdict. RECORD=--record renews runs/signoff.csv from this
+# run's figures.
 RECORD ?=
-signoff: $(ECO1_FINAL)/bareilly_ceq.gds
-	signoff run signoff/bareilly_ceq_eco1.toml --out build/signoff/bareilly_ceq_eco1 -j 8 $(RECORD); status=$$?; \
-	  $(MAKE) eco1-views eco1-checks || status=1; exit $$status
-
-signoff-base: build/final/bareilly_ceq.gds
+signoff: build/final/bareilly_ceq.gds
 	signoff run signoff/bareilly_ceq.toml --out build/signoff/bareilly_ceq -j 8 $(RECORD); status=$$?; \
-	  $(MAKE) views checks || status=1; exit $$status
+	  $(MAKE) views checks mbist-faults mbist-faults-bad || status=1; exit $$status
 
 # ----------------------------------------------------------------------------
 # Shift IR drop
@@ -219,7 +203,7 @@ ci:
 	bash .ci/run
 
 clean:
-	rm -rf $(FLOW) build/synth build/final build/signoff build/signoff_early $(ECO1)
+	rm -rf $(FLOW) build/synth build/final build/signoff build/signoff_early
 
 
 # ============================================================================
@@ -409,13 +393,25 @@ $(ONES)/obj/Vbench: $(RTL_FILES) tb/bareilly_ceq_tb.sv tb/scan_cells.sv
 # ============================================================================
 
 # The memory BIST fault cases pass when their misses are exactly those
-# listed in tests/mbist/known_misses.
-.PHONY: formal mbist-faults
+# listed in tests/mbist/known_misses. mbist-faults-bad runs them on a copy
+# of the controller with tests/mbist/frozen_controller.patch applied (a
+# deliberate test fault: release 1.1.1's controller, whose last read did not
+# count) and passes only if they fail there, which shows that they can.
+.PHONY: formal mbist-faults mbist-faults-bad
 formal:
 	bash tests/formal/run.sh
 
 mbist-faults:
 	bash tests/mbist/run.sh
+
+MBIST_BAD := build/mbist_bad
+mbist-faults-bad:
+	@rm -rf $(MBIST_BAD) && mkdir -p $(MBIST_BAD)/rtl
+	cp rtl/ceq_mbist.sv $(MBIST_BAD)/rtl/ceq_mbist.sv
+	patch -p1 -s -d $(MBIST_BAD) --no-backup-if-mismatch < tests/mbist/frozen_controller.patch
+	@if MBIST_CONTROLLER=$(MBIST_BAD)/rtl/ceq_mbist.sv bash tests/mbist/run.sh; then \
+	  echo "MBIST FAULTS BAD: the fault cases passed the faulty controller"; exit 1; \
+	else echo "MBIST FAULTS BAD: the fault cases fail the faulty controller, as required"; fi
 
 # ============================================================================
 # Pictures and tables
@@ -453,98 +449,3 @@ cell-kinds: $(KINDS_FINAL)
 # Setup and hold of the SRAM inputs and the bounds of the macro clock lead
 sram-timing:
 	python3 scripts/sram_timing.py
-
-# ============================================================================
-# ECO 1
-# ============================================================================
-
-# The copy is made again, and patched, whenever a copied file or a patch
-# changes. Inside it, the -o options keep make from rebuilding the frozen
-# flow for the ECO's final database and GDS, which the stages below write.
-ECO1_SOURCES := $(shell find $(ECO1_COPY) -type f -not -path '*/__pycache__/*' 2> /dev/null | sort)
-ECO1_MAKE    := $(MAKE) -C $(ECO1) --no-print-directory -o build/final/bareilly_ceq.odb -o build/final/bareilly_ceq.gds
-ECO1_LOGS    := $(ECO1_FLOW)/logs
-SLOW_LIB     := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-
-.PHONY: eco1-source eco1-synth eco1 eco1-final eco1-gds eco1-views eco1-checks eco1-mbist-faults eco1-mbist-faults-frozen
-
-$(KEYS)/eco1_source: $(ECO1_PATCHES) $(ECO1_SOURCES) FORCE ; $(key)
-
-eco1-source: $(ECO1)/.patched
-$(ECO1)/.patched: $(KEYS)/eco1_source
-	@mkdir -p $(ECO1)/build
-	@for entry in $(ECO1_COPY); do \
-	  if [ -d $$entry ]; then rsync -a --delete --exclude __pycache__ $$entry/ $(ECO1)/$$entry/; \
-	  else cp -p $$entry $(ECO1)/$$entry; fi; \
-	done
-	@for patch in $(ECO1_PATCHES); do \
-	  patch -p1 -s -d $(ECO1) --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
-	done
-	@touch $@
-	@echo "$(ECO1): the frozen design with $(notdir $(ECO1_PATCHES))"
-
-# The patched RTL is synthesized by the base synthesis script and settings.
-eco1-synth: $(ECO1)/build/synth/bareilly_ceq.v
-$(ECO1)/build/synth/bareilly_ceq.v: $(ECO1)/.patched FORCE
-	@$(MAKE) -C $(ECO1) --no-print-directory synth
-
-# The stage: the netlist difference, the changed cones placed and routed on
-# the frozen routed database, extraction in a session of its own, and the
-# result kept only if it misses nothing that the start database met.
-$(KEYS)/eco1: $(KEYS)/final $(KEYS)/eco1_source $(ECO1)/build/synth/bareilly_ceq.v eco/netlist_diff.py scripts/liberty.py \
-              eco/eco1.tcl eco/eco1_check.tcl flow/extract.tcl $(COMMON) $(ROUTE_SET) FORCE ; $(key)
-
-eco1: $(ECO1_FLOW)/eco.odb
-$(ECO1_FLOW)/eco.odb: $(KEYS)/eco1 build/final/bareilly_ceq.odb
-	@mkdir -p $(ECO1_LOGS) $(ECO1_FLOW)/reports
-	python3 eco/netlist_diff.py build/synth/bareilly_ceq.v $(ECO1)/build/synth/bareilly_ceq.v $(SLOW_LIB) \
-	  build/final/bareilly_ceq.v $(ECO1_FLOW)/diff > $(ECO1_LOGS)/netlist_diff.log 2>&1 \
-	  || { tail -20 $(ECO1_LOGS)/netlist_diff.log; exit 1; }
-	@sed -n '1,/^Cells by master/p' $(ECO1_FLOW)/diff/netlist_diff.txt
-	cp build/flow/reports/scan_chains.txt $(ECO1_FLOW)/reports/scan_chains.txt
-	cd $(ECO1) && ECO_START=$(CURDIR)/build/final/bareilly_ceq.odb ECO_START_SPEF=$(CURDIR)/$(FLOW)/eco.spef \
-	  ECO_EDITS=$(CURDIR)/$(ECO1_FLOW)/diff/edits.tcl $(OPENROAD) $(CURDIR)/eco/eco1.tcl > build/flow/logs/eco1.log 2>&1 \
-	  || { tail -20 build/flow/logs/eco1.log; exit 1; }
-	@grep -E '^ECO 1[: ]' $(ECO1_LOGS)/eco1.log | grep -vE 'removed |placed at|routed again \(' || true
-	cd $(ECO1) && STAGE=eco_candidate SPEF=build/flow/eco_candidate.spef $(OPENROAD) flow/extract.tcl \
-	  > build/flow/logs/eco1_extract.log 2>&1 || { tail -20 build/flow/logs/eco1_extract.log; exit 1; }
-	cd $(ECO1) && $(OPENROAD) $(CURDIR)/eco/eco1_check.tcl > build/flow/logs/eco1_check.log 2>&1 \
-	  || { tail -20 build/flow/logs/eco1_check.log; exit 1; }
-	@grep -E '^ECO 1' $(ECO1_LOGS)/eco1_check.log
-	@for mode in $(MODES); do for corner in $(TIMING_CORNERS); do \
-	  (cd $(ECO1) && STAGE=eco MODE=$$mode CORNER=$$corner $(OPENROAD) flow/timing.tcl > build/flow/logs/eco_$${mode}_$$corner.log 2>&1) \
-	    || { tail -20 $(ECO1_LOGS)/eco_$${mode}_$$corner.log; rm -f $@; exit 1; }; \
-	  cat $(ECO1_FLOW)/reports/eco_$${mode}_$$corner.summary; \
-	done; done
-
-# The base final and GDS stages, run in the copy on the ECO's database
-eco1-final: $(ECO1_FINAL)/bareilly_ceq.odb
-$(ECO1_FINAL)/bareilly_ceq.odb: $(ECO1_FLOW)/eco.odb flow/final.tcl
-	cd $(ECO1) && $(OPENROAD) flow/final.tcl > build/flow/logs/final.log 2>&1 || { tail -20 build/flow/logs/final.log; exit 1; }
-	@rm -f $(ECO1_FINAL)/views.txt
-
-eco1-gds: $(ECO1_FINAL)/bareilly_ceq.gds
-$(ECO1_FINAL)/bareilly_ceq.gds: $(ECO1_FINAL)/bareilly_ceq.odb scripts/stream_gds.py
-	cd $(ECO1) && $(PYTHON_EXE) scripts/stream_gds.py > build/flow/logs/gds.log 2>&1 || { tail -20 build/flow/logs/gds.log; exit 1; }
-
-# Hand-off views and own checks of the ECO's outputs, by the base targets
-# in the copy. The shift IR check reads the burst power of the ECO's
-# sign-off run.
-eco1-views: $(ECO1_FINAL)/bareilly_ceq.gds
-	$(ECO1_MAKE) views
-
-eco1-checks: $(ECO1_FINAL)/bareilly_ceq.gds
-	@mkdir -p $(ECO1)/build/signoff
-	ln -sfn $(CURDIR)/build/signoff/bareilly_ceq_eco1 $(ECO1)/build/signoff/bareilly_ceq
-	$(ECO1_MAKE) checks
-	$(ECO1_MAKE) mbist-faults
-
-# The ECO's fault cases on the patched controller pass with no miss. On the
-# frozen controller they must fail, which shows that they can.
-eco1-mbist-faults: $(ECO1)/.patched
-	$(MAKE) -C $(ECO1) --no-print-directory mbist-faults
-
-eco1-mbist-faults-frozen: $(ECO1)/.patched
-	@if (cd $(ECO1) && MBIST_CONTROLLER=$(CURDIR)/rtl/ceq_mbist.sv bash tests/mbist/run.sh); then \
-	  echo "ECO 1 fault cases: the frozen controller passed them"; exit 1; \
-	else echo "ECO 1 fault cases: the frozen controller fails them, as expected"; fi

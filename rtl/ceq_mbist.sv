@@ -60,6 +60,7 @@ module ceq_mbist (
   logic       two_operations;
   logic       read_value;
   logic       element_end;
+  logic       last_mismatch;
 
   assign descending     = element == 3'd3 || element == 3'd4;
   assign two_operations = element != 3'd0 && element != LAST_ELEMENT;
@@ -94,7 +95,7 @@ module ceq_mbist (
         tail <= tail - 2'd1;
         if (tail == 2'd1) begin
           mbist_done <= 1'b1;
-          mbist_fail <= found;
+          mbist_fail <= found | last_mismatch;
         end
       end
     end
@@ -146,6 +147,11 @@ module ceq_mbist (
 
   assign bist_check  = check_pipe[1];
   assign bist_expect = expect_pipe[1];
+
+  // The compare flags of the march's last read arrive in the cycle that
+  // takes the result, one cycle before found can hold them, so they reach
+  // mbist_fail directly.
+  assign last_mismatch = check_pipe[2] & (|bist_mismatch);
 
   always_ff @(posedge clk) begin
     if (pending && between_bursts) begin
