@@ -36,8 +36,9 @@ results, with its own output folder, took 25 minutes:
    PASS  drc          3 of 3 items passed, 1297 s
            note: the kit's extra rules were not run: this is a release of over 10,000 cells
    PASS  record       21 of 21 items passed, 0 s
-   SIGNOFF PASS bareilly_ceq_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults The final netlist and DEF
-of ECO 1 are byte-identical to probe P13's, and the layout picture of the
+   SIGNOFF PASS bareilly_ceq_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The final netlist and DEF of ECO 1 are byte-identical to probe P13's, and the layout picture of the
 README was drawn from run F13's database.
 
 Probe P13 ran the same ``make signoff`` (without ``--record``) on a copy of

@@ -144,6 +144,23 @@ max    = 21.0
 figure = "power_mw"
 max    = 98.3
 
+# Release 1.3 goals for the cells that the flow adds: burst power 4% below
+# release 1.2's 91.04 mW, cell area 42,078 um2 below its 1,202,078 um2
+# (about 38% of its electrical repair area), and the functional setup
+# margin that release 1.1 set
+
+[[goal]]
+figure = "power_mw"
+max    = 87.4
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 1160000
+
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min    = 0.10
+
 # The extra rules run on one core and take over an hour on this die, so the
 # whole run checks the main rules, as a release of this size does.
 [decks]

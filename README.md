@@ -258,6 +258,15 @@ core of 2,408.64 x 1,504.44 um and a die of 2,428.80 x 1,527.12 um
 specification's die-size section derives it. After the freeze an RTL change needs a reason from a report, a
 review or a failing test, named in its commit message.
 
+Since the freeze the RTL has changed twice. The bank port's client check
+waits for the first reset in simulation (release 1.1, a failing all-ones
+start), which left the netlist unchanged. The memory BIST controller takes
+the compare flags of the march's last read into `mbist_fail` (release
+1.2's ECO 1, design review section 3, V1). Release 1.2 applied that change
+as a patch on the routed database, and from release 1.3 it is part of
+`rtl/ceq_mbist.sv`, so the block synthesizes to 64,278 cells with
+907,141 um2 of cell area.
+
 ## Using the repository
 
 The tools are those installed on the machine: Yosys with `read_slang`,
