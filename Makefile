@@ -421,7 +421,7 @@ mbist-faults-bad:
 PICTURE_ODB ?= build/final/bareilly_ceq.odb
 PICTURE_DIR ?= build/picture
 
-.PHONY: picture cell-table cell-kinds sram-timing
+.PHONY: picture cell-table cell-kinds power-units sram-timing
 picture:
 	@mkdir -p $(PICTURE_DIR)
 	PICTURE_ODB=$(PICTURE_ODB) PICTURE_DIR=$(PICTURE_DIR) $(OPENROAD) scripts/layout_picture.tcl \
@@ -433,18 +433,52 @@ cell-table: build/synth/bareilly_ceq.v
 	python3 scripts/cells_by_unit.py build/synth/bareilly_ceq.v
 
 # Cells that the flow adds to the synthesized netlist, by kind, from the
-# stage checkpoints and the final database
-KINDS_NETLIST ?= build/synth/bareilly_ceq.v
-KINDS_STAGES  ?= $(FLOW)
-KINDS_FINAL   ?= build/final/bareilly_ceq.odb
-KINDS_REPORT  ?= $(FLOW)/reports/cell_kinds.txt
-export KINDS_NETLIST KINDS_STAGES KINDS_FINAL KINDS_REPORT
+# stage checkpoints and the final database, and when KINDS_INSTANCES names a
+# file, the kind of every instance
+KINDS_NETLIST   ?= build/synth/bareilly_ceq.v
+KINDS_STAGES    ?= $(FLOW)
+KINDS_FINAL     ?= build/final/bareilly_ceq.odb
+KINDS_REPORT    ?= $(FLOW)/reports/cell_kinds.txt
+KINDS_INSTANCES ?=
+export KINDS_NETLIST KINDS_STAGES KINDS_FINAL KINDS_REPORT KINDS_INSTANCES
 
 cell-kinds: $(KINDS_FINAL)
 	@mkdir -p $(LOGS)
 	$(OPENROAD) scripts/cell_kinds.tcl > $(LOGS)/cell_kinds.log 2>&1 || { grep -E 'ERROR' $(LOGS)/cell_kinds.log; exit 1; }
 	@cat $(KINDS_REPORT)
 	@grep -E 'WARNING FLW' $(LOGS)/cell_kinds.log || true
+
+# Sign-off power by unit and cell kind, from the instance kinds that
+# cell-kinds writes
+POWER_NETLIST ?= build/final/bareilly_ceq.v
+POWER_TABLE   ?= build/signoff/bareilly_ceq/power/instances.tsv
+
+power-units:
+	@test -n "$(KINDS_INSTANCES)" || { echo "power-units needs KINDS_INSTANCES, the table that cell-kinds writes"; exit 1; }
+	python3 scripts/power_by_unit.py $(POWER_NETLIST) $(POWER_TABLE) $(KINDS_INSTANCES)
+
+# Electrical repair buffers by the root net that they serve, and every
+# signal net's placement estimate against its extraction at the slow corner
+REPAIR_ODB    ?= build/final/bareilly_ceq.odb
+REPAIR_SPEF   ?= build/final/bareilly_ceq_slow.spef
+REPAIR_STAGES ?= $(FLOW)
+REPAIR_POWER  ?= build/signoff/bareilly_ceq/power/instances.tsv
+REPAIR_DIR    ?= build/repair
+REPAIR_TCL    := openroad -exit -no_init -threads 4
+export REPAIR_ODB REPAIR_STAGES REPAIR_POWER REPAIR_DIR
+
+.PHONY: repair-nets
+repair-nets:
+	@mkdir -p $(REPAIR_DIR)
+	$(REPAIR_TCL) scripts/repair_nets.tcl > $(REPAIR_DIR)/repair_nets.log 2>&1 \
+	  || { grep -E 'ERROR' $(REPAIR_DIR)/repair_nets.log; exit 1; }
+	PARASITICS_ODB=$(REPAIR_ODB) PARASITICS=placement PARASITICS_TABLE=$(REPAIR_DIR)/nets_placement.tsv \
+	  $(REPAIR_TCL) scripts/estimate_vs_extract.tcl > $(REPAIR_DIR)/nets_placement.log 2>&1 \
+	  || { grep -E 'ERROR' $(REPAIR_DIR)/nets_placement.log; exit 1; }
+	PARASITICS_ODB=$(REPAIR_ODB) PARASITICS=$(REPAIR_SPEF) PARASITICS_TABLE=$(REPAIR_DIR)/nets_extracted.tsv \
+	  $(REPAIR_TCL) scripts/estimate_vs_extract.tcl > $(REPAIR_DIR)/nets_extracted.log 2>&1 \
+	  || { grep -E 'ERROR' $(REPAIR_DIR)/nets_extracted.log; exit 1; }
+	python3 scripts/repair_report.py $(REPAIR_DIR)
 
 # Setup and hold of the SRAM inputs and the bounds of the macro clock lead
 sram-timing:

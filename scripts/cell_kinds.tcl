@@ -3,85 +3,19 @@
 # Cells added by the physical flow, by kind
 # ============================================================================
 
-source flow/common.tcl
-
-proc input {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
+source scripts/script_common.tcl
+source scripts/kinds.tcl
 
 set netlist_file [input KINDS_NETLIST $netlist]
 set stage_dir    [input KINDS_STAGES $build_dir]
 set final_file   [input KINDS_FINAL build/final/bareilly_ceq.odb]
 set report_file  [input KINDS_REPORT $report_dir/cell_kinds.txt]
+set instances_file [input KINDS_INSTANCES ""]
 
-set stages {floorplan scan pdn global_place stitch place cts hold_shift hold_capture global_route detail_route eco}
 foreach file [list $netlist_file {*}[lmap stage $stages { string cat $stage_dir/$stage.odb }] $final_file] {
   if {![file exists $file]} {
     utl::error FLW 61 "$file does not exist."
   }
-}
-
-# ----------------------------------------------------------------------------
-# Kinds
-# ----------------------------------------------------------------------------
-
-# A cell takes the kind of the first rule that names the stage at which it
-# first appears and matches its instance name. The tree builder's repair of
-# long clock nets names its buffers wire, as design repair does, so at the
-# tree stage a wire buffer that drives a clock net belongs to the tree.
-set rules {
-  {clock tree}         cts                                              clock {wire*}
-  {clock tree}         cts                                              any   {clkbuf_* clkload* delaybuf_* leafbuf* regionbuf* *trunk* macro_branch* *_leaf[0-9]* clock_repeater* clock_branch* gatebalance* *_root*}
-  {clock tree}         eco                                              any   {ecoclk*}
-  {hold repair}        {cts hold_shift hold_capture global_route eco}   any   {hold*}
-  {setup repair}       {place cts global_route eco}                     any   {rebuffer* split* clone*}
-  {port buffers}       place                                            any   {input* output*}
-  {electrical repair}  global_place                                     any   {place*}
-  {electrical repair}  {global_place place cts global_route eco}        any   {wire* fanout* load_slew* max_length* max_cap*}
-  {electrical repair}  eco                                              any   {ecomacro*}
-  {antenna diodes}     {global_route detail_route eco}                  any   {ANTENNA_*}
-  {tie cells}          place                                            any   {tie_*}
-}
-set kinds {{clock tree} {hold repair} {setup repair} {port buffers} {electrical repair} {antenna diodes} {tie cells}}
-
-proc drives_clock {inst} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc prefix {name} {
-  if {[string match *_leaf\[0-9\]* $name]} {
-    return "clock gate copy"
-  }
-  regexp {^[^0-9]*} $name prefix
-  set prefix [string trimright $prefix _]
-  expr {$prefix eq "" ? $name : $prefix}
-}
-
-proc kind_of {inst stage} {
-  global rules
-  set name [$inst getName]
-  foreach {kind stages net patterns} $rules {
-    if {$stage ni $stages || ($net eq "clock" && ![drives_clock $inst])} continue
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        return $kind
-      }
-    }
-  }
-  return "unclassified [prefix $name]"
-}
-
-proc area {master} {
-  expr {[microns [$master getWidth]] * [microns [$master getHeight]]}
 }
 
 # ----------------------------------------------------------------------------
@@ -92,6 +26,8 @@ read_libraries
 read_db $final_file
 
 set placed [dict create]
+set macros [dict create]
+set physical [dict create]
 set fill_count 0
 set fill_area 0.0
 set tap_count 0
@@ -101,11 +37,15 @@ foreach inst [[block] getInsts] {
   if {[$master isFiller]} {
     incr fill_count
     set fill_area [expr {$fill_area + [area $master]}]
+    dict set physical [$inst getName] [list $inst fill]
   } elseif {[$master isEndCap] || [$master getType] eq "CORE_WELLTAP"} {
     incr tap_count
     set tap_area [expr {$tap_area + [area $master]}]
+    dict set physical [$inst getName] [list $inst {tap and endcap}]
   } elseif {[string match CORE* [$master getType]]} {
     dict set placed [$inst getName] $inst
+  } elseif {[$master isBlock]} {
+    dict set macros [$inst getName] $inst
   }
 }
 
@@ -133,34 +73,27 @@ close $file
 # Stage of first appearance
 # ----------------------------------------------------------------------------
 
-# read_db loads one database per session, so each checkpoint is read into a
-# database of its own. A cell's stage is the first from which it stays in
-# every later checkpoint, and a synthesized cell's removal is the first
-# checkpoint that lacks it.
-set since [dict create]
+# A synthesized cell's removal is the first checkpoint that lacks it.
 set removed_at [dict create]
 set scan_masters [dict create]
-foreach stage $stages {
-  set database [odb::dbDatabase_create]
-  odb::read_db $database $stage_dir/$stage.odb
-  set next [dict create]
-  set unmatched {}
-  foreach inst [[[$database getChip] getBlock] getInsts] {
-    if {[[$inst getMaster] isFiller]} continue
-    set name [$inst getName]
-    dict set next $name [expr {[dict exists $since $name] ? [dict get $since $name] : $stage}]
-    if {$stage eq "scan"} {
-      dict set scan_masters $name [[$inst getMaster] getName]
-    }
-    if {$stage eq "floorplan" && ![[$inst getMaster] isBlock] && ![dict exists $synthesized $name]} {
-      lappend unmatched $name
+proc visit_stage {stage block since next} {
+  global synthesized removed_at scan_masters netlist_file
+  if {$stage eq "scan"} {
+    foreach inst [$block getInsts] {
+      dict set scan_masters [$inst getName] [[$inst getMaster] getName]
     }
   }
-  odb::dbDatabase_destroy $database
 
   # The floorplan holds exactly the synthesized cells, which also catches a
   # netlist from another run or a name read wrongly from it.
   if {$stage eq "floorplan"} {
+    set unmatched {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {![$master isFiller] && ![$master isBlock] && ![dict exists $synthesized [$inst getName]]} {
+        lappend unmatched [$inst getName]
+      }
+    }
     dict for {name master} $synthesized {
       if {![dict exists $next $name]} {
         lappend unmatched $name
@@ -175,8 +108,8 @@ foreach stage $stages {
       dict set removed_at $name $stage
     }
   }
-  set since $next
 }
+set since [first_stages $stage_dir visit_stage]
 
 # ----------------------------------------------------------------------------
 # Classification
@@ -185,6 +118,7 @@ foreach stage $stages {
 set counts [dict create]
 set areas  [dict create]
 set detail [dict create]
+set kind_rows [dict create]
 
 proc count {row cells area key} {
   global counts areas detail
@@ -197,18 +131,25 @@ proc count {row cells area key} {
 
 dict for {name inst} $placed {
   set master [$inst getMaster]
+  set stage [expr {[dict exists $since $name] ? [dict get $since $name] : "final"}]
   if {![dict exists $synthesized $name]} {
-    set stage [expr {[dict exists $since $name] ? [dict get $since $name] : "final"}]
-    count [kind_of $inst $stage] 1 [area $master] [list $stage [prefix $name]]
+    set kind [kind_of $inst $stage]
+    count $kind 1 [area $master] [list $stage [prefix $name]]
+    dict set kind_rows $name [list [$master getName] $kind $stage ""]
     continue
   }
   set before [dict get $synthesized $name]
-  if {[$master getName] eq [$before getName]} continue
+  if {[$master getName] eq [$before getName]} {
+    dict set kind_rows $name [list [$master getName] synthesized $stage {as synthesized}]
+    continue
+  }
   set change [expr {[area $master] - [area $before]}]
   if {[dict exists $scan_masters $name] && [dict get $scan_masters $name] eq [$master getName]} {
     count {scan flop swap} 1 $change ""
+    dict set kind_rows $name [list [$master getName] synthesized $stage {scan swap}]
   } else {
     count resized 1 $change ""
+    dict set kind_rows $name [list [$master getName] synthesized $stage resized]
   }
 }
 dict for {name master} $synthesized {
@@ -279,3 +220,31 @@ if {[llength $unclassified]} {
   utl::warn FLW 65 "[sum [lmap kind $unclassified { dict get $counts $kind }]] added cells are unclassified."
 }
 utl::report "Wrote $report_file."
+
+# ----------------------------------------------------------------------------
+# Kind of every instance
+# ----------------------------------------------------------------------------
+
+# Fill cells are absent from the stage checkpoints' cell lists, so their
+# stage is left as a dash.
+if {$instances_file ne ""} {
+  dict for {name inst} $macros {
+    set stage [expr {[dict exists $since $name] ? [dict get $since $name] : "final"}]
+    dict set kind_rows $name [list [[$inst getMaster] getName] macro $stage ""]
+  }
+  dict for {name entry} $physical {
+    lassign $entry inst kind
+    set stage [expr {[dict exists $since $name] ? [dict get $since $name] : "-"}]
+    dict set kind_rows $name [list [[$inst getMaster] getName] $kind $stage ""]
+  }
+
+  file mkdir [file dirname $instances_file]
+  set file [open $instances_file.tmp w]
+  puts $file [join {instance master kind stage change} \t]
+  dict for {name row} $kind_rows {
+    puts $file [join [list [string map {\\ {}} $name] {*}$row] \t]
+  }
+  close $file
+  file rename -force $instances_file.tmp $instances_file
+  utl::report "Wrote $instances_file ([dict size $kind_rows] instances)."
+}

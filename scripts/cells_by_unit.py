@@ -256,10 +256,13 @@ def top_net_drivers():
 # ----------------------------------------------------------------------------
 
 def named_unit(name, top_units):
-    """Unit of a cell that synthesis named after RTL, or None."""
+    """Unit of a cell that synthesis named after RTL, or None. Without the
+    top-level nets' units, every top-level register is top level."""
     if "." in name:
         return name.split(".", 1)[0]
     if "$" in name:
+        if top_units is None:
+            return glue
         net = name.split("$", 1)[0]
         if net not in top_units:
             raise SystemExit(f"ERROR: register {name} is named after {net}, which the RTL's top level lacks")
@@ -270,6 +273,16 @@ def named_unit(name, top_units):
 def attribute(netlist, masters, top_units):
     """Unit of every cell. Unnamed logic takes the unit of the registers and
     macros that it feeds at the least depth, by majority among equals."""
+    named = {}
+    for name, _, _ in netlist.cells:
+        unit = named_unit(name, top_units)
+        if unit is not None:
+            named[name] = unit
+    return propagate(netlist, masters, named)
+
+
+def propagate(netlist, masters, named):
+    """Units of the named cells spread to the cells that feed them."""
     drivers = {}
     for name, kind, connections in netlist.cells:
         if kind not in masters:
@@ -279,11 +292,7 @@ def attribute(netlist, masters, top_units):
                 for net in nets:
                     drivers[net] = name
 
-    units = {}
-    for name, kind, connections in netlist.cells:
-        unit = named_unit(name, top_units)
-        if unit is not None:
-            units[name] = unit
+    units = dict(named)
     inputs = {name: [net for pin, nets in connections.items() if pin not in masters[kind].outputs for net in nets]
               for name, kind, connections in netlist.cells}
 
