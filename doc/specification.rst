@@ -987,10 +987,8 @@ repeaters, which is the earliest clock the hub offers, and the tree
 buffers left without loads are removed. The BIST clock pin is tied to the
 clock pin and moves with it.
 
-The gate copies' test enables hang on the ``scan_en`` buffers of
-placement. Design repair after the tree and
-at global route lifts the holds on ``scan_en`` and ``test_mode``, because
-functional mode holds them and repair skips a held net.
+The gate copies' test enables hang on ``scan_en``, whose tree is built
+again over all its sinks once the copies stand (section 16.2).
 
 The figures of run F11 in functional mode are below (``make clock-skew``
 on the final database). Release 1.1 aims at a mean of at most 2.2 ns and a
@@ -1069,3 +1067,81 @@ at 257 mW (estimate, placement parasitics and default activity). On the
 routed block of run F1, sign-off measured 93.8 mW in the burst window of
 the workload and a drop of 2.2 mV (0.18%), and the shift case, scaled to
 1.25 times that burst peak (117.3 mW), drops 2.6 mV (0.24%).
+
+16 Placement and repair
+=======================
+
+16.1 Placement
+--------------
+
+Global placement is timing driven at a target density of 0.78. The cells
+fill about 62% of the free core, so at release 1.2's 0.68 the placer spread
+them over all of it. Trial Q9 at 0.78 routed 4.1% less wire (5.30 against
+5.53 m at global route) with no overflow and 31.7% of the routing
+resources in use, for less switching power and fewer repair buffers. The
+timing-driven passes of global placement repair
+against the flow's slew limit of section 16.3 and keep their buffers. Made
+virtual, with repair only on the finished placement, they left 2,100 more
+cells (trial Q1).
+
+16.2 Tie cells and test nets
+----------------------------
+
+Every constant and every flop without a reset hangs on a tie cell, and the
+kit's fanout limit of eight binds its net. The loads of each tie net are
+split in halves along the longer side of their box, at a multiple of
+eight, until each group holds eight, and each group gets a tie cell at its
+centre. This needs the fewest tie cells and keeps each group local.
+
+``scan_en`` and ``test_mode`` are held by case analysis in every mode, so
+their trees never switch in a timed path and need only meet Liberty's
+limits at sign-off. ``scan_en`` reaches every scan flop and clock gate
+(8,091 sinks at placement, 8,679 once the clock gate copies stand). Its
+tree is built by the same split into groups of eight, with a
+``sg13g2_buf_1`` at each group and a ``sg13g2_buf_4`` at each level above,
+four levels and ceil(n / 8) + ceil(n / 64) + ... buffers in all, against the
+1,749 buffers in 20 levels that fanout repair left in release 1.2. The tree
+is taken apart and built again after the clock gate copies, before any
+parasitic estimate, because an insertion on a timed netlist costs about a
+second.
+
+16.3 Design repair
+------------------
+
+Design repair runs after placement, after the tree and at global route.
+Each round repairs every net that switches in some mode to the flow's slew
+limit, once with the holds of each mode (``func``, ``capture``, ``shift``),
+because repair skips a net that the holds make constant. At global route,
+each mode then repairs the pins whose Liberty limit lies below the flow's,
+with a margin of their own. Last, with the holds lifted, the ``scan_en`` and
+``test_mode`` trees are repaired to their own limit. The values are
+derived below from run B1, release 1.2's flow on this RTL, by
+``make repair-nets``, which times every net on placement estimates and on
+the routed extraction.
+
+==================  ===============  ===========================================
+Setting             Value            Derivation
+==================  ===============  ===========================================
+Flow slew limit     1.0 ns           at most 1.52 times the estimate on nets over
+                                     100 um after extraction, so 0.9 ns stays
+                                     under 1.4 ns, inside Liberty's 2.5074 ns
+Slew margin         10%              extracted over estimated slew at most 1.08
+                                     on nine nets in ten
+SRAM input margin   40% at global    their Liberty limit of 0.6 ns is sign-off's,
+                    route            and trial Q8's extraction read 1.67 times
+                                     the target of repair at global route there
+Capacitance margin  20%, 40% at      the 99th percentile of extracted over
+                    global route     estimated capacitance is 1.21 on nets up
+                                     to 100 um and 1.53 on nets of 100 to 500 um
+Test net limit      1.6 ns           2.5074 ns over the ratio of 1.52
+Wire length rule    none             the slew limit covers long wires
+==================  ===============  ===========================================
+
+Release 1.2 repaired to 0.75 ns with a 20% margin and buffered every wire
+over 500 um, which put 3,610 buffers (51,090 um2, 4.0 mW) on nets of eight
+sinks or fewer in run B1. Setup repair follows each round and fixes the
+paths that a slower slew makes critical. Power recovery by downsizing
+(``repair_timing -recover_power``) was tried after the tree and at global
+route (trial Q4). It gave back 4,500 um2 but swapped repair buffers for
+delay cells, whose slews reached 1.4 ns, and left setup at -0.217 ns on the
+routed block, so it is not used.

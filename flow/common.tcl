@@ -130,6 +130,127 @@ proc repair_setup {margin utilization} {
 }
 
 # ----------------------------------------------------------------------------
+# Design repair
+# ----------------------------------------------------------------------------
+
+proc pins_of {iterms} {
+  lmap iterm $iterms { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+}
+
+proc loads_of {net} {
+  lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }
+}
+
+# Pins are split in halves along the longer side of their box, at a multiple
+# of the group size, so that the fewest groups result and each stays local.
+proc split_by_count {iterms size} {
+  set count [expr {([llength $iterms] + $size - 1) / $size}]
+  if {$count <= 1} {
+    return [list $iterms]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set keyed [lsort -integer -index 0 [lmap iterm $iterms x $xs y $ys { list [expr {$axis ? $y : $x}] $iterm }]]
+  set cut [expr {($count / 2) * $size}]
+  concat [split_by_count [lmap entry [lrange $keyed 0 [expr {$cut - 1}]] { lindex $entry 1 }] $size] \
+         [split_by_count [lmap entry [lrange $keyed $cut end] { lindex $entry 1 }] $size]
+}
+
+proc pins_centre {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  list [microns [expr {$x / [llength $iterms]}]] [microns [expr {$y / [llength $iterms]}]]
+}
+
+# A test net that every mode holds constant gets a tree of its own: groups
+# of eight sinks by location, a buffer at each group's centre, and the same
+# again over the buffers until the port drives eight loads at most. A tree
+# built earlier is taken apart first, so that loads added since then, such
+# as clock gate copies, join it.
+proc build_static_tree {port} {
+  global static_leaf_buffer static_upper_buffer
+  set net [[[block] findBTerm $port] getNet]
+  set sinks {}
+  set buffers {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    foreach iterm [loads_of $current] {
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        lappend queue [[$inst findITerm X] getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  foreach inst $buffers {
+    set output [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+  }
+  foreach iterm $sinks {
+    if {[$iterm getNet] ne $net} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+
+  set level 0
+  set inserted 0
+  while {[llength [set loads [loads_of $net]]] > 8} {
+    set buffer [expr {$level ? $static_upper_buffer : $static_leaf_buffer}]
+    foreach group [split_by_count $loads 8] {
+      insert_buffer -buffer_cell $buffer -load_pins [pins_of $group] -location [pins_centre $group] \
+        -buffer_name ${port}_tree -net_name ${port}_tree_net
+      incr inserted
+    }
+    incr level
+  }
+  utl::report "$port: [llength $sinks] sinks, [llength $buffers] buffers removed, $inserted buffers in $level levels."
+}
+
+# Nets that switch in some mode are repaired to the flow's slew limit with
+# the holds of each mode in turn, since repair skips a net that the holds
+# make constant. At global route, pins whose Liberty limit lies below the
+# flow's, such as the SRAM inputs, are then repaired with a margin of their
+# own, with the flow's limit lifted so that nothing else moves. What is
+# left are the scan_en and test_mode trees, which every mode holds, and
+# those meet only Liberty's limits at sign-off.
+proc repair_electrical {cap_margin {liberty_margin ""}} {
+  global slew_margin repair_max_transition static_max_transition liberty_max_transition
+  foreach {test_mode scan_en} {0 0 1 0 1 1} {
+    set_case_analysis $test_mode [get_ports test_mode]
+    set_case_analysis $scan_en [get_ports scan_en]
+    set_max_transition $repair_max_transition [current_design]
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    if {$liberty_margin ne ""} {
+      set_max_transition $liberty_max_transition [current_design]
+      repair_design -slew_margin $liberty_margin -cap_margin $cap_margin
+    }
+  }
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set_max_transition $static_max_transition [current_design]
+  repair_design -slew_margin 0 -cap_margin $cap_margin
+  set_max_transition $repair_max_transition [current_design]
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
+# ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
 

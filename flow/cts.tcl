@@ -50,14 +50,6 @@ proc pin_centre {port} {
   list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc pins_of {iterms} {
-  lmap iterm $iterms { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
-}
-
-proc loads_of {net} {
-  lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }
-}
-
 # A trunk runs straight from its head buffer to its loads' centre, with a
 # repeater every trunk spacing. insert_buffer may leave either side on the
 # old net, so each step starts from the net that the head drives.
@@ -259,6 +251,11 @@ foreach gate [[block] getInsts] {
 }
 utl::report "Placed $gate_copies copies of clock gates among their leaf buffers."
 
+# The copies' test enables hang on scan_en, so its tree is built again over
+# every sink, ahead of any parasitic estimate, which would make each
+# insertion update the timing.
+build_static_tree scan_en
+
 set group_nets {}
 foreach {group patterns} $group_roots {
   foreach pattern $patterns {
@@ -421,12 +418,7 @@ read_mode func
 set_max_transition $repair_max_transition [current_design]
 estimate_parasitics -placement
 
-# The gate copies' test enables hang on scan_en, which functional mode
-# holds, and repair skips a held net, so the holds are lifted while design
-# repair runs (run F7 left 2,398 test enable pins at up to 6.6 ns of slew).
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_electrical $cap_margin
 repair_setup $setup_margin 72
 repair_timing -hold -hold_margin $hold_margin -max_utilization 72 \
   -max_buffer_percent $hold_buffer_percent

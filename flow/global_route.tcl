@@ -30,10 +30,7 @@ utl::report [format "Global route before repair: setup WNS %.3f ns, hold WNS %.3
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
-# Held nets get design repair too, as after the tree.
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin $slew_margin -cap_margin $route_cap_margin -max_wire_length $max_wire_length
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_electrical $route_cap_margin $liberty_slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt

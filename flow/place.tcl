@@ -26,33 +26,20 @@ foreach inst [[block] getInsts] {
   if {![dict exists $tie_ports [$master getName]]} continue
   set port [dict get $tie_ports [$master getName]]
   set net [[$inst findITerm $port] getNet]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set box [[$iterm getInst] getBBox]
-      lappend loads [list [expr {[$box yMin] / [dbu 20.0]}] [$box xMin] [$box yMin] $iterm]
-    }
-  }
+  set loads [loads_of $net]
   if {[llength $loads] <= 8} continue
 
-  set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
-  for {set first 0} {$first < [llength $loads]} {incr first 8} {
-    set group [lrange $loads $first [expr {$first + 7}]]
-    set x 0
-    set y 0
-    foreach load $group {
-      incr x [lindex $load 1]
-      incr y [lindex $load 2]
-    }
+  foreach group [split_by_count $loads 8] {
     set name tie_[incr ties]
     set tie [odb::dbInst_create [block] $master $name]
     set tie_net [odb::dbNet_create [block] ${name}_out]
     [$tie findITerm $port] connect $tie_net
-    $tie setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    lassign [pins_centre $group] x y
+    $tie setLocation [dbu $x] [dbu $y]
     $tie setPlacementStatus PLACED
-    foreach load $group {
-      [lindex $load 3] disconnect
-      [lindex $load 3] connect $tie_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $tie_net
     }
   }
   if {![llength [$net getBTerms]]} {
@@ -66,15 +53,9 @@ utl::report "Placed $ties tie cells for their loads."
 # Repair
 # ----------------------------------------------------------------------------
 
-# scan_en reaches every scan flop and clock gate, and test_mode every group
-# mux and the test reset logic. Functional mode holds both by case
-# analysis, and repair skips a held net, so the holds are lifted while the
-# nets get their buffers (run F3 left a sg13g2_nor2_1 behind test_mode
-# driving 283 fF at 3.2 ns of slew).
+build_static_tree scan_en
 estimate_parasitics -placement
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_electrical $cap_margin
 
 # Every switching port gets a buffer of its own at the pin. Ports held by
 # case analysis are skipped by buffer_ports and are static in each mode.

@@ -135,7 +135,11 @@ set macro_m5_pitch  20.0
 # Placement
 # ----------------------------------------------------------------------------
 
-set place_density   0.68
+# The cells fill about 62% of the free core, and at a target density of 0.68
+# the placer spread them over all of it. At 0.78, run Q9 routed 4.1% less
+# wire, for lower switching power and fewer repair buffers, with no
+# overflow.
+set place_density   0.78
 set place_dont_use {
   sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_slgcp_1 sg13g2_antennanp
   sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_decap_4 sg13g2_decap_8
@@ -143,15 +147,32 @@ set place_dont_use {
 set min_route_layer Metal2
 set max_route_layer TopMetal1
 set setup_margin    0.0
-set slew_margin     20
+
+# Extracted slew read at most 1.08 times the placement estimate on nine nets
+# in ten of run B1, so repair stops 10% inside the slew limit. Liberty's
+# capacitance limits are sign-off's, and 20% covers the 99th percentile of
+# extracted over estimated capacitance of nets up to 100 um (1.21).
+set slew_margin     10
 set cap_margin      20
 
-# Repair buffers any wire longer than this. The kit's Liberty slew limit of
-# 2.5 ns let a sg13g2_nand3_1 drive a 99 fF die-crossing net at 1.4 ns.
-set max_wire_length 500
+# The flow's own slew limit for nets that switch in some mode. Sign-off
+# applies Liberty's 2.5074 ns (0.6 ns at the SRAM inputs, which repair
+# keeps). Extraction read at most 1.52 times the estimate on nets over
+# 100 um in run F13, so a net repaired to 0.9 ns stays under 1.4 ns. The
+# 0.75 ns of release 1.2 buffered 1,713 short nets of eight sinks or fewer
+# (run B1), and 1.25 ns gave no less power in run Q5.
+set repair_max_transition 1.0
 
-# The flow's own slew limit, far inside the kit's 2.5 ns. On runs F3 and F4
-# a sg13g2_nand3_1 or sg13g2_nand4_1 drove a die-crossing net that routing
-# made 1.5 to 1.8 times the router's estimate, at up to 2.3 ns of slew, and
-# decided setup by 1.4 ns between the two runs.
-set repair_max_transition 0.75
+# The SRAM inputs' own limit of 0.6 ns is sign-off's, and run Q8's routed
+# extraction read up to 0.90 ns at pins that repair at global route had
+# taken to 0.54 ns, 1.67 times as much. There, Liberty's limits below the
+# flow's are met with 40% to spare, so 0.36 ns at the SRAM inputs.
+set liberty_max_transition 2.5074
+set liberty_slew_margin    40
+
+# scan_en and test_mode are held constant in every mode, so their trees
+# need only meet Liberty's 2.5074 ns at sign-off, and 2.5074 / 1.52 gives
+# about 1.6 ns.
+set static_max_transition 1.6
+set static_leaf_buffer    sg13g2_buf_1
+set static_upper_buffer   sg13g2_buf_4
