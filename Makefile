@@ -421,7 +421,7 @@ mbist-faults-bad:
 PICTURE_ODB ?= build/final/bareilly_ceq.odb
 PICTURE_DIR ?= build/picture
 
-.PHONY: picture cell-table cell-kinds power-units sram-timing
+.PHONY: picture cell-table cell-kinds power-units power-estimate sram-timing
 picture:
 	@mkdir -p $(PICTURE_DIR)
 	PICTURE_ODB=$(PICTURE_ODB) PICTURE_DIR=$(PICTURE_DIR) $(OPENROAD) scripts/layout_picture.tcl \
@@ -452,6 +452,18 @@ cell-kinds: $(KINDS_FINAL)
 # cell-kinds writes
 POWER_NETLIST ?= build/final/bareilly_ceq.v
 POWER_TABLE   ?= build/signoff/bareilly_ceq/power/instances.tsv
+
+# Burst power estimate of a checkpoint, on placement parasitics at the
+# typical corner, with the pin activity of a sign-off run of the same
+# synthesis
+POWER_ODB      ?= $(FLOW)/global_route.odb
+POWER_ACTIVITY ?= build/signoff/bareilly_ceq/activity/activity.tcl
+export POWER_ODB POWER_ACTIVITY
+
+power-estimate:
+	@mkdir -p $(LOGS)
+	set -o pipefail; openroad -exit -no_init -threads 4 scripts/power_estimate.tcl 2>&1 | tee $(LOGS)/power_estimate.log \
+	  | grep -E '^(Group|Sequential|Combinational|Clock|Macro|Total|Activity|prefix)|ERROR'
 
 power-units:
 	@test -n "$(KINDS_INSTANCES)" || { echo "power-units needs KINDS_INSTANCES, the table that cell-kinds writes"; exit 1; }

@@ -18,7 +18,9 @@ Every figure below names the run that gave it. The figures come from run
 F11, a complete ``make signoff`` in a clean clone of commit 437edf1, which
 ended in SIGNOFF PASS and is the release run of version 1.1. Release 1.2
 is release 1.1.1 with ECO 1 on its routed database, and section 9 gives
-what ECO 1 changed; every other figure holds for release 1.2.
+what ECO 1 changed. Release 1.3 is release 1.2's function placed and
+routed again for power and area with the same outline and pins, and
+section 10 gives what changed at its views.
 
 The outline below is that of run F11.
 
@@ -437,3 +439,38 @@ against run F12's models. The block's own setup and hold slack in every
 mode changed by less than 2 ps (run F13), and the scan port timing of
 section 6.2 by 1 ps at most.
 
+10 Release 1.3
+==============
+
+Release 1.3 carries release 1.2's function in its RTL and builds the block
+again with the same outline, pins, pin order, macro slots, power grid and
+clock distribution (run F14, commit 2f37806). The abstract and the pin
+tables of run F14 are byte-identical to those of run F13, so section 2
+and the pin tables hold as they stand.
+
+Every cell behind the pins was placed and routed again, so the timing
+models were built anew. ``scripts/compare_models.py`` sets each timing
+table of run F14's models against run F13's. The median table moved by
+40 ps at the slow corner (23 ps typical, 14 ps fast), and the tables below
+moved most, at the slow corner.
+
+==================================  ======================  ========
+Arc                                 Table                   Change
+==================================  ======================  ========
+``axil_clk`` to ``s_axil_awready``  clock to output, fall   +1.08 ns
+``clk`` to ``scan_in[2]``           setup                   -1.07 ns
+``clk`` to ``s_carrier_a_tvalid``   hold                    +0.84 ns
+``axil_clk`` to ``s_axil_rdata``    clock to output         +0.77 ns
+==================================  ======================  ========
+
+Each stays inside the port budgets of section 4, which the block's own
+sign-off times from the registers' mean clock arrival and which run F14
+met in every mode. The hold requirement of ``s_carrier_a_tvalid`` rose
+from 0.65 to 1.49 ns after the ``clk`` pin at the slow corner, because
+the input's path to its registers carries fewer buffers, and it stays
+below the 2.43 ns mean clock insertion that its budget counts from. A chip
+that was timed with release 1.2's models must be timed again with these.
+The burst power fell from 91.0 mW (run F13) to 88.0 mW and the shift peak
+from 38.3 to 37.5 mW, with static drops of 0.19% (2.3 mV) in the burst and
+0.23% (2.5 mV) in shift at 1.25 times the burst (run F14), against run
+F11's figures in section 7.

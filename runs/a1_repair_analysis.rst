@@ -82,22 +82,22 @@ and the two interpolators (0.83 and 0.94 mW). Registers named after
 top-level nets, such as the bank read data, count as their own unit here,
 with 0.71 mW.
 
-======================  ======  =====  =====  =====  ==========  ========
-Unit (mW)               Cells   Logic  Flops  Clock  Electrical  Total
-======================  ======  =====  =====  =====  ==========  ========
-Work bank ports         2,744   0.25   1.43   1.22   1.29        14.90
-Combiner                16,308  5.52   4.66   2.47   1.68        14.44
-Interpolator A          10,419  2.84   5.93   2.83   0.83        12.44
-Interpolator B          9,722   2.88   5.82   2.35   0.94        11.98
-Transform engine        15,067  3.59   3.84   1.80   1.81        11.08
-Carrier inputs A, B     3,490   1.06   2.40   0.84   0.52        4.92
-Symbol control          3,733   0.16   1.15   0.78   0.10        2.20
-Demapper                1,896   0.58   1.02   0.30   0.07        1.97
-Pilot bank ports        2,353   0.05   0.15   0.40   0.17        3.93
-Pilot extraction A, B   5,277   0.31   1.52   0.59   0.19        2.62
-Registers, clocks, BIST 1,261   0.09   0.78   0.47   0.00        1.34
-Top-level registers     7,590   0.81   4.21   3.87   0.71        9.65
-======================  ======  =====  =====  =====  ==========  ========
+========================  ======  =====  =====  =====  ==========  ========
+Unit (mW)                 Cells   Logic  Flops  Clock  Electrical  Total
+========================  ======  =====  =====  =====  ==========  ========
+Work bank ports           2,744   0.25   1.43   1.22   1.29        14.90
+Combiner                  16,308  5.52   4.66   2.47   1.68        14.44
+Interpolator A            10,419  2.84   5.93   2.83   0.83        12.44
+Interpolator B            9,722   2.88   5.82   2.35   0.94        11.98
+Transform engine          15,067  3.59   3.84   1.80   1.81        11.08
+Carrier inputs A, B       3,490   1.06   2.40   0.84   0.52        4.92
+Symbol control            3,733   0.16   1.15   0.78   0.10        2.20
+Demapper                  1,896   0.58   1.02   0.30   0.07        1.97
+Pilot bank ports          2,353   0.05   0.15   0.40   0.17        3.93
+Pilot extraction A, B     5,277   0.31   1.52   0.59   0.19        2.62
+Registers, clocks, BIST   1,261   0.09   0.78   0.47   0.00        1.34
+Top-level registers       7,590   0.81   4.21   3.87   0.71        9.65
+========================  ======  =====  =====  =====  ==========  ========
 
 The totals include the macros (10.70 mW in the work banks, 3.16 mW in the
 pilot banks) and the small kinds. The electrical repair buffers draw 8.30 mW,
@@ -125,9 +125,9 @@ Prefix          Rule that inserts it                             Cells     Area 
                 20% margin (40% at global route) and 500 um of
                 wire
 ``fanout``      the same rounds, the kit's fanout limit          1,770     13,379
-``load_slew``,  the same rounds, slew at a load, wire length     328       5,220
-``max_length``, and capacitance
-``max_cap``
+others          the same rounds: slew at a load                  328       5,220
+                (``load_slew``), wire length (``max_length``)
+                and capacitance (``max_cap``)
 ==============  ===============================================  ========  ==========
 
 ``scripts/repair_nets.tcl`` walks every repair buffer up to the first
@@ -219,4 +219,4 @@ capacitance limit.
   because its script sets no flow limit, and placement repair then finds
   1,753 slew violations on those nets and buffers them again at 0.6 ns.
 
-These findings set the trials of ``runs/q1_repair_trials.rst``.
+These findings set trials Q1 to Q10, which have a record of their own.

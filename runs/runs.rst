@@ -44,6 +44,17 @@ P12  F11 netlists, release 1.1.1 testbench   function (probe)    --        --   
 F12  dfd7c42, release 1.1.1                  sign-off            +0.237    0      +0.051     0         0        79,330           1,202,056
 P13  F12 database, ECO 1 of b958e18          sign-off (probe)    +0.238    0      +0.051     0         0        79,332           1,202,078
 F13  b958e18, release 1.2 (ECO 1)            sign-off            +0.238    0      +0.051     0         0        79,332           1,202,078
+B1   ddb2be6, folded RTL, release 1.2 flow   sign-off (partial)  +0.027    0      +0.030     0         --       79,850           1,205,838
+Q1   B1, virtual global placement repair     placement           +0.016    0      --         --        --       76,639           --
+Q2   B1, one slew rule from placement on     placement           -0.007    -0.01  --         --        --       74,788           --
+Q3   Q2 at 1.0 ns                            placement           +0.006    0      --         --        --       73,618           --
+Q4   Q3, test trees, power recovery          ECO                 -0.179    --     +0.051     0         --       --               1,165,625
+Q5   Q4 at 1.25 ns                           global route        +0.091    0      +0.097     0         --       77,722           1,159,904
+Q6   Q4, own fanout trees                    placement           -0.026    -0.07  --         --        --       73,805           --
+Q8   Q4 without power recovery               sign-off            +0.357    0      +0.028     0         0        78,036           1,170,486
+Q9   Q8 at density 0.78                      global route        +0.136    0      +0.079     0         --       77,468           1,160,568
+Q10  Q9 at 1.25 ns                           global route        +0.001    0      +0.094     0         --       76,991           1,156,756
+F14  2f37806, release 1.3                    sign-off            +0.174    0      +0.058     0         0        77,655           1,162,972
 ===  ======================================  ==================  ========  =====  =========  ========  =======  ===============  =====================
 
 2 Records
@@ -85,6 +96,11 @@ F13  b958e18, release 1.2 (ECO 1)            sign-off            +0.238    0    
 - ``f13_eco1.rst``: run F13 and probe P13, the release run of version 1.2,
   which applies ECO 1 of the BIST controller to the routed database of
   release 1.1.1.
+- ``a1_repair_analysis.rst``: run B1, release 1.2's flow on the folded
+  RTL, and where its electrical repair comes from.
+- ``q1_repair_trials.rst``: the repair recovery trials Q1 to Q10.
+- ``f14_release.rst``: run F14, the release run of version 1.3, against
+  run F13.
 
 3 Function checks
 =================
