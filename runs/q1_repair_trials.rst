@@ -126,10 +126,19 @@ power: Q5's estimate rose by 0.62 mW against Q4 and Q10's equalled Q9's.
 Q10's setup at global route fell to +0.001 ns and its hold buffers rose
 above run F13's 803, so 1.0 ns is kept.
 
+Run F15 took release 1.3's commit to a placement density of 0.85 and ran
+design repair again after setup repair in the ECO, from a clean clone, to
+see whether the denser placement meets the goals that run F14 missed. Its
+global route read 1,159,884 um2 and +0.060 ns, and its power estimate
+86.01 mW against run F14's 86.07 mW. Its routed block held 1,160,211 um2
+before the ECO, at +0.040 ns of setup and +0.057 ns of fast hold, below
+the +0.10 ns goal, so it was stopped there and release 1.3 stays at 0.78.
+
 3 Not checked
 =============
 
 Trials Q1 to Q3, Q6 and Q7 stopped before global route, Q5, Q9 and Q10 at
-global route. Only Q4 and Q8 were routed. The power estimates rest on run
+global route, and run F15 at the ECO. Only Q4, Q8 and F15 were routed, and
+only Q8 was signed off. The power estimates rest on run
 B1's activity by pin name, which the flow's added cells take by
 propagation, and on placement parasitics, so they are estimates.

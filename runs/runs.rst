@@ -55,6 +55,7 @@ Q8   Q4 without power recovery               sign-off            +0.357    0    
 Q9   Q8 at density 0.78                      global route        +0.136    0      +0.079     0         --       77,468           1,160,568
 Q10  Q9 at 1.25 ns                           global route        +0.001    0      +0.094     0         --       76,991           1,156,756
 F14  2f37806, release 1.3                    sign-off            +0.174    0      +0.058     0         0        77,655           1,162,972
+F15  F14 at density 0.85, ECO repair again  routed, stopped     +0.040    --     +0.057     0         --       77,519           1,160,211
 ===  ======================================  ==================  ========  =====  =========  ========  =======  ===============  =====================
 
 2 Records
@@ -98,7 +99,8 @@ F14  2f37806, release 1.3                    sign-off            +0.174    0    
   release 1.1.1.
 - ``a1_repair_analysis.rst``: run B1, release 1.2's flow on the folded
   RTL, and where its electrical repair comes from.
-- ``q1_repair_trials.rst``: the repair recovery trials Q1 to Q10.
+- ``q1_repair_trials.rst``: the repair recovery trials Q1 to Q10 and run
+  F15.
 - ``f14_release.rst``: run F14, the release run of version 1.3, against
   run F13.
 

@@ -171,7 +171,8 @@ figure and cause:
   draws 6.45 mW, most of it in the fanout trees that the kit's limit of
   eight needs, and the flops and the clock network, which the release
   keeps, draw 50.2 mW. The slew limit (trials Q5, Q8, Q10), fanout trees
-  built by location (Q6) and the placement density (run F14) were each
+  built by location (Q6) and the placement density (run F14, and 0.85 in
+  run F15, which left setup at +0.040 ns on its routed block) were each
   tried.
 - Cell area 1,162,972 um2 against 1,160,000 um2 (run F14). A slew limit of
   1.25 ns reached 1,156,756 um2 at global route (Q10) but left +0.001 ns
