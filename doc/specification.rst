@@ -1075,14 +1075,15 @@ the workload and a drop of 2.2 mV (0.18%), and the shift case, scaled to
 --------------
 
 Global placement is timing driven at a target density of 0.78. The cells
-fill about 62% of the free core, so at release 1.2's 0.68 the placer spread
-them over all of it. Trial Q9 at 0.78 routed 4.1% less wire (5.30 against
-5.53 m at global route) with no overflow and 31.7% of the routing
-resources in use, for less switching power and fewer repair buffers. The
-timing-driven passes of global placement repair
-against the flow's slew limit of section 16.3 and keep their buffers. Made
-virtual, with repair only on the finished placement, they left 2,100 more
-cells (trial Q1).
+fill about 62% of the free core, so at release 1.2's 0.68 the placer
+spread them over all of it. Trial Q9 at 0.78 routed 4.1% less wire (5.30
+against 5.53 m at global route) with no overflow and 31.7% of the routing
+resources in use, for less switching power and fewer repair buffers. At
+0.85 (run F15) the routed block held 2,622 um2 less cell area than run
+F14's before the ECO, but only +0.040 ns of setup, so 0.78 is kept. The
+timing-driven passes of global placement repair against the flow's slew
+limit of section 16.3 and keep their buffers. Made virtual, with repair
+only on the finished placement, they left 2,100 more cells (trial Q1).
 
 16.2 Tie cells and test nets
 ----------------------------
@@ -1096,14 +1097,14 @@ centre. This needs the fewest tie cells and keeps each group local.
 ``scan_en`` and ``test_mode`` are held by case analysis in every mode, so
 their trees never switch in a timed path and need only meet Liberty's
 limits at sign-off. ``scan_en`` reaches every scan flop and clock gate
-(8,091 sinks at placement, 8,679 once the clock gate copies stand). Its
-tree is built by the same split into groups of eight, with a
-``sg13g2_buf_1`` at each group and a ``sg13g2_buf_4`` at each level above,
-four levels and ceil(n / 8) + ceil(n / 64) + ... buffers in all, against the
-1,749 buffers in 20 levels that fanout repair left in release 1.2. The tree
-is taken apart and built again after the clock gate copies, before any
-parasitic estimate, because an insertion on a timed netlist costs about a
-second.
+(8,091 sinks at placement and 8,583 once the clock gate copies stand in
+run F14, with 1,228 buffers). Its tree is built by the same split into
+groups of eight, with a ``sg13g2_buf_1`` at each group and a
+``sg13g2_buf_4`` at each level above, four levels and ceil(n / 8) + ceil(n
+/ 64) + ... buffers in all, against the 1,749 buffers in 20 levels that
+fanout repair left in run B1. The tree is taken apart and built again
+after the clock gate copies, before any parasitic estimate, because an
+insertion on a timed netlist costs about a second.
 
 16.3 Design repair
 ------------------

@@ -24,7 +24,17 @@ met.
    SIGNOFF FAIL bareilly_ceq (not signed off): 27 passed; failed: goals; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 Both goals are rows of ``signoff/pending`` since, with their best figures
-and causes (section 4).
+and causes (section 4). With those rows copied into the clone,
+``signoff run signoff/bareilly_ceq.toml`` on run F14's results, with an
+output folder of its own, gave:
+
+.. code-block:: text
+
+   OPEN  goals        8 of 10 items passed, 0 s
+   SIGNOFF OPEN bareilly_ceq (not signed off): 28 passed; open: goals; not applicable: lock, frozen, rebuilt, levels, faults
+
+``signoff run --release`` was not run, because its bars allow nothing
+open.
 
 2 Against run F13
 =================

@@ -32,7 +32,9 @@ cell area goal (1,162,972 um2 against 1,160,000 um2) are missed. Every
 other check of sign-off passed, as did every project check on run F14's
 outputs (record of run F14). With the two goals now rows of
 `signoff/pending`, sign-off of the same results gives SIGNOFF OPEN
-(@@OPEN@@), so release 1.3 is not signed off. `signoff run --release` was not run, because its bars
+(28 checks passed, `goals` open, in 32 minutes with its own output
+folder), so release 1.3 is not signed off. `signoff run --release` was
+not run, because its bars
 allow nothing open. The targets tables below and `runs/signoff.csv` are
 those of run F14.
 
