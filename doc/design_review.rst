@@ -388,7 +388,8 @@ on.
 
 Working through S3 found a fault of the memory BIST controller, given
 below. The RTL was frozen for release 1.1.1, which lists it as a known
-fault, and ECO 1 of release 1.2 fixes it on the routed database.
+fault, ECO 1 of release 1.2 fixed it on the routed database, and release
+1.3 carries the fix in its RTL.
 
 .. list-table:: Fault found in verification
    :header-rows: 1
@@ -410,7 +411,7 @@ fault, and ECO 1 of release 1.2 fixes it on the routed database.
        the cycle that sets ``mbist_done`` (specification, section 12).
        ``mbist_done`` keeps its cycle and no register is added. The
        database of release 1.1.1 keeps the fault.
-     - ``make eco1-mbist-faults``: 37 planted faults in a pilot and a work
-       bank, none missed, where the frozen controller misses four
-       (``make eco1-mbist-faults-frozen``). ``+test=mbist`` on the final
-       netlist of ECO 1 in run F13.
+     - ``make mbist-faults``: 37 planted faults in a pilot and a work
+       bank, none missed, where the controller of release 1.1.1 misses
+       four (``make mbist-faults-bad``). ``+test=mbist`` on the final
+       netlists of runs F13 and F14.

@@ -31,12 +31,11 @@ Run F14 took 89 minutes and ended in **SIGNOFF FAIL** on one check,
 cell area goal (1,162,972 um2 against 1,160,000 um2) are missed. Every
 other check of sign-off passed, as did every project check on run F14's
 outputs (record of run F14). With the two goals now rows of
-`signoff/pending`, sign-off of the same results gives SIGNOFF OPEN
-(28 checks passed, `goals` open, in 32 minutes with its own output
-folder), so release 1.3 is not signed off. `signoff run --release` was
-not run, because its bars
-allow nothing open. The targets tables below and `runs/signoff.csv` are
-those of run F14.
+`signoff/pending`, sign-off of the same results gives SIGNOFF OPEN (28
+checks passed, `goals` open, in 32 minutes with its own output folder), so
+release 1.3 is not signed off. `signoff run --release` was not run,
+because its bars allow nothing open. The targets tables below and
+`runs/signoff.csv` are those of run F14.
 
 Version 1.2 stays released from commit b958e18 (run F13), version 1.1.1
 from commit dfd7c42 (run F12), version 1.1 from commit 437edf1 (run F11)
