@@ -21,6 +21,7 @@ GRID = {1: 469, 2: 937, 3: 1873}
 SNAPSHOT_INTERVAL = {1: 4, 2: 2, 3: 1}
 
 SEGMENT_AT_POSITION = np.array([11, 9, 7, 5, 3, 1, 0, 2, 4, 6, 8, 10, 12])
+# TMCC and AC offsets of each 108-carrier column, in frequency order
 AC_FIRST = np.array([10, 53, 61, 11, 20, 74, 35, 76, 4, 40, 8, 7, 98])
 AC_SECOND = np.array([28, 83, 100, 101, 40, 100, 79, 97, 89, 89, 64, 89, 101])
 TMCC_POSITION = np.array([70, 25, 17, 86, 44, 47, 49, 31, 83, 61, 85, 101, 23])
@@ -129,10 +130,10 @@ def layer_of_segment(segment, segments_a, segments_b):
 def carrier_class(k, mode, phase):
     k = as_int(k)
     nc = CARRIERS[mode]
-    segment = segment_number(k, mode)
-    offset = (k % SEGMENT_WIDTH[mode]) % 108
-    is_ac = (offset == AC_FIRST[segment]) | (offset == AC_SECOND[segment])
-    is_tmcc = offset == TMCC_POSITION[segment]
+    column = (k // 108) % 13
+    offset = k % 108
+    is_ac = (offset == AC_FIRST[column]) | (offset == AC_SECOND[column])
+    is_tmcc = offset == TMCC_POSITION[column]
 
     result = np.full(k.shape, CLASS_DATA, dtype=np.int64)
     result = np.where(is_ac, CLASS_AC, result)
@@ -204,16 +205,22 @@ def combine(h_a, y_a, code_a, h_b, y_b, code_b, ici_shift):
         floor_code = np.maximum(np.maximum(as_int(code), power_code(power >> as_int(ici_shift))), 8)
         branches.append((hr * yi + hi * yq, hr * yq - hi * yi, power, floor_code))
 
+    # A branch whose rounded power is 0 carries no signal, takes no weight
+    # and has no say in the common exponent.
     exponent_a = branches[0][3] >> 3
     exponent_b = branches[1][3] >> 3
-    exponent = np.minimum(exponent_a, exponent_b)
+    signal_a = round_shift(branches[0][2], 8) != 0
+    signal_b = round_shift(branches[1][2], 8) != 0
+    exponent = np.minimum(np.where(signal_a, exponent_a, 31), np.where(signal_b, exponent_b, 31))
+    exponent = np.where(signal_a | signal_b, exponent, np.minimum(exponent_a, exponent_b))
 
     z_real = 0
     z_imag = 0
     gain = 0
-    for (p_real, p_imag, power, floor_code), branch_exponent in zip(branches, (exponent_a, exponent_b)):
-        shift = branch_exponent - exponent
-        weight = np.where(shift >= 9, 0, RECIPROCAL[floor_code & 7] >> np.minimum(shift, 9))
+    for (p_real, p_imag, power, floor_code), branch_exponent, signal in zip(
+            branches, (exponent_a, exponent_b), (signal_a, signal_b)):
+        shift = np.maximum(branch_exponent - exponent, 0)
+        weight = np.where(signal & (shift < 9), RECIPROCAL[floor_code & 7] >> np.minimum(shift, 9), 0)
         z_real = z_real + weight * round_shift(p_real, 8)
         z_imag = z_imag + weight * round_shift(p_imag, 8)
         gain = gain + weight * round_shift(power, 8)

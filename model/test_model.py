@@ -82,6 +82,35 @@ def test_carrier_counts(mode):
         assert not np.any(control & (k % 3 == 0))
 
 
+def test_carrier_map_follows_frequency_columns():
+    # Segment 0 (position 6) and the lowest segment, from the standard's
+    # arrangement tables for synchronous segments
+    expected = {
+        1: ([49], [35, 79]),
+        2: ([23, 178], [98, 101, 118, 136]),
+        3: ([101, 131, 286, 349], [7, 89, 206, 209, 226, 244, 377, 407]),
+    }
+    for mode, (tmcc, ac) in expected.items():
+        width = model.SEGMENT_WIDTH[mode]
+        k = np.arange(6 * width, 7 * width)
+        classes = model.carrier_class(k, mode, 1)
+        assert list(k[classes == model.CLASS_TMCC] - 6 * width) == tmcc
+        assert list(k[classes == model.CLASS_AC] - 6 * width) == ac
+    lowest = model.carrier_class(np.array([7, 10, 28, 70, 89, 101]), 1, 1)
+    assert list(lowest) == [model.CLASS_DATA, model.CLASS_AC, model.CLASS_AC, model.CLASS_TMCC,
+                            model.CLASS_DATA, model.CLASS_DATA]
+
+
+@pytest.mark.parametrize("mode", [2, 3])
+def test_carrier_map_period(mode):
+    k = np.arange(model.CARRIERS[mode] - 1)
+    control = model.carrier_class(k, mode, 1)
+    control = (control == model.CLASS_TMCC) | (control == model.CLASS_AC)
+    reference = model.carrier_class(k % 1404, 1, 1)
+    reference = (reference == model.CLASS_TMCC) | (reference == model.CLASS_AC)
+    assert np.array_equal(control, reference)
+
+
 def test_segment_and_layer():
     k = np.array([0, 107, 108, 6 * 108, 12 * 108, 1404])
     assert list(model.segment_number(k, 1)) == [11, 11, 9, 0, 12, 12]
@@ -322,9 +351,10 @@ def combine_by_rule(h_a, y_a, code_a, h_b, y_b, code_b, ici_shift):
         floor_code = max(code, encode(power >> ici_shift), 8)
         terms.append((floor_code >> 3, floor_code & 7, round_to(hr * yi + hi * yq, 8),
                       round_to(hr * yq - hi * yi, 8), round_to(power, 8)))
-    e_min = min(terms[0][0], terms[1][0])
-    weights = [[256, 228, 205, 186, 171, 158, 146, 137][m] >> (e - e_min) if e - e_min < 9 else 0
-               for e, m, _, _, _ in terms]
+    live = [t for t in terms if t[4] != 0]
+    e_min = min(t[0] for t in live) if live else 0
+    weights = [[256, 228, 205, 186, 171, 158, 146, 137][m] >> (e - e_min) if a != 0 and e - e_min < 9 else 0
+               for e, m, _, _, a in terms]
     z_real = sum(w * t[2] for w, t in zip(weights, terms))
     z_imag = sum(w * t[3] for w, t in zip(weights, terms))
     g = sum(w * t[4] for w, t in zip(weights, terms))
@@ -369,6 +399,35 @@ def test_combiner_drops_weak_branch_and_zero_gain():
     zero = np.zeros((1, 2), dtype=np.int64)
     result = model.combine(zero, y, strong, zero, y, strong, 8)
     assert [int(value[0]) for value in result[:3]] == [0, 0, 0]
+
+
+def test_combiner_silent_branch_keeps_live_branch():
+    # Worked case of section 7 with branch B silent, then random carriers
+    h = np.array([[1333, 200]])
+    y = np.array([[1000, 300]])
+    zero = np.zeros((1, 2), dtype=np.int64)
+    x_real, x_imag, csi, _, exponent = model.combine(h, y, np.array([68]), zero, zero, np.array([0]), 8)
+    assert (int(x_real[0]), int(x_imag[0]), int(csi[0]), int(exponent[0])) == (393, 56, 136, 13)
+
+    rng = np.random.default_rng(29)
+    count = 4000
+    h_live = rng.integers(-2048, 2048, size=(count, 2))
+    h_live[: count // 4] //= 16
+    y_live = rng.integers(-2048, 2048, size=(count, 2))
+    code_live = rng.integers(0, 208, size=count)
+    h_dead = rng.integers(-7, 8, size=(count, 2))
+    h_dead[: count // 2] = 0
+    y_dead = rng.integers(-2048, 2048, size=(count, 2))
+    code_dead = rng.integers(0, 208, size=count)
+    ici = rng.integers(0, 32, size=count)
+    alone = model.combine(h_live, y_live, code_live, h_live * 0, y_live * 0, code_live * 0 + 255, ici)
+    for dead_first in (True, False):
+        if dead_first:
+            result = model.combine(h_dead, y_dead, code_dead, h_live, y_live, code_live, ici)
+        else:
+            result = model.combine(h_live, y_live, code_live, h_dead, y_dead, code_dead, ici)
+        for index in range(3):
+            assert np.array_equal(result[index], alone[index])
 
 
 def test_ici_floor_raises_code():
