@@ -77,38 +77,45 @@ segment number ``SEG[s]``, with ``SEG = [11, 9, 7, 5, 3, 1, 0, 2, 4, 6, 8,
 section 3.12. The carrier ``k = Nc - 1`` lies above segment position 12 and
 is segment number 12 for layer purposes.
 
-Within a segment, ``r = k mod S`` and ``r' = r mod 108``. A carrier is
-``TMCC`` or ``AC`` when ``r'`` is in the row of its segment number below.
-The mode-1 positions are those of ARIB STD-B31, section 3.13, for
-synchronous modulation segments, typed from the standard's table. In modes
-2 and 3 the mode-1 pattern repeats in every 108-carrier part of the
-segment, which gives the standard's counts of 4 and 8 AC carriers and 2
-and 4 TMCC carriers a segment. The repeated positions could not be checked
-against the standard's mode-2 and mode-3 tables, and the mode-1 positions
-could not be re-checked against a copy of the standard while this design
-was written; the carrier map is one constant table in ``ceq_carrier_in``
-and in the model, and both must be corrected together if they differ.
+The ``TMCC`` and ``AC`` positions are those of the arrangement tables of AC
+and TMCC carriers for synchronous modulation segments in ARIB STD-B31,
+section 3.13, which has a table of its own for each of modes 1, 2 and 3.
+Each table has one column for each segment, in frequency order (segment
+numbers 11, 9, 7, 5, 3, 1, 0, 2, 4, 6, 8, 10 and 12 from the lowest
+frequency). The entries of all three tables equal the mode-1 band pattern of
+13 columns of 108 carriers, continued over the wider band with a period of
+1,404 carriers. Carrier ``k`` lies in column ``c = (k div 108) mod 13`` at
+offset ``q = k mod 108``, and a carrier ``k < Nc - 1`` is ``TMCC`` or ``AC``
+exactly when ``q`` is an entry of row ``c`` in the table below. A segment
+spans 1, 2 or 4 columns in modes 1, 2 and 3, so it holds 1, 2 or 4 ``TMCC``
+carriers and 2, 4 or 8 AC1 carriers. In mode 2, for example, segment 0
+(segment position 6) spans columns 12 and 0 and has its ``TMCC`` carriers at
+segment offsets 23 and 178.
 
-=======  =============  =============  ======
-Segment  AC1 first      AC1 second     TMCC
-=======  =============  =============  ======
-0        10             28             70
-1        53             83             25
-2        61             100            17
-3        11             101            86
-4        20             40             44
-5        74             100            47
-6        35             79             49
-7        76             97             31
-8        4              89             83
-9        40             89             61
-10       8              64             85
-11       7              89             101
-12       98             101            23
-=======  =============  =============  ======
+The table below is the standard's mode-1 table with its columns as rows, so
+each row is a frequency position, shown with the segment number that heads
+its column.
 
-No listed position is a multiple of 3, so no ``TMCC`` or ``AC`` carrier is
-ever a grid carrier.
+=========  =======  =========  ==========  ======
+Row ``c``  Segment  AC1 first  AC1 second  TMCC
+=========  =======  =========  ==========  ======
+0          11       10         28          70
+1          9        53         83          25
+2          7        61         100         17
+3          5        11         101         86
+4          3        20         40          44
+5          1        74         100         47
+6          0        35         79          49
+7          2        76         97          31
+8          4        4          89          83
+9          6        40         89          61
+10         8        8          64          85
+11         10       7          89          101
+12         12       98         101         23
+=========  =======  =========  ==========  ======
+
+No listed position is a multiple of 3, and the column width of 108 is, so
+no ``TMCC`` or ``AC`` carrier is ever a grid carrier.
 
 2.5 Layers
 ----------

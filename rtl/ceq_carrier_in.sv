@@ -117,7 +117,11 @@ module ceq_carrier_in
   logic [23:0] count_data;
   logic [12:0] count_k;
   logic [8:0]  count_offset;
-  logic [6:0]  count_part_offset;
+  logic [6:0]  count_column_offset;
+  logic [3:0]  count_column;
+  logic [6:0]  count_ac_first;
+  logic [6:0]  count_ac_second;
+  logic [6:0]  count_tmcc_position;
   logic [3:0]  count_position;
   logic [3:0]  count_mod12;
   logic [10:0] count_prbs;
@@ -138,24 +142,36 @@ module ceq_carrier_in
     end
   end
 
+  logic [3:0] next_column;
+
+  assign next_column = (count_column == 4'd12) ? 4'd0 : count_column + 4'd1;
+
   // Index counters freeze at the last carrier of the mode
   always_ff @(posedge clk) begin
     if (rst) begin
-      count_last        <= 1'b0;
-      count_k           <= 13'd0;
-      count_offset      <= 9'd0;
-      count_part_offset <= 7'd0;
-      count_position    <= 4'd0;
-      count_mod12       <= 4'd0;
-      count_prbs        <= 11'h7FF;
+      count_last          <= 1'b0;
+      count_k             <= 13'd0;
+      count_offset        <= 9'd0;
+      count_column_offset <= 7'd0;
+      count_column        <= 4'd0;
+      count_ac_first      <= ac_first(4'd0);
+      count_ac_second     <= ac_second(4'd0);
+      count_tmcc_position <= tmcc_position(4'd0);
+      count_position      <= 4'd0;
+      count_mod12         <= 4'd0;
+      count_prbs          <= 11'h7FF;
     end else if (s1_first) begin
-      count_last        <= 1'b0;
-      count_k           <= 13'd0;
-      count_offset      <= 9'd0;
-      count_part_offset <= 7'd0;
-      count_position    <= 4'd0;
-      count_mod12       <= 4'd0;
-      count_prbs        <= 11'h7FF;
+      count_last          <= 1'b0;
+      count_k             <= 13'd0;
+      count_offset        <= 9'd0;
+      count_column_offset <= 7'd0;
+      count_column        <= 4'd0;
+      count_ac_first      <= ac_first(4'd0);
+      count_ac_second     <= ac_second(4'd0);
+      count_tmcc_position <= tmcc_position(4'd0);
+      count_position      <= 4'd0;
+      count_mod12         <= 4'd0;
+      count_prbs          <= 11'h7FF;
     end else if (s1_valid && !count_last) begin
       count_last <= (count_k == carrier_before_last);
       count_k    <= count_k + 13'd1;
@@ -167,10 +183,16 @@ module ceq_carrier_in
         count_offset <= count_offset + 9'd1;
       end
 
-      if (count_part_offset == 7'd107) begin
-        count_part_offset <= 7'd0;
+      // The next column's TMCC and AC offsets are registered with it to
+      // keep the map stage to one compare.
+      if (count_column_offset == 7'd107) begin
+        count_column_offset <= 7'd0;
+        count_column        <= next_column;
+        count_ac_first      <= ac_first(next_column);
+        count_ac_second     <= ac_second(next_column);
+        count_tmcc_position <= tmcc_position(next_column);
       end else begin
-        count_part_offset <= count_part_offset + 7'd1;
+        count_column_offset <= count_column_offset + 7'd1;
       end
 
       if (count_mod12 == 4'd11) begin
@@ -227,8 +249,8 @@ module ceq_carrier_in
       map_k       <= count_k;
       map_mod12   <= count_mod12;
       map_segment <= segment;
-      map_tmcc    <= (count_part_offset == tmcc_position(segment));
-      map_ac      <= (count_part_offset == ac_first(segment)) || (count_part_offset == ac_second(segment));
+      map_tmcc    <= (count_column_offset == count_tmcc_position);
+      map_ac      <= (count_column_offset == count_ac_first) || (count_column_offset == count_ac_second);
       map_polarity <= count_prbs[10];
     end
   end

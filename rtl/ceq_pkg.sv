@@ -69,9 +69,9 @@ package ceq_pkg;
     endcase
   endfunction
 
-  // TMCC and AC positions within a 108-carrier part, by segment number
-  function automatic logic [6:0] ac_first(input logic [3:0] segment);
-    case (segment)
+  // TMCC and AC offsets of each 108-carrier column, in frequency order
+  function automatic logic [6:0] ac_first(input logic [3:0] column);
+    case (column)
       4'd0:    ac_first = 7'd10;
       4'd1:    ac_first = 7'd53;
       4'd2:    ac_first = 7'd61;
@@ -88,8 +88,8 @@ package ceq_pkg;
     endcase
   endfunction
 
-  function automatic logic [6:0] ac_second(input logic [3:0] segment);
-    case (segment)
+  function automatic logic [6:0] ac_second(input logic [3:0] column);
+    case (column)
       4'd0:    ac_second = 7'd28;
       4'd1:    ac_second = 7'd83;
       4'd2:    ac_second = 7'd100;
@@ -106,8 +106,8 @@ package ceq_pkg;
     endcase
   endfunction
 
-  function automatic logic [6:0] tmcc_position(input logic [3:0] segment);
-    case (segment)
+  function automatic logic [6:0] tmcc_position(input logic [3:0] column);
+    case (column)
       4'd0:    tmcc_position = 7'd70;
       4'd1:    tmcc_position = 7'd25;
       4'd2:    tmcc_position = 7'd17;
