@@ -492,8 +492,9 @@ For each carrier the combiner takes, per branch ``b``, the data
 7.1 CSI derated for ICI
 -----------------------
 
-``A_b = HR^2 + HI^2`` (24 bits). The noise code is raised to the ICI floor
-and to a floor of one:
+``A_b = HR^2 + HI^2`` (24 bits) and ``a_b = round_8(A_b)``. A branch is
+without signal on a carrier when ``a_b = 0``, that is when ``A_b`` is below
+128. The noise code is raised to the ICI floor and to a floor of one:
 
 ``c_b = max(code_b, enc(A_b >> ICI_SHIFT), 8)``, ``e_b = c_b >> 3``,
 ``m_b = c_b mod 8``.
@@ -501,20 +502,31 @@ and to a floor of one:
 7.2 Maximal-ratio weights and sum
 ---------------------------------
 
-``E = min(e_A, e_B)``, ``w_b = RCP[m_b] >> (e_b - E)`` (0 when the shift is
-9 or more).
+The common exponent ``E`` is the smallest ``e_b`` among the branches with
+signal. A branch with signal has the weight ``w_b = RCP[m_b] >> (e_b - E)``,
+which is 0 when the shift is 9 or more, and a branch without signal has
+``w_b = 0``. This keeps an input of zero or a few LSB, whose code is at or
+near the floor of one, from setting ``E`` and shifting the other branch's
+weight to 0. When neither branch has signal, ``E`` has no effect, because
+the carrier's ``csi`` is then 0 (section 7.3) and so is each of its LLRs
+(section 8.2).
 
-``pR_b = round_8(HR yI + HI yQ)``, ``pI_b = round_8(HR yQ - HI yI)``,
-``a_b = round_8(A_b)``
+``pR_b = round_8(HR yI + HI yQ)``, ``pI_b = round_8(HR yQ - HI yI)``
 
 ``zR = w_A pR_A + w_B pR_B``, ``zI = w_A pI_A + w_B pI_B``,
 ``g = w_A a_A + w_B a_B``.
 
+With ``ICI_SHIFT = 8``, branch A at ``H = (1333, 200)``, ``y = (1000, 300)``
+and code 68 and branch B all zero give ``E = 13``, ``x = (393, 56)`` and
+``csi = 136`` (section 7.3), the same as branch A alone.
+
 7.3 Normalization
 -----------------
 
-If ``g = 0``, ``xR = xI = 0`` and ``csi = 0``. Otherwise, with ``lz`` the
-leading zeros of ``g`` in 26 bits and ``gn = g << lz``:
+``g`` is 0 exactly when neither branch has signal, because the branch that
+sets ``E`` has a weight of at least 137. If ``g = 0``, ``xR = xI = 0`` and
+``csi = 0``. Otherwise, with ``lz`` the leading zeros of ``g`` in 26 bits
+and ``gn = g << lz``:
 
 =================================================  ==========================
 Step                                               Width

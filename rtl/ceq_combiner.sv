@@ -350,12 +350,18 @@ module ceq_combiner
   // ==========================================================================
 
   // Noise code raised to the ICI floor and to one, then weights against the
-  // smaller exponent
+  // smaller exponent of the branches with signal
   logic [7:0] raised_a;
   logic [7:0] raised_b;
   logic [7:0] floor_a;
   logic [7:0] floor_b;
+  logic       signal_a;
+  logic       signal_b;
+  logic       smaller_a;
+  logic       exponent_from_a;
   logic [4:0] exponent;
+  logic [8:0] reciprocal_a;
+  logic [8:0] reciprocal_b;
   logic [8:0] weight_a;
   logic [8:0] weight_b;
 
@@ -363,9 +369,19 @@ module ceq_combiner
   assign raised_b = (s32_code_b > s32_ici_code_b) ? s32_code_b : s32_ici_code_b;
   assign floor_a  = (raised_a > 8'd8) ? raised_a : 8'd8;
   assign floor_b  = (raised_b > 8'd8) ? raised_b : 8'd8;
-  assign exponent = (floor_a[7:3] < floor_b[7:3]) ? floor_a[7:3] : floor_b[7:3];
-  assign weight_a = code_reciprocal(floor_a[2:0]) >> (floor_a[7:3] - exponent);
-  assign weight_b = code_reciprocal(floor_b[2:0]) >> (floor_b[7:3] - exponent);
+
+  // A branch whose rounded power is 0 has no signal, so it takes no weight
+  // and no part in the exponent. Without signal on either branch the
+  // exponent is that of A, which no LLR sees, because csi is then 0.
+  assign signal_a        = (s31_gain_a != 16'd0);
+  assign signal_b        = (s32_gain_b != 16'd0);
+  assign smaller_a       = (floor_a[7:3] < floor_b[7:3]);
+  assign exponent_from_a = ~signal_b | (signal_a & smaller_a);
+  assign exponent        = exponent_from_a ? floor_a[7:3] : floor_b[7:3];
+  assign reciprocal_a    = signal_a ? code_reciprocal(floor_a[2:0]) : 9'd0;
+  assign reciprocal_b    = signal_b ? code_reciprocal(floor_b[2:0]) : 9'd0;
+  assign weight_a        = reciprocal_a >> (floor_a[7:3] - exponent);
+  assign weight_b        = reciprocal_b >> (floor_b[7:3] - exponent);
 
   logic [14:0]        s33_weight_a;
   logic [14:0]        s33_weight_b;
