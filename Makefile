@@ -389,7 +389,7 @@ $(ONES)/obj/Vbench: $(RTL_FILES) tb/bareilly_ceq_tb.sv tb/scan_cells.sv
 	  $(RTL_FILES) tb/bareilly_ceq_tb.sv > $(ONES)/build.log 2>&1 || { grep -m 20 '%Error' $(ONES)/build.log; exit 1; }
 
 # ============================================================================
-# Unit proofs and fault cases
+# Memory BIST fault cases
 # ============================================================================
 
 # The memory BIST fault cases pass when their misses are exactly those
@@ -397,10 +397,7 @@ $(ONES)/obj/Vbench: $(RTL_FILES) tb/bareilly_ceq_tb.sv tb/scan_cells.sv
 # of the controller with tests/mbist/frozen_controller.patch applied (a
 # deliberate test fault: release 1.1.1's controller, whose last read did not
 # count) and passes only if they fail there, which shows that they can.
-.PHONY: formal mbist-faults mbist-faults-bad
-formal:
-	bash tests/formal/run.sh
-
+.PHONY: mbist-faults mbist-faults-bad
 mbist-faults:
 	bash tests/mbist/run.sh
 

@@ -233,14 +233,16 @@ codes.
 A write in symbols ``a + 2`` to ``a + 4`` that read its old word, and
 formed a code that the second round replaces, would leave the ports
 unchanged as well. The read goes to the bank that its symbol writes, which
-the interpolator does not read in that symbol, and it meets no snapshot
+the interpolator does not read in that symbol, and it stalls no snapshot
 copy. The last copy before the acquisition, of symbol ``a`` or earlier,
 ends within 1,100 cycles of that symbol's last carrier (section 6.4), and
 symbol ``a + 2`` starts at least 2,812 cycles after that carrier (mode 1,
 more in the other modes). The first copy after the acquisition, of symbol
-``a + 4``, starts with the bank of symbol ``a + 5`` and reaches the bank of
-symbol ``a + 4`` only at its 769th sample, more than 760 cycles after the
-last pilot of ``a + 4`` was read. The copy timing, and with it
+``a + 4``, reads banks 0 and 2 in cycles ``t + 2`` and ``t + 3``, where
+``t`` accepts the last carrier of ``a + 4`` (section 6.1), because no bank
+is in use then. It reads bank 1 in cycle ``t + 4``, when the read of the
+last pilot of ``a + 4`` goes to bank 0 (phase 0), and every other read of
+``a + 4`` comes before cycle ``t + 2``. The copy timing, and with it
 ``IR_CYCLES``, is therefore the same.
 
 4 Pilot extraction and the pilot banks
@@ -367,31 +369,64 @@ grid estimates into its work bank as 16-bit complex samples ``X[i]``
 
 The copy reflects the bank contents at the end of the snapshot symbol.
 
-The copy reads the bank of the next symbol's pilot phase,
-``(h + n + 1) mod 4``, first, so that every word is read before the
-extractor rewrites it. The snapshot is decided in the cycle ``t`` that
-accepts the snapshot symbol's last carrier, and the engine takes the
-request with its settings and this phase in cycle ``t + 1``. The phase
-handed over is that of cycle ``t``, and it equals the phase of cycle
-``t - 1``, because ``h`` and ``n`` are stable for the two cycles before any
-snapshot:
+The copy runs word by word in grid order and needs no pilot phase. Element
+``n`` (0 to 1,023) reads word ``n div 4`` (plus 106 in mode 3) of bank ``b``
+into sample ``i = 4 (n div 4) + b``, where ``b`` is ``n mod 4`` with its two
+bits swapped, so the banks of each word follow in the order 0, 2, 1, 3. In
+modes 1 and 2 a sample from ``G`` up is written as 0 without a read. The
+interpolator's reads move on by one bank every six cycles, and a copy that
+moved on by one bank a cycle would fall into step with them after one
+stall and then stall at each of them. The order 0, 2, 1, 3 avoids this
+(section 6.4).
 
-- A carrier accepted in cycle ``t`` cannot follow a carrier of cycle
-  ``t - 1``, which would be a too-fast beat (interface specification,
-  section 2.2). No symbol starts in cycle ``t - 1``, so ``n`` keeps its
-  value, and no snapshot is decided in that cycle either.
-- ``h`` is written only by an acquisition, by a symbol start that applies
-  a new forced phase and on entry into ACQUIRE (section 3.3). The first
-  snapshot after an acquisition at the close of symbol ``a`` ends symbol
-  ``a + 4`` (section 3.4), and a forced phase takes effect at the start of
-  symbol ``a + 1``, so at least three symbol starts lie between either
-  write and a snapshot. ACQUIRE takes no snapshot, and a core reset in
-  cycle ``t - 1`` leaves the block in ACQUIRE in cycle ``t``.
+The snapshot is decided in the cycle ``t`` that accepts the snapshot
+symbol's last carrier, and element 0 is requested in cycle ``t + 2``. An
+element reads the same bank of both branches in one cycle, with the lowest
+priority at the bank port after the extractor and the interpolator, and
+the next element is requested in the cycle after. A carrier accepted in
+cycle ``u`` requests a pilot bank in cycle ``u + 4`` (an interpolator read,
+or the extractor's read of the old word for a pilot that is not a first
+write) and, if it is a pilot, in cycle ``u + 10`` (its write). Carriers are
+accepted at least two cycles apart, and carrier ``k`` of a symbol whose
+first carrier is accepted in cycle ``s`` is accepted in cycle ``s + 2 k``.
+A symbol that starts after a contract error makes first writes only, or
+none, so it reads no old word, and a first carrier makes no interpolator
+request.
 
-This holds for every carrier stream, legal or not, every settings change,
-contract error and memory BIST, so it does not matter whether the phase is
-sampled in cycle ``t - 1`` or ``t``. ``tests/formal/run.sh`` proves it on
-the phase logic alone, from any state.
+No pilot bank is requested in three consecutive cycles ``c`` to ``c + 2``,
+because the carriers that this would need do not exist. They would have to
+be accepted in cycles ``c - 4``, ``c - 9`` and ``c - 2``, or in ``c - 10``,
+``c - 3`` and ``c - 8``. Consecutive carriers of one symbol never request
+the same bank at the same offset, so in both cases the latest of the three
+is the first carrier of a symbol.
+
+- In the first case the symbol of carrier ``c - 4`` started after cycle
+  ``c - 9``, an odd number of cycles earlier, so the first carrier in
+  ``c - 2`` cuts it short, which is a contract error, and that carrier
+  requests nothing.
+- In the second case the pilot of the first carrier in ``c - 8`` is in
+  bank 0, and carrier ``c - 3``, an odd number of cycles later, belongs to
+  a symbol that starts after a gap, which is a contract error. As that
+  symbol's first carrier it requests nothing, and as its second it reads
+  bank 1.
+
+Each element therefore waits at most two cycles, and element ``n`` is read
+by cycle ``t + 4 + 3 n``. A later symbol, with its first carrier accepted
+in cycle ``s >= t + 2``, writes word ``q`` of bank ``p`` (its carrier
+``12 q + 3 p``) in cycle ``s + 24 q + 6 p + 10``, which is
+``t + 12 + 24 q + 6 p`` at the earliest. The element that reads that word
+is ``4 r`` for bank 0 and at most ``4 r + 3`` for the others, with
+``r = q`` (``q - 106`` in mode 3), so it is read by cycle ``t + 4 + 12 r``
+or ``t + 13 + 12 r``, before the write. The snapshot symbol itself writes
+its pilot of grid index ``g`` in cycle ``t + 10 - 2 (Nc - 1) + 6 g``, and
+the element of ``g`` is requested in cycle ``t + 1 + g`` at the earliest
+(``t + 1 + g - 424`` in mode 3), after that write for every copied ``g``.
+In modes 1 and 2 the last pilot, grid ``G - 1`` in bank 0, is written in
+cycle ``t + 10`` and read at least 460 cycles later.
+
+This holds for every carrier stream, legal or not, every settings change
+and every phase jump. A core reset clears the engine, and a march during a
+copy is described in section 12.
 
 6.2 Radix-4 passes
 ------------------
@@ -463,19 +498,27 @@ two samples a word. A group is four words of one branch, and in pass 4
 branch B reads its group from W1 exactly five cycles after branch A reads
 the same group from W0. Output 0 of every butterfly (twiddle 1) bypasses
 the product unit, and in the last pass the same multipliers form the tap
-powers. The budget from the snapshot request to the filter choice, with
-worst-case traffic on the pilot banks, is below.
+powers.
+
+The copy stalls in each cycle in which the extractor or the interpolator
+uses the bank that it reads (section 6.1). In a legal stream only the
+snapshot symbol and the next symbol use the banks during the copy.
+Counted cycle by cycle for every pilot phase and mode of both symbols,
+with and without first writes in the next symbol, and for every start of
+the next symbol from cycle ``t + 2`` to the end of the copy, the stalls
+number at most 5. The budget from the snapshot request to the filter
+choice, with this worst-case traffic on the pilot banks, is below.
 
 =============================================================  =========
 Step                                                           Cycles
 =============================================================  =========
 Snapshot copy, 1,024 samples a branch                          1,024
-Copy stalls (2 in 24 on bank p', 1 in 24 on the others)        57
+Copy stalls                                                    5
 Passes 0 to 3, 4 x 128 periods of 12 cycles                    6,144
 Pass 4 with the tap search, 128 periods of 11 cycles           1,408
 Fill and drain                                                 23
 Filter choice and status                                       1
-Total                                                          8,657
+Total                                                          8,605
 =============================================================  =========
 
 This is within the 9,000 cycles planned and the 11,234 cycles of a mode-3

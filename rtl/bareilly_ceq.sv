@@ -182,7 +182,6 @@ module bareilly_ceq
   logic [1:0]           snap_mode;
   logic [1:0]           snap_guard;
   logic [15:0]          snap_threshold;
-  logic [1:0]           snap_next_phase;
   logic [3:0]           pilot_req;
   logic [8:0]           pilot_addr;
   logic                 work_req_a;
@@ -355,7 +354,6 @@ module bareilly_ceq
     .snap_mode          (snap_mode),
     .snap_guard         (snap_guard),
     .snap_threshold     (snap_threshold),
-    .snap_next_phase    (snap_next_phase),
     .tap_done           (tap_done),
     .tap_filter_a       (tap_filter_a),
     .tap_filter_b       (tap_filter_b),
@@ -904,7 +902,6 @@ module bareilly_ceq
     .snap_mode       (snap_mode),
     .snap_guard      (snap_guard),
     .snap_threshold  (snap_threshold),
-    .snap_next_phase (snap_next_phase),
     .pilot_req       (pilot_req),
     .pilot_addr      (pilot_addr),
     .pilot_gnt_a     (pilot_a_gnt),

@@ -38,7 +38,6 @@ module ceq_symbol_ctrl
   output logic [1:0]   snap_mode,
   output logic [1:0]   snap_guard,
   output logic [15:0]  snap_threshold,
-  output logic [1:0]   snap_next_phase,
   input  logic         tap_done,
   input  logic [1:0]   tap_filter_a,
   input  logic [1:0]   tap_filter_b,
@@ -643,10 +642,9 @@ module ceq_symbol_ctrl
 
   always_ff @(posedge clk) begin
     if (snapshot) begin
-      snap_mode       <= mode;
-      snap_guard      <= settings.guard;
-      snap_threshold  <= settings.tap_threshold;
-      snap_next_phase <= h + n + 2'd1;
+      snap_mode      <= mode;
+      snap_guard     <= settings.guard;
+      snap_threshold <= settings.tap_threshold;
     end
   end
 

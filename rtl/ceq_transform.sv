@@ -11,7 +11,6 @@ module ceq_transform (
   input  logic [1:0]       snap_mode,
   input  logic [1:0]       snap_guard,
   input  logic [15:0]      snap_threshold,
-  input  logic [1:0]       snap_next_phase,
 
   output logic [3:0]       pilot_req,
   output logic [8:0]       pilot_addr,
@@ -723,7 +722,6 @@ module ceq_transform (
   logic [1:0]  mode;
   logic [1:0]  guard;
   logic [15:0] threshold;
-  logic [1:0]  first_bank;
 
   logic        period_end;
 
@@ -809,10 +807,9 @@ module ceq_transform (
   // Settings of the snapshot
   always_ff @(posedge clk) begin
     if (snap_req) begin
-      mode       <= snap_mode;
-      guard      <= snap_guard;
-      threshold  <= snap_threshold;
-      first_bank <= snap_next_phase;
+      mode      <= snap_mode;
+      guard     <= snap_guard;
+      threshold <= snap_threshold;
     end
   end
 
@@ -829,34 +826,32 @@ module ceq_transform (
   // Snapshot copy
   // ==========================================================================
 
-  // Element n copies bank (first_bank + n[9:8]) at word base + n[7:0] into
-  // sample 4 n[7:0] + bank. The bank of the next symbol goes first, so every
-  // word is read before the extractor rewrites it.
+  // Element n reads word n[9:2] (plus 106 in mode 3) of bank {n[0], n[1]}
+  // into sample {n[9:2], n[0], n[1]}. Word by word in grid order, every word
+  // is read before a later symbol can rewrite it, whatever that symbol's
+  // phase. Banks taken in the order 0 to 3 would fall into step with the
+  // interpolator's reads, which move on one bank every six cycles, and stall
+  // at each of them.
   typedef struct packed {
     logic       valid;
     logic       zero;
-    logic [1:0] bank;
     logic [9:0] sample;
   } copy_token_t;
 
-  function automatic logic [1:0] copy_bank(input logic [1:0] round, input logic [1:0] start_bank);
-    return start_bank + round;
+  function automatic logic [9:0] sample_of(input logic [9:0] element);
+    return {element[9:2], element[0], element[1]};
   endfunction
 
-  function automatic logic [3:0] copy_request(input logic [9:0] element,
-                                              input logic [1:0] step_mode,
-                                              input logic [1:0] start_bank);
-    logic [1:0]  bank;
-    logic [10:0] sample;
-    logic        needed;
-    bank   = copy_bank(element[9:8], start_bank);
-    sample = {1'b0, element[7:0], bank};
+  function automatic logic [3:0] copy_request(input logic [9:0] element, input logic [1:0] step_mode);
+    logic [9:0] sample;
+    logic       needed;
+    sample = sample_of(element);
     case (step_mode)
-      2'd1:    needed = sample < 11'd469;
-      2'd2:    needed = sample < 11'd937;
+      2'd1:    needed = sample < 10'd469;
+      2'd2:    needed = sample < 10'd937;
       default: needed = 1'b1;
     endcase
-    return needed ? 4'(1) << bank : 4'd0;
+    return needed ? 4'(1) << sample[1:0] : 4'd0;
   endfunction
 
   // Mode 3 takes the central 1,024 grid carriers, from grid index 424
@@ -872,21 +867,19 @@ module ceq_transform (
   copy_token_t copy_captured;
   logic        copy_granted;
   logic [9:0]  copy_following;
-  logic [1:0]  copy_current_bank;
 
-  assign copy_following    = copy_element + 10'd1;
-  assign copy_current_bank = copy_bank(copy_element[9:8], first_bank);
-  assign copy_granted      = |(pilot_gnt_a & pilot_gnt_b);
-  assign copy_advance      = (state == COPY) && (copy_granted || pilot_req == 4'd0);
-  assign copy_last         = copy_element == 10'd1023;
+  assign copy_following = copy_element + 10'd1;
+  assign copy_granted   = |(pilot_gnt_a & pilot_gnt_b);
+  assign copy_advance   = (state == COPY) && (copy_granted || pilot_req == 4'd0);
+  assign copy_last      = copy_element == 10'd1023;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pilot_req <= '0;
     end else if (snap_req) begin
-      pilot_req <= copy_request(10'd0, snap_mode, snap_next_phase);
+      pilot_req <= copy_request(10'd0, snap_mode);
     end else if (copy_advance) begin
-      pilot_req <= copy_last ? 4'd0 : copy_request(copy_following, mode, first_bank);
+      pilot_req <= copy_last ? 4'd0 : copy_request(copy_following, mode);
     end else if (state != COPY) begin
       pilot_req <= '0;
     end
@@ -898,7 +891,7 @@ module ceq_transform (
       pilot_addr   <= copy_address(8'd0, snap_mode);
     end else if (copy_advance) begin
       copy_element <= copy_following;
-      pilot_addr   <= copy_address(copy_following[7:0], mode);
+      pilot_addr   <= copy_address(copy_following[9:2], mode);
     end
   end
 
@@ -915,10 +908,8 @@ module ceq_transform (
 
   always_ff @(posedge clk) begin
     copy_issued.zero     <= pilot_req == 4'd0;
-    copy_issued.bank     <= copy_current_bank;
-    copy_issued.sample   <= {copy_element[7:0], copy_current_bank};
+    copy_issued.sample   <= sample_of(copy_element);
     copy_captured.zero   <= copy_issued.zero;
-    copy_captured.bank   <= copy_issued.bank;
     copy_captured.sample <= copy_issued.sample;
   end
 
@@ -927,8 +918,8 @@ module ceq_transform (
   logic [31:0] copy_sample_a;
   logic [31:0] copy_sample_b;
 
-  assign pilot_a = pilot_rdata_a[copy_captured.bank];
-  assign pilot_b = pilot_rdata_b[copy_captured.bank];
+  assign pilot_a = pilot_rdata_a[copy_captured.sample[1:0]];
+  assign pilot_b = pilot_rdata_b[copy_captured.sample[1:0]];
 
   always_comb begin
     copy_sample_a = {{4{pilot_a[23]}}, pilot_a[23:12], {4{pilot_a[11]}}, pilot_a[11:0]};
