@@ -92,6 +92,15 @@ class Channel:
         return np.clip(samples, -2048, 2047).astype(np.int64)
 
 
+# Uniform carriers that ignore the transmitted symbol
+@dataclass
+class RandomCarriers:
+    amplitude: int
+
+    def apply(self, rng, symbol):
+        return rng.integers(-self.amplitude, self.amplitude, size=(len(symbol), 2))
+
+
 # ----------------------------------------------------------------------------
 # Scenarios
 # ----------------------------------------------------------------------------
@@ -107,6 +116,7 @@ class Scenario:
     flags: list = field(default_factory=list)
     gains: list = field(default_factory=list)
     phases: list = field(default_factory=list)
+    symbol_channels: list = field(default_factory=list)
 
 
 def polar(magnitude, degrees):
@@ -266,7 +276,75 @@ def threshold():
     return Scenario("threshold", 909, 2, channels, [base] * count, [FIRST_IDLE] + [0] * (count - 1))
 
 
-SCENARIOS = (workload, mode1, mode2, layers, echo12, farpath, reacquire, forced, faded, threshold)
+# Nine symbols from a forced phase that the transmitter follows, with TMCC
+# and AC carriers where the standard places them. Every layer is 64QAM, so
+# each data carrier of the two emitting symbols has six LLRs.
+def carrier_map():
+    value = 2
+    base = model.Settings(mode=1, guard=2, phase_force=1, phase_value=value, segments_a=13,
+                          modulation_a=2, llr_shift_a=6, ici_shift=10, tap_threshold=4)
+    channels = (Channel([(0.0, 1.0), (0.025, polar(0.35, -40))], 26.0),
+                Channel([(0.0, polar(0.9, 75)), (0.012, polar(0.3, 160))], 26.0))
+    count = 9
+    return Scenario("carrier_map", 1010, value, channels, [base] * count, [FIRST_IDLE] + [0] * (count - 1))
+
+
+# One branch without signal beside a clean multipath branch (pilots of about
+# 1,300), from a forced phase and with ESTIMATION at its reset value. The
+# silent branch has valid carriers of value 0, or about 2 LSB of noise per
+# component, whose estimates are not all 0 but round to a power of 0.
+SILENT_NOISE_DB = 44.6
+
+
+def silent_branch(name, seed, silent, noise_db, count):
+    value = 1
+    base = model.Settings(mode=1, guard=2, phase_force=1, phase_value=value, segments_a=13,
+                          modulation_a=2, llr_shift_a=6)
+    live = Channel([(0.0, 2.0), (0.03, polar(0.8, 70))], 30.0)
+    quiet = Channel([], noise_db)
+    channels = (quiet, live) if silent == "a" else (live, quiet)
+    return Scenario(name, seed, value, channels, [base] * count, [FIRST_IDLE] + [0] * (count - 1))
+
+
+def silent_a():
+    return silent_branch("silent_a", 1111, "a", np.inf, 14)
+
+
+def noise_a():
+    return silent_branch("noise_a", 1212, "a", SILENT_NOISE_DB, 11)
+
+
+def silent_b():
+    return silent_branch("silent_b", 1313, "b", np.inf, 11)
+
+
+# New forced phases right after snapshots. Weak random carriers fill the
+# four banks from a fresh acquisition; the symbol after the snapshot symbol
+# applies a new forced value and carries one strong path, whose pilots would
+# stand out in the transform if any reached the snapshot. The next symbol
+# applies yet another value, so the strong bank is rewritten before the next
+# snapshot. The new values move the phase by 3, 1 and 2 against the value
+# before, then mode 2 (a mode change, which acquires at once under the force)
+# moves it by 3.
+def forced_change():
+    segments = [(1, 0, 3), (1, 2, 3), (1, 1, 3), (2, 0, 3)]
+    weak = (RandomCarriers(128), RandomCarriers(128))
+    strong = (Channel([(100 / 3072, 3.0)], np.inf), Channel([(230 / 3072, polar(3.0, 60))], np.inf))
+    settings = []
+    symbol_channels = []
+    phases = []
+    for mode, weak_value, strong_value in segments:
+        for value, channels in [(weak_value, weak)] * 4 + [(strong_value, strong)]:
+            settings.append(model.Settings(mode=mode, guard=1, phase_force=1, phase_value=value, segments_a=13,
+                                           modulation_a=2, llr_shift_a=6, ici_shift=10, tap_threshold=24))
+            symbol_channels.append(channels)
+            phases.append((value + len(settings)) % 4)
+    return Scenario("forced_change", 1414, 0, weak, settings, [FIRST_IDLE] + [0] * (len(settings) - 1),
+                    phases=phases, symbol_channels=symbol_channels)
+
+
+SCENARIOS = (workload, mode1, mode2, layers, echo12, farpath, reacquire, forced, faded, threshold,
+             carrier_map, silent_a, noise_a, silent_b, forced_change)
 
 
 # ----------------------------------------------------------------------------
@@ -278,7 +356,7 @@ class Vectors:
     symbols: list
     inputs: list
     outputs: list
-    taps: int
+    taps: list
     cycles: int
     llrs: np.ndarray
     errors: int
@@ -303,14 +381,19 @@ def simulate(scenario, taps=6):
     checked = 0
     cycles = 0
     filters = []
+    taps = []
     for index, (settings, idle) in enumerate(zip(scenario.settings, scenario.idle)):
         flags = scenario.flags[index] if scenario.flags else 1
         number = index + 1
         phase = scenario.phases[index] if scenario.phases else (scenario.phase_offset + number) % 4
         symbol, bits = transmit(rng, settings, phase)
         gain = scenario.gains[index] if scenario.gains else 1.0
-        received = [channel.apply(rng, symbol * gain) for channel in scenario.channels]
+        channels = scenario.symbol_channels[index] if scenario.symbol_channels else scenario.channels
+        received = [channel.apply(rng, symbol * gain) for channel in channels]
+        snapshots = len(ceq.snapshots)
         result = ceq.process_symbol(settings, received[0], received[1], bool(flags & 1))
+        if len(ceq.snapshots) > snapshots:
+            taps.append((index, (ceq.taps_status[1] << 32) | ceq.taps_status[0]))
 
         nc = len(symbol)
         symbol_words.append([nc, idle, *settings.registers(), flags])
@@ -335,11 +418,8 @@ def simulate(scenario, taps=6):
             checked += int(np.sum(used))
 
     symbol_words.append([0] * 8)
-    taps_word = None
-    if ceq.taps_status is not None:
-        taps_word = (ceq.taps_status[1] << 32) | ceq.taps_status[0]
     llrs = np.concatenate(llr_values) if llr_values else np.zeros(0, dtype=np.int64)
-    return Vectors(symbol_words, inputs, outputs, taps_word, cycles, llrs, errors, checked, filters)
+    return Vectors(symbol_words, inputs, outputs, taps, cycles, llrs, errors, checked, filters)
 
 
 def unpack_llrs(words):
@@ -360,8 +440,10 @@ def file_texts(name, vectors):
     texts[f"{name}.in.hex"] = "\n".join(lines) + "\n"
     lines = [BANNER] + [f"{word:016x}" for word in vectors.outputs] + [f"{END_OF_BEATS:016x}"]
     texts[f"{name}.out.hex"] = "\n".join(lines) + "\n"
-    if vectors.taps is not None:
-        texts[f"{name}.taps.hex"] = f"{BANNER}\n{vectors.taps:016x}\n"
+    # TAPS_B and TAPS_A after each snapshot, behind its symbol index
+    if vectors.taps:
+        lines = [BANNER] + [f"{index:04x}{word:016x}" for index, word in vectors.taps]
+        texts[f"{name}.taps.hex"] = "\n".join(lines) + "\n"
     return texts
 
 
@@ -387,8 +469,9 @@ def main():
         expected.update(texts)
         total_cycles += vectors.cycles
         size = sum(len(text) for text in texts.values())
-        taps_a = vectors.taps & 0xFFFFFFFF if vectors.taps is not None else 0
-        taps_b = vectors.taps >> 32 if vectors.taps is not None else 0
+        last_taps = vectors.taps[-1][1] if vectors.taps else 0
+        taps_a = last_taps & 0xFFFFFFFF
+        taps_b = last_taps >> 32
         print(f"{scenario.name:9s} symbols {len(scenario.settings):3d}  cycles {vectors.cycles:7d}  "
               f"beats {len(vectors.outputs):6d}  bytes {size:8d}  "
               f"filters {sorted(set(vectors.filters))}  "

@@ -16,11 +16,12 @@ module bareilly_ceq_tb;
   localparam int MAX_SYMBOLS      = 1024;
   localparam int MAX_BEATS        = 1 << 20;
   localparam int MAX_EXPECTED     = 1 << 20;
-  localparam int FAILURE_LIMIT    = 500;
   localparam int BUS_TIMEOUT      = 64;
   localparam int TRANSFORM_WAIT   = 12000;
   localparam int TRANSFORM_QUIET  = 8600;
-  localparam int TRANSFORM_BUDGET = 8657;
+  localparam int TRANSFORM_BUDGET = 8605;
+  localparam int STATUS_MARGIN    = 64;
+  localparam int MAX_SNAPSHOTS    = 256;
 
   // Register indices
   localparam int REG_ID         = 0;
@@ -55,6 +56,15 @@ module bareilly_ceq_tb;
     32'hFFFF_FFFF, 32'h0000_007F, 32'h0000_073F, 32'h0000_073F, 32'h0000_0730, 32'hFFFF_001F,
     32'h0007_030F, 32'h00FF_FFFF, 32'h00FF_FFFF, 32'h0000_FFFF, 32'h0000_FFFF
   };
+
+  // Segment number at each segment position, from the lowest frequency
+  localparam int SEGMENT_AT_POSITION [13] = '{11, 9, 7, 5, 3, 1, 0, 2, 4, 6, 8, 10, 12};
+
+  // TMCC and AC offsets of the standard's synchronous segments, one
+  // 108-carrier column each, in frequency order
+  localparam int AC_FIRST [13]      = '{10, 53, 61, 11, 20, 74, 35, 76, 4, 40, 8, 7, 98};
+  localparam int AC_SECOND [13]     = '{28, 83, 100, 101, 40, 100, 79, 97, 89, 89, 64, 89, 101};
+  localparam int TMCC_POSITION [13] = '{70, 25, 17, 86, 44, 47, 49, 31, 83, 61, 85, 101, 23};
 
   // STATUS fields
   localparam int STATUS_LOCKED         = 0;
@@ -167,6 +177,7 @@ module bareilly_ceq_tb;
   real         axil_skew     = 0.0;
   int unsigned random_state  = 32'h2545_F491;
   int          printed_failures = 40;
+  int          failure_limit    = 500;
   bit          plusargs_done = 1'b0;
 
   task automatic read_plusargs();
@@ -175,6 +186,7 @@ module bareilly_ceq_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("vectors=%s", vector_name));
     void'($value$plusargs("printed_failures=%d", printed_failures));
+    void'($value$plusargs("failure_limit=%d", failure_limit));
     void'($value$plusargs("period_ns=%f", clock_period));
     if ($value$plusargs("axil_skew_ps=%d", skew_ps)) axil_skew = real'(skew_ps) / 1000.0;
     if ($value$plusargs("seed=%d", seed)) random_state = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
@@ -305,11 +317,11 @@ module bareilly_ceq_tb;
   int check_count   = 0;
 
   function automatic void fail(string message);
-    if (failure_count >= FAILURE_LIMIT) return;
+    if (failure_count >= failure_limit) return;
     failure_count++;
     if (failure_count <= printed_failures)
       $display("BENCH FAIL %s: edge %0d: %s", test_name, edge_count, message);
-    if (failure_count >= FAILURE_LIMIT) begin
+    if (failure_count >= failure_limit) begin
       $display("BENCH FAIL %s: stopped after %0d failures", test_name, failure_count);
       $finish;
     end
@@ -339,14 +351,14 @@ module bareilly_ceq_tb;
   logic [31:0] symbol_words   [MAX_SYMBOLS * 8];
   logic [47:0] beat_words     [MAX_BEATS];
   logic [63:0] expected_words [MAX_EXPECTED];
-  logic [63:0] taps_words     [1];
+  logic [79:0] taps_words     [MAX_SNAPSHOTS];
   int          symbol_total;
   int          beat_total;
   int          expected_total;
   int          beat_first     [MAX_SYMBOLS + 1];
   int          expected_first [MAX_SYMBOLS + 1];
   int          emitting_first;
-  bit          taps_present;
+  int          taps_total;
   bit          vectors_clean;
 
   function automatic int carriers_of(logic [1:0] mode);
@@ -355,6 +367,57 @@ module bareilly_ceq_tb;
       2'd2:    return 2809;
       default: return 5617;
     endcase
+  endfunction
+
+  function automatic int segment_width_of(logic [1:0] mode);
+    case (mode)
+      2'd1:    return 108;
+      2'd2:    return 216;
+      default: return 432;
+    endcase
+  endfunction
+
+  function automatic int data_carriers_of(logic [1:0] mode);
+    case (mode)
+      2'd1:    return 1248;
+      2'd2:    return 2496;
+      default: return 4992;
+    endcase
+  endfunction
+
+  typedef enum int {
+    CARRIER_DATA,
+    CARRIER_SP,
+    CARRIER_CP,
+    CARRIER_CONTROL
+  } carrier_kind_t;
+
+  function automatic string kind_name(carrier_kind_t kind);
+    case (kind)
+      CARRIER_DATA: return "data";
+      CARRIER_SP:   return "scattered pilot";
+      CARRIER_CP:   return "continual pilot";
+      default:      return "TMCC or AC";
+    endcase
+  endfunction
+
+  function automatic carrier_kind_t carrier_kind(int k, logic [1:0] mode, logic [1:0] phase);
+    int column;
+    int offset;
+    if (k % 12 == 3 * int'(phase)) return CARRIER_SP;
+    if (k == carriers_of(mode) - 1) return CARRIER_CP;
+    column = (k / 108) % 13;
+    offset = k % 108;
+    if (offset == AC_FIRST[column] || offset == AC_SECOND[column] || offset == TMCC_POSITION[column])
+      return CARRIER_CONTROL;
+    return CARRIER_DATA;
+  endfunction
+
+  function automatic int segment_of(int k, logic [1:0] mode);
+    int position;
+    position = k / segment_width_of(mode);
+    if (position > 12) position = 12;
+    return SEGMENT_AT_POSITION[position];
   endfunction
 
   function automatic int symbol_count(int symbol);
@@ -382,6 +445,10 @@ module bareilly_ceq_tb;
     return int'(expected_words[index][53:41]);
   endfunction
 
+  function automatic int snapshot_symbol(int index);
+    return int'(taps_words[index][79:64]);
+  endfunction
+
   function automatic bit file_exists(string path);
     int handle;
     handle = $fopen(path, "r");
@@ -404,8 +471,8 @@ module bareilly_ceq_tb;
     $readmemh({base, ".sym.hex"}, symbol_words);
     $readmemh({base, ".in.hex"}, beat_words);
     $readmemh({base, ".out.hex"}, expected_words);
-    taps_present = file_exists({base, ".taps.hex"});
-    if (taps_present) $readmemh({base, ".taps.hex"}, taps_words);
+    foreach (taps_words[i]) taps_words[i] = '1;
+    if (file_exists({base, ".taps.hex"})) $readmemh({base, ".taps.hex"}, taps_words);
 
     // Symbols
     symbol_total = 0;
@@ -419,6 +486,8 @@ module bareilly_ceq_tb;
       symbol_total++;
     end
     beat_first[symbol_total] = beat_total;
+    taps_total = 0;
+    while (taps_total < MAX_SNAPSHOTS && taps_words[taps_total] != '1) taps_total++;
     if (symbol_total == 0 || beat_total > MAX_BEATS) begin
       fail($sformatf("vector set %s: %0d symbols, %0d carriers", name, symbol_total, beat_total));
       finish_run();
@@ -446,6 +515,12 @@ module bareilly_ceq_tb;
     if (expected_total > 0 && expected_symbol(expected_total - 1) >= symbol_total) begin
       fail($sformatf("%s.out.hex names a symbol beyond the last", base));
       finish_run();
+    end
+    for (index = 0; index < taps_total; index++) begin
+      if (snapshot_symbol(index) >= symbol_total || (index > 0 && snapshot_symbol(index) <= snapshot_symbol(index - 1))) begin
+        fail($sformatf("%s.taps.hex entry %0d names symbol %0d", base, index, snapshot_symbol(index)));
+        finish_run();
+      end
     end
     emitting_first = symbol_total;
     if (expected_total > 0) emitting_first = expected_symbol(0);
@@ -856,6 +931,31 @@ module bareilly_ceq_tb;
     expected_queue.push_back(entry);
   endfunction
 
+  // Carriers of emitting symbols, held for the carrier map check
+  typedef struct {
+    int unsigned input_edge;
+    int          symbol;
+    int          carrier;
+    logic [1:0]  mode;
+    logic [1:0]  phase;
+  } map_entry_t;
+
+  bit         map_check_on = 1'b0;
+  map_entry_t map_queue [$];
+  int         map_carriers = 0;
+  int         map_misses   = 0;
+
+  // The symbol's phase is taken from its expected beats
+  function automatic void expect_map(int symbol, int carrier, int unsigned input_edge);
+    map_entry_t entry;
+    entry.input_edge = input_edge;
+    entry.symbol     = symbol;
+    entry.carrier    = carrier;
+    entry.mode       = symbol_setting(symbol, 0)[1:0];
+    entry.phase      = expected_words[expected_first[symbol]][39:38];
+    map_queue.push_back(entry);
+  endfunction
+
   // Carriers already sampled may or may not leave
   function automatic void in_flight_optional();
     foreach (expected_queue[i]) expected_queue[i].optional = 1'b1;
@@ -932,6 +1032,7 @@ module bareilly_ceq_tb;
               expect_beat(pointer, target);
               pointer++;
             end
+            if (map_check_on && symbol_emits(symbol)) expect_map(symbol, carrier, target);
           end
           BEATS_IGNORED: ignore_until = target + LATENCY + LATE_MARGIN;
           default: ;
@@ -1007,9 +1108,51 @@ module bareilly_ceq_tb;
     if (entry.first && entry.symbol < MAX_SYMBOLS) output_start[entry.symbol] = now - 2 * entry.carrier;
   endfunction
 
+  // A beat exactly LATENCY cycles after each data carrier of the standard,
+  // and none after its pilot, TMCC and AC carriers
+  function automatic void check_map(map_entry_t entry);
+    carrier_kind_t kind;
+    int            column;
+    int            segment;
+    kind    = carrier_kind(entry.carrier, entry.mode, entry.phase);
+    column  = (entry.carrier / 108) % 13;
+    segment = segment_of(entry.carrier, entry.mode);
+    map_carriers++;
+    check_count++;
+    if (kind != CARRIER_DATA ? m_llr_tvalid : !m_llr_tvalid || m_llr_tdata[37:34] != 4'(segment)) map_misses++;
+    if (kind == CARRIER_DATA && !m_llr_tvalid)
+      fail($sformatf("carrier map: symbol %0d carrier %0d (column %0d, offset %0d, phase %0d) is a data carrier, no LLR beat %0d cycles later",
+                     entry.symbol, entry.carrier, column, entry.carrier % 108, entry.phase, LATENCY));
+    else if (kind != CARRIER_DATA && m_llr_tvalid)
+      fail($sformatf("carrier map: symbol %0d carrier %0d (column %0d, offset %0d, phase %0d) is a %s carrier, LLR beat %s",
+                     entry.symbol, entry.carrier, column, entry.carrier % 108, entry.phase, kind_name(kind),
+                     beat_fields(m_llr_tdata, m_llr_tuser)));
+    else if (m_llr_tvalid && m_llr_tdata[37:34] != 4'(segment))
+      fail($sformatf("carrier map: symbol %0d carrier %0d: LLR beat carries segment %0d, segment number %0d at position %0d",
+                     entry.symbol, entry.carrier, m_llr_tdata[37:34], segment, entry.carrier / segment_width_of(entry.mode)));
+  endfunction
+
+  // Zero LLRs among the bits of each beat's modulation
+  bit zero_count_on = 1'b0;
+  int llr_used      = 0;
+  int llr_zero      = 0;
+
+  function automatic void count_zero_llrs();
+    int used;
+    used = m_llr_tdata[33:32] == 2'd0 ? 2 : (m_llr_tdata[33:32] == 2'd1 ? 4 : 6);
+    llr_used += used;
+    for (int bit_index = 0; bit_index < used; bit_index++)
+      if (m_llr_tdata[5 * bit_index +: 5] == 5'd0) llr_zero++;
+  endfunction
+
   function automatic void check_llr_output();
     int unsigned now;
     now = edge_count;
+    while (map_queue.size() > 0 && map_queue[0].input_edge + LATENCY <= now) begin
+      if (map_queue[0].input_edge + LATENCY == now) check_map(map_queue[0]);
+      void'(map_queue.pop_front());
+    end
+    if (zero_count_on && m_llr_tvalid) count_zero_llrs();
     if (!m_llr_tvalid && (m_llr_tdata != '0 || m_llr_tuser)) begin
       check_count++;
       fail($sformatf("m_llr_tvalid low with tdata 0x%010h tuser %0d", m_llr_tdata, m_llr_tuser));
@@ -1111,37 +1254,99 @@ module bareilly_ceq_tb;
   // Vector runs
   // ==========================================================================
 
-  // Every symbol of the loaded set, checked, then the status it leaves
-  task automatic vector_pass(input string situation);
+  // TAPS_A and TAPS_B after the transform of each snapshot, read before the
+  // next snapshot, at least 11,234 cycles later, can change them
+  bit snapshot_done = 1'b0;
+
+  task automatic snapshot_status(input string situation);
+    logic [31:0] taps_a;
+    logic [31:0] taps_b;
+    for (int index = 0; index < taps_total; index++) begin
+      automatic int          symbol   = snapshot_symbol(index);
+      automatic logic [31:0] expect_a = taps_words[index][31:0];
+      automatic logic [31:0] expect_b = taps_words[index][63:32];
+      wait (play_symbol > symbol || (play_symbol == symbol && play_carrier == symbol_count(symbol) - 1));
+      wait_until_edge(symbol_end_edge[symbol] + TRANSFORM_BUDGET + STATUS_MARGIN);
+      register_read(REGISTER_ADDRESS[REG_TAPS_A], taps_a);
+      register_read(REGISTER_ADDRESS[REG_TAPS_B], taps_b);
+      check(taps_a == expect_a, $sformatf("%s: snapshot after symbol %0d: TAPS_A reads 0x%08h, expected 0x%08h",
+                                          situation, symbol, taps_a, expect_a));
+      check(taps_b == expect_b, $sformatf("%s: snapshot after symbol %0d: TAPS_B reads 0x%08h, expected 0x%08h",
+                                          situation, symbol, taps_b, expect_b));
+    end
+    snapshot_done = 1'b1;
+  endtask
+
+  // Every symbol of the loaded set, checked, then the status it leaves.
+  // A zero limit below 0 leaves the share of zero LLRs unchecked.
+  task automatic vector_pass(input string situation, input int zero_limit_percent = -1);
     logic [31:0] value;
     logic [31:0] taps_a;
     logic [31:0] taps_b;
     int          compared_before;
+    int          map_before;
+    int          misses_before;
+    int          map_expected;
     compared_before = compared_beats;
+    map_before      = map_carriers;
+    misses_before   = map_misses;
+    map_expected    = 0;
+    for (int symbol = 0; symbol < symbol_total; symbol++) begin
+      if (symbol_emits(symbol)) begin
+        automatic logic [1:0] mode  = symbol_setting(symbol, 0)[1:0];
+        automatic logic [1:0] phase = expected_words[expected_first[symbol]][39:38];
+        automatic int         data  = 0;
+        for (int k = 0; k < carriers_of(mode); k++) if (carrier_kind(k, mode, phase) == CARRIER_DATA) data++;
+        check(data == data_carriers_of(mode),
+              $sformatf("%s: carrier map gives %0d data carriers in symbol %0d, mode %0d has %0d",
+                        situation, data, symbol, mode, data_carriers_of(mode)));
+        map_expected += symbol_count(symbol);
+      end
+    end
+    llr_used        = 0;
+    llr_zero        = 0;
     settings_symbol = -1;
+    play_symbol     = -1;
+    snapshot_done   = 1'b0;
     probe_enabled   = 1'b1;
     play_from_start = 1'b1;
+    map_check_on    = 1'b1;
+    zero_count_on   = 1'b1;
+    fork
+      snapshot_status(situation);
+    join_none
     play(0, symbol_total - 1, BEATS_CHECKED);
     probe_enabled = 1'b0;
     drain();
+    map_check_on  = 1'b0;
+    zero_count_on = 1'b0;
     check(compared_beats - compared_before == expected_total,
           $sformatf("%s: %0d of %0d LLR beats compared", situation, compared_beats - compared_before, expected_total));
+    check(map_carriers - map_before == map_expected,
+          $sformatf("%s: %0d of %0d carriers of emitting symbols checked against the carrier map",
+                    situation, map_carriers - map_before, map_expected));
+    $display("BENCH %s: %s: %0d carriers checked against the carrier map, %0d differ; %0d of %0d LLRs zero; %0d snapshots",
+             test_name, situation, map_carriers - map_before, map_misses - misses_before, llr_zero, llr_used, taps_total);
+    if (zero_limit_percent >= 0)
+      check(llr_used > 0 && llr_zero * 100 <= zero_limit_percent * llr_used,
+            $sformatf("%s: %0d of %0d LLRs are zero, more than %0d%%", situation, llr_zero, llr_used, zero_limit_percent));
 
     // Status after the transform of the last snapshot
     wait_until_edge(last_beat_edge + TRANSFORM_WAIT);
+    check(snapshot_done, $sformatf("%s: TAPS of every snapshot not read before the end of the set", situation));
     expect_register(REG_SYMBOLS, 32'(started_symbols), 32'h0000_FFFF, situation);
     if (vectors_clean) begin
       read_status(value);
       check(value[STATUS_CONTRACT_ERROR] == 1'b0 && value[STATUS_PHASE_LOST] == 1'b0,
             $sformatf("%s: STATUS 0x%08h after clean traffic", situation, value));
     end
-    if (taps_present) begin
+    if (taps_total > 0) begin
       register_read(REGISTER_ADDRESS[REG_TAPS_A], taps_a);
       register_read(REGISTER_ADDRESS[REG_TAPS_B], taps_b);
-      check(taps_a == taps_words[0][31:0],
-            $sformatf("%s: TAPS_A reads 0x%08h, expected 0x%08h", situation, taps_a, taps_words[0][31:0]));
-      check(taps_b == taps_words[0][63:32],
-            $sformatf("%s: TAPS_B reads 0x%08h, expected 0x%08h", situation, taps_b, taps_words[0][63:32]));
+      check(taps_a == taps_words[taps_total - 1][31:0],
+            $sformatf("%s: TAPS_A reads 0x%08h, expected 0x%08h", situation, taps_a, taps_words[taps_total - 1][31:0]));
+      check(taps_b == taps_words[taps_total - 1][63:32],
+            $sformatf("%s: TAPS_B reads 0x%08h, expected 0x%08h", situation, taps_b, taps_words[taps_total - 1][63:32]));
     end
   endtask
 
@@ -1181,7 +1386,7 @@ module bareilly_ceq_tb;
     burst_end_ns   = start_time + period * real'(value[15:0]);
   endtask
 
-  task automatic run_vectors(input string name, input bit workload);
+  task automatic run_vectors(input string name, input bit workload, input int zero_limit_percent = -1);
     logic [31:0] value;
     int          symbol_cycles;
     int          pairs;
@@ -1193,7 +1398,7 @@ module bareilly_ceq_tb;
         burst_window(symbol_total - 2);
       join_none
     end
-    vector_pass("after the vector set");
+    vector_pass($sformatf("vector set %s", name), zero_limit_percent);
 
     if (workload) begin
       register_read(REGISTER_ADDRESS[REG_IR_CYCLES], value);
@@ -1248,25 +1453,60 @@ module bareilly_ceq_tb;
     run_vectors("layers", 1'b0);
     stopped_mode(symbol_total - 1, 2);
     vector_pass("layers replayed after MODE 0");
-    core_reset_between(edge_count + 3, edge_count + 11);
-    wait_edges(4);
-    run_vectors("forced", 1'b0);
+    next_set_after_reset("forced");
   endtask
 
-  // Mode 1, then a weak signal with branch A in a fade, from a core reset
-  task automatic run_mode1();
-    run_vectors("mode1", 1'b0);
+  task automatic next_set_after_reset(input string name, input int zero_limit_percent = -1);
     core_reset_between(edge_count + 3, edge_count + 11);
     wait_edges(4);
-    run_vectors("faded", 1'b0);
+    run_vectors(name, 1'b0, zero_limit_percent);
+  endtask
+
+  // Mode 1, a weak signal with branch A in a fade, and TMCC and AC carriers
+  // at the standard's positions, each from a core reset
+  task automatic run_mode1();
+    run_vectors("mode1", 1'b0);
+    next_set_after_reset("faded");
+    next_set_after_reset("carrier_map");
+  endtask
+
+  // Mode 2, then new forced phases in the symbols after snapshots
+  task automatic run_mode2();
+    run_vectors("mode2", 1'b0);
+    next_set_after_reset("forced_change");
+  endtask
+
+  // A branch without signal gives the live branch's result (specification,
+  // section 7). Alone, the live branch's ICI floor sets its code, so g is
+  // about 2^(e + 7) and an LLR is about psi / 2^(LLR_SHIFT - 1). At
+  // LLR_SHIFT 6 a zero needs |psi| below 16, where a 64QAM point without
+  // error has at least u = 59, so only carriers whose noise and estimate
+  // error move them three quarters of the way to a decision boundary give
+  // zeros, under 4% in the model at INTERP_TAPS 4 and 30 dB. If the silent
+  // branch set the common exponent, the live weight would shift to 0 and
+  // leave g = 0, so nearly every LLR would be 0. The limit lies between.
+  localparam int SILENT_ZERO_PERCENT = 10;
+
+  function automatic int zero_limit_of(string name);
+    if (name == "silent_a" || name == "noise_a" || name == "silent_b") return SILENT_ZERO_PERCENT;
+    return -1;
+  endfunction
+
+  task automatic run_farpath();
+    run_vectors("farpath", 1'b0);
+    next_set_after_reset("silent_a", SILENT_ZERO_PERCENT);
+    next_set_after_reset("silent_b", SILENT_ZERO_PERCENT);
+  endtask
+
+  task automatic run_reacquire();
+    run_vectors("reacquire", 1'b0);
+    next_set_after_reset("noise_a", SILENT_ZERO_PERCENT);
   endtask
 
   // Echoes, then taps one LSB either side of the tap threshold from a core reset
   task automatic run_echo12();
     run_vectors("echo12", 1'b0);
-    core_reset_between(edge_count + 3, edge_count + 11);
-    wait_edges(4);
-    run_vectors("threshold", 1'b0);
+    next_set_after_reset("threshold");
   endtask
 
   // ==========================================================================
@@ -2197,8 +2437,11 @@ module bareilly_ceq_tb;
         run_vectors("workload", 1'b1);
       end
       "mode1":     run_mode1();
+      "mode2":     run_mode2();
       "echo12":    run_echo12();
-      "mode2", "farpath", "reacquire": run_vectors(test_name, 1'b0);
+      "farpath":   run_farpath();
+      "reacquire": run_reacquire();
+      "vectors":   run_vectors(vector_name, 1'b0, zero_limit_of(vector_name));
       "layers":    run_layers();
       "resets":    run_resets();
       "contract":  run_contract();
