@@ -41,22 +41,52 @@ proc worst_slack {} {
             [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]])}
 }
 
-# The counts are read from report_check_types, since the fanout count
-# command crashed on this database when called before any report.
-proc electrical_counts {} {
+# Misses are read from report_check_types, since the fanout count command
+# crashed on this database when called before any report. Each is a pin
+# and a kind. Antenna diodes count as fanout to the timer but not to
+# sign-off, so a fanout miss stands only if the loads other than diodes
+# exceed the limit. Probe P16 read seven fanout misses on its routed
+# database, all of them from diodes.
+proc electrical_violators {} {
   utl::teeStringBegin
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   set text [utl::teeStringEnd]
-  set counts [dict create slew 0 capacitance 0 fanout 0]
+  set found {}
   set section ""
   foreach line [split $text \n] {
     if {[regexp {^max (slew|capacitance|fanout)\s*$} $line -> section]} continue
-    if {[string match "*(VIOLATED)*" $line]} {
-      if {$section eq ""} {
-        utl::error FLW 41 "A violation outside a section of report_check_types: $line"
-      }
-      dict incr counts $section
+    if {![string match "*(VIOLATED)*" $line]} continue
+    if {$section eq ""} {
+      utl::error FLW 41 "A violation outside a section of report_check_types: $line"
     }
+    if {![regexp {^(\S+)\s+(\S+)} $line -> pin limit]} {
+      utl::error FLW 45 "No pin in the violation line: $line"
+    }
+    if {$section eq "fanout" && [fanout_without_diodes $pin] <= $limit} continue
+    lappend found [list $section $pin]
+  }
+  return $found
+}
+
+proc fanout_without_diodes {pin} {
+  global antenna_diode
+  set driver [sta::find_pin $pin]
+  if {$driver eq "NULL" || $driver eq ""} {
+    utl::error FLW 46 "No pin $pin for its fanout violation."
+  }
+  set loads 0
+  foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+    if {[get_property [get_cells -of_objects $load] ref_name] ne $antenna_diode} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+proc electrical_counts {} {
+  set counts [dict create slew 0 capacitance 0 fanout 0]
+  foreach violator [electrical_violators] {
+    dict incr counts [lindex $violator 0]
   }
   return $counts
 }
@@ -97,11 +127,7 @@ proc macro_cap_violators {share} {
 }
 
 proc electrical_misses {} {
-  set total 0
-  dict for {kind count} [electrical_counts] {
-    incr total $count
-  }
-  return $total
+  llength [electrical_violators]
 }
 
 proc report_state {when} {
@@ -174,7 +200,8 @@ foreach net [[block] getNets] {
 }
 report_state "before repair"
 set before_slack [worst_slack]
-set before_misses [electrical_misses]
+set before_violators [electrical_violators]
+set before_misses [llength $before_violators]
 utl::report "ECO: [llength $clock_nets] clock nets over the clock pin slew limit."
 if {$before_slack >= 0 && $before_misses == 0 && ![llength $clock_nets]} {
   keep_routed [format "worst slack %.3f ns, no electrical miss and no clock net over its slew" $before_slack]
@@ -276,9 +303,13 @@ utl::report "ECO: $macro_buffers buffers at macro outputs."
 # repair sizes its buffer on a wire load model. Run F9's ECO put a
 # sg13g2_buf_1 on 350 um of wire to an SRAM address pin, which then read
 # 0.72 ns of slew against 0.595 ns, so the weakest buffers are kept out.
-set_dont_use $eco_dont_use
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-unset_dont_use $eco_dont_use
+# repair_design counts diodes as fanout, so it runs only when a miss that
+# sign-off would see is left.
+if {$before_misses > 0} {
+  set_dont_use $eco_dont_use
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  unset_dont_use $eco_dont_use
+}
 repair_setup $eco_setup_margin 75
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization 75
 
@@ -393,12 +424,21 @@ utl::report "ECO after routing: $violations routing violations, $antenna_nets ne
 }
 
 # The result is kept only if it breaks no routing or antenna rule, misses no
-# more electrical limits, and its worst slack is better.
+# electrical limit at a pin that met it before, and its worst slack is
+# better. Run F9's ECO and probe P16 each traded misses for new slew misses
+# at SRAM inputs, which sign-off fails.
 if {$violations > 0 || $antenna_nets > 0} {
   keep_routed "the ECO's route left $violations routing violations and $antenna_nets antenna nets"
 }
 set after_slack [worst_slack]
-set after_misses [electrical_misses]
+set after_violators [electrical_violators]
+set after_misses [llength $after_violators]
+set new_violators [lmap violator $after_violators {
+  expr {$violator in $before_violators ? [continue] : [join $violator " at "]}
+}]
+if {[llength $new_violators]} {
+  keep_routed "the ECO left [llength $new_violators] new electrical misses ([join [lrange $new_violators 0 4] {, }])"
+}
 if {$after_misses > $before_misses} {
   keep_routed "the ECO left $after_misses electrical misses against $before_misses before"
 }
