@@ -199,6 +199,20 @@ check-floorplan: $(FLOW)/place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
 	$(OPENROAD) scripts/check_floorplan_test.tcl
 
+# Setup and hold from scan_en to every test enable and group gate enable,
+# in shift and capture at each corner. SCAN_ENABLE_SDC names another folder
+# of mode constraints to check instead of constraints/.
+SCAN_ENABLE_STAGE ?= hold_capture
+SCAN_ENABLE_SDC   ?=
+
+.PHONY: check-scan-enable
+check-scan-enable: $(FLOW)/$(SCAN_ENABLE_STAGE).odb
+	@status=0; for mode in shift capture; do for corner in $(TIMING_CORNERS); do \
+	  STAGE=$(SCAN_ENABLE_STAGE) SDC_DIR=$(SCAN_ENABLE_SDC) MODE=$$mode CORNER=$$corner \
+	    $(OPENROAD) scripts/check_scan_enable.tcl > $(LOGS)/scan_enable_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(scan_en|PASS|FAIL)|ERROR' $(LOGS)/scan_enable_$${mode}_$$corner.log; \
+	done; done; exit $$status
+
 ci:
 	bash .ci/run
 
@@ -293,8 +307,9 @@ scan-fault-%: $(SCAN)/scan_chains.svh
 # ============================================================================
 
 # Floorplan and scan targets, clock insertion and skew per group, the scan
-# simulation with its shift-group map, and the shift IR drop on the
-# simulated shift activity against the sign-off power of the burst.
+# simulation with its shift-group map, scan_en timing on the ECO's
+# extraction, and the shift IR drop on the simulated shift activity against
+# the sign-off power of the burst.
 .PHONY: check-final clock-skew
 check-final: build/final/bareilly_ceq.odb
 	FINAL=1 $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_final.log 2>&1 \
@@ -307,6 +322,7 @@ clock-skew: $(VIEW_LIST)
 	@grep -E '^(clock|clk|axil_clk|CLOCK)' $(LOGS)/clock_skew.log
 
 checks: check-final clock-skew scan-map scan-sim scan-activity shift-groups check-views
+	$(MAKE) check-scan-enable SCAN_ENABLE_STAGE=eco
 	$(MAKE) ir-shift IR_SHIFT_ACTIVITY=build/scan/shift_activity.vcd \
 	  IR_FUNC_ACTIVITY=build/signoff/bareilly_ceq/report.json
 	bash scripts/xcheck.sh

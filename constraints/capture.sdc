@@ -12,9 +12,6 @@ source /opt/signoff/sdc.tcl
 # Test mode puts test_clk on every group root through its group gate.
 set_case_analysis 1 [get_ports test_mode]
 
-# Capture takes the functional data into every flop.
-set_case_analysis 0 [get_ports scan_en]
-
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
@@ -79,6 +76,17 @@ foreach group {0 1 2 3} {
     set_output_delay {*}$tester -min 0.0 $scan_output
   }
 }
+
+# ----------------------------------------------------------------------------
+# Scan enable on test_clk
+# ----------------------------------------------------------------------------
+
+# scan_en is not held, because it falls in the test_clk period before the
+# capture pulse and rises in the one after it. Each change is timed as in
+# shift, from test_clk's own registers by the pin.
+set test_clock [at_mean_arrival test_clk]
+set_input_delay {*}$test_clock -max 4.0 [get_ports scan_en]
+set_input_delay {*}$test_clock -min 0.0 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Functional pins on test_clk

@@ -12,9 +12,6 @@ source /opt/signoff/sdc.tcl
 # Test mode puts test_clk on every group root through its group gate.
 set_case_analysis 1 [get_ports test_mode]
 
-# Shift selects the scan data of every flop and opens every inferred gate.
-set_case_analysis 1 [get_ports scan_en]
-
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
@@ -65,6 +62,20 @@ foreach group {0 1 2 3} {
     set_output_delay {*}$tester -min 0.0 $scan_output
   }
 }
+
+# ----------------------------------------------------------------------------
+# Scan enable on test_clk
+# ----------------------------------------------------------------------------
+
+# scan_en is not held, because it changes in every pattern: it rises for
+# the load and falls after the last shift edge. Each change is made within
+# 4 ns after a test_clk edge and must reach every test enable and group
+# gate enable by the next one, without racing the group clocks of its own
+# edge. scan_en serves every group and the group gates, so its budget counts
+# from test_clk's own registers by the pin and not from a group clock.
+set test_clock [at_mean_arrival test_clk]
+set_input_delay {*}$test_clock -max 4.0 [get_ports scan_en]
+set_input_delay {*}$test_clock -min 0.0 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Functional pins on test_clk

@@ -133,7 +133,13 @@ Ports                   Clock        Max (ns)    Min (ns)
 ``s_axil_*`` outputs    axil_clk     6.7         0.0
 ``scan_in*``            group clock  4.0         0.0
 ``scan_out*``           group clock  4.0         0.0
+``scan_en``             test_clk     4.0         0.0
 ======================  ===========  ==========  ==========
+
+The ``scan_en`` budget counts from the mean clock arrival at the registers
+of ``test_clk`` itself, which stand by its pin (0.17 ns at the slow corner
+and 0.08 ns at the fast one), and not from a group clock, because
+``scan_en`` serves every group and the group gates (section 6.2).
 
 ``rst_n``, ``axil_rst_n``, ``test_rst_n`` and ``mbist_start`` are
 asynchronous, and the block only bounds each pin's path to its synchronizer
@@ -213,6 +219,11 @@ takes four times its length in test-clock cycles. In capture (``scan_en``
 low), only the group selected by ``test_group`` pulses, so one group is
 captured at a time.
 
+``scan_en`` falls in the test-clock period before the capture pulse and
+rises in the period after it. Each change is made 0 to 4 ns after a rising
+``test_clk`` edge at the pin (section 6.2), and no idle test-clock cycle is
+needed around the capture pulse.
+
 The chains of run F11 are listed below. Chains ``2g`` and ``2g + 1`` lie in
 group ``g``.
 
@@ -255,6 +266,26 @@ Group  Tree, slow  scan_in held, slow  scan_out, slow      Tree, fast  scan_in h
 A tester that changes each chain's input at the falling ``test_clk`` edge
 before its group's pulse and strobes its output before the next
 ``test_clk`` edge meets every window by more than 4 ns.
+
+``scan_en`` reaches every group and the group gates, so its window counts
+from every rising ``test_clk`` edge at the pin, in shift and in capture
+alike. It must not change from its setup time before an edge until its hold
+time after it, and a negative hold time means that the window closes
+before the edge. The figures below were timed on the database after
+test-mode hold repair, with placement parasitics, and the window is
+rounded outward. All times are in ns.
+
+======  ======  ======  =================================
+Corner  Setup   Hold    ``scan_en`` may change
+======  ======  ======  =================================
+slow    5.26    -1.04   from 1.04 before to 4.74 after
+fast    2.21    -0.40   from 0.40 before to 7.79 after
+======  ======  ======  =================================
+
+A tester that changes ``scan_en`` 0 to 4 ns after a rising ``test_clk``
+edge meets both corners by at least 0.4 ns. Changed at the falling edge,
+as the scan inputs can be, it would miss the slow corner's setup by about
+0.26 ns.
 
 6.3 Shift current
 -----------------

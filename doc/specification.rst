@@ -1094,6 +1094,18 @@ synchronizer does not change while the groups shift or capture. Its hold
 race with the group trees is cut in both test modes, and its setup stays
 checked.
 
+``scan_en`` falls in the test clock period before the capture pulse and
+rises in the period after it, so it changes in every pattern. Shift and
+capture both time it with the 4 ns budget of the scan ports, an input delay
+of 0 to 4 ns, with no exception and no idle test clock cycle. The budget
+counts from the mean clock arrival at the registers of ``test_clk`` itself,
+the shift phase counter and the test reset synchronizer by the pin (0.17
+ns at the slow corner), and not from a group's, because ``scan_en``
+reaches all four groups and also the group gates, which the raw test clock
+clocks. Each change must reach every test enable before the next edge and
+must not reach a group's flops before the clock of its own edge does
+(section 16.2).
+
 15 Power grid
 =============
 
@@ -1156,17 +1168,63 @@ split in halves along the longer side of their box, at a multiple of
 eight, until each group holds eight, and each group gets a tie cell at its
 centre. This needs the fewest tie cells and keeps each group local.
 
-``scan_en`` and ``test_mode`` are held by case analysis in every mode, so
-their trees never switch in a timed path and need only meet Liberty's
-limits at sign-off. ``scan_en`` reaches every scan flop and clock gate
-(8,091 sinks at placement and 8,583 once the clock gate copies stand in
-run F14, with 1,228 buffers). Its tree is built by the same split into
-groups of eight, with a ``sg13g2_buf_1`` at each group and a
-``sg13g2_buf_4`` at each level above, four levels and ceil(n / 8) + ceil(n
-/ 64) + ... buffers in all, against the 1,749 buffers in 20 levels that
-fanout repair left in run B1. The tree is taken apart and built again
-after the clock gate copies, before any parasitic estimate, because an
-insertion on a timed netlist costs about a second.
+``test_mode`` is held by case analysis in every mode, so its net never
+switches in a timed path and needs only meet Liberty's limits at sign-off.
+``scan_en`` is held low in functional mode only. It changes in every
+pattern, and shift and capture time each change (section 14.2) into the
+test enable (``SCE``) of every scan flop and clock gate, the group gate
+select and the shift phase enable.
+
+The tree of ``scan_en`` serves the test enables, 8,085 at placement and
+8,577 once the clock gate copies stand. They are split into groups of eight
+by location, with a ``sg13g2_buf_1`` at each group and a ``sg13g2_buf_4`` at
+each level above, until the port drives eight loads at most, against the
+1,749 buffers in 20 levels that fanout repair left in run B1. The six
+inputs of the group gate logic stay on the port, so the tree takes four
+levels and 1,156 buffers at placement and five levels and 1,229 buffers
+once the copies stand. The tree is taken apart and built again after the
+clock gate copies, before any parasitic estimate, because an insertion on
+a timed netlist costs about a second.
+
+Hold sets the delay between the port and the tree. ``scan_en`` may change
+right after the ``test_clk`` edge that pulses a group, and that group's
+clock reaches its flops through the test clock trunk, the group gate and
+mux, the group tree and the region and leaf drivers, 2.8 to 3.0 ns after
+the pin on average at the slow corner and 1.2 to 1.3 ns at the fast one.
+With the tree alone, hold at the test enables fails by up to 0.97 ns at
+the slow corner and 0.46 ns at the fast one. On the same placement, hold
+repair alone fixed this with 38 cells in the upper levels of the tree (26
+``sg13g2_dlygate4sd3_1`` and 12 ``sg13g2_buf_16``), which also delayed the
+group gate logic and left its setup with 0.20 ns at the slow corner.
+Instead, four ``sg13g2_dlygate4sd3_1`` stand between the port and the
+tree's top, about 0.6 ns each at the slow corner and 0.25 ns at the fast
+one. Three would leave about 0.45 ns of hold at the fast corner, but the
+hold repair session, which loads both corners, times the group clocks with
+the slow corner's test clock trunk up to the group gates, 0.54 ns late at
+the fast corner, and would add the fourth itself. The group gate logic is
+clocked by the test clock at the hub, about 0.7 ns after the pin at the
+slow corner, so its setup has less room, and it gets one delay cell of its
+own.
+
+The worst ``scan_en`` paths on the database after test-mode hold repair
+(``make check-scan-enable``, placement parasitics) are given below in ns.
+Shift and capture give the same figures, and hold repair added no buffer
+in either mode.
+
+===================  ======  ==========  =========  ==========  =========
+Endpoint             Pins    Setup,      Hold,      Setup,      Hold,
+                             slow        slow       fast        fast
+===================  ======  ==========  =========  ==========  =========
+Scan flop ``SCE``    7,979   0.563       1.839      3.717       0.707
+Clock gate ``SCE``   598     1.043       2.254      3.885       0.854
+Group gate ``GATE``  4       3.498       1.400      4.906       0.489
+Shift phase ``D``    2       3.798       1.213      4.967       0.481
+===================  ======  ==========  =========  ==========  =========
+
+With the parasitics of global route the worst setup becomes 1.051 ns at
+the slow corner and the worst hold 0.506 ns at the fast one. The slew of
+the tree counts in these paths, which keep at least 0.48 ns, so the tree
+keeps the test net limit of section 16.3.
 
 16.3 Design repair
 ------------------

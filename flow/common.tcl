@@ -173,11 +173,12 @@ proc pins_centre {iterms} {
   list [microns [expr {$x / [llength $iterms]}]] [microns [expr {$y / [llength $iterms]}]]
 }
 
-# A test net that every mode holds constant gets a tree of its own: groups
-# of eight sinks by location, a buffer at each group's centre, and the same
-# again over the buffers until the port drives eight loads at most. A tree
-# built earlier is taken apart first, so that loads added since then, such
-# as clock gate copies, join it.
+# A test enable net gets a tree of its own: its test enable pins in groups
+# of eight by location, a buffer at each group's centre, and the same again
+# over the buffers until the port drives eight loads at most. Its other
+# loads, the group gate logic, stay on the port. A tree built earlier is
+# taken apart first, so that loads added since then, such as clock gate
+# copies, join it.
 proc build_static_tree {port} {
   global static_leaf_buffer static_upper_buffer
   set net [[[block] findBTerm $port] getNet]
@@ -212,7 +213,13 @@ proc build_static_tree {port} {
 
   set level 0
   set inserted 0
-  while {[llength [set loads [loads_of $net]]] > 8} {
+  while {[llength [loads_of $net]] > 8} {
+    set loads [lmap iterm [loads_of $net] {
+      expr {[[$iterm getMTerm] getName] eq "SCE" || [string match ${port}_tree* [[$iterm getInst] getName]] ? $iterm : [continue]}
+    }]
+    if {[llength $loads] <= 1} {
+      utl::error FLW 22 "$port drives [llength [loads_of $net]] loads, and its tree cannot take more of them."
+    }
     set buffer [expr {$level ? $static_upper_buffer : $static_leaf_buffer}]
     foreach group [split_by_count $loads 8] {
       insert_buffer -buffer_cell $buffer -load_pins [pins_of $group] -location [pins_centre $group] \
@@ -229,8 +236,10 @@ proc build_static_tree {port} {
 # make constant. At global route, pins whose Liberty limit lies below the
 # flow's, such as the SRAM inputs, are then repaired with a margin of their
 # own, with the flow's limit lifted so that nothing else moves. What is
-# left are the scan_en and test_mode trees, which every mode holds, and
-# those meet only Liberty's limits at sign-off.
+# left are the scan_en and test_mode trees. test_mode is held in every mode,
+# and scan_en changes only between shift and capture, where its paths are
+# timed, so both trees are repaired with the holds lifted to a limit of
+# their own that keeps Liberty's at sign-off.
 proc repair_electrical {cap_margin {liberty_margin ""}} {
   global slew_margin repair_max_transition static_max_transition liberty_max_transition
   foreach {test_mode scan_en} {0 0 1 0 1 1} {

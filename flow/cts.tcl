@@ -256,6 +256,32 @@ utl::report "Placed $gate_copies copies of clock gates among their leaf buffers.
 # insertion update the timing.
 build_static_tree scan_en
 
+# scan_en may change right after the test_clk edge that pulses a group, and
+# its tree alone reaches the test enables before that group's clock does.
+# Delay cells between the port and the tree's top make up for it at every
+# sink at once. The group gate logic at the port, clocked by the test clock
+# at the hub, has less setup room and gets a shorter delay of its own. Hold
+# repair alone spread 38 cells over the tree and delayed that logic too.
+set tree {}
+set logic {}
+foreach iterm [loads_of [[[block] findBTerm scan_en] getNet]] {
+  if {[string match scan_en_tree* [[$iterm getInst] getName]]} {
+    lappend tree $iterm
+  } else {
+    lappend logic $iterm
+  }
+}
+foreach loads [list $tree $logic] cells [list $scan_enable_delay $scan_enable_logic_delay] {
+  if {![llength $loads]} continue
+  lassign [pins_centre $loads] x y
+  foreach cell $cells {
+    set delay [insert_buffer -buffer_cell $cell -load_pins [pins_of $loads] -location [list $x $y] \
+      -buffer_name scan_en_delay -net_name scan_en_delay_net]
+    set loads [list [[sta::sta_to_db_inst $delay] findITerm A]]
+  }
+}
+utl::report "scan_en: [llength $scan_enable_delay] delay cells ahead of its tree, [llength $scan_enable_logic_delay] ahead of [llength $logic] logic pins."
+
 set group_nets {}
 foreach {group patterns} $group_roots {
   foreach pattern $patterns {

@@ -57,8 +57,9 @@ build_static_tree scan_en
 estimate_parasitics -placement
 repair_electrical $cap_margin
 
-# Every switching port gets a buffer of its own at the pin. Ports held by
-# case analysis are skipped by buffer_ports and are static in each mode.
+# Every switching port gets a buffer of its own at the pin. Ports that the
+# functional mode holds by case analysis are skipped by buffer_ports, and
+# scan_en and test_mode drive trees of their own.
 buffer_ports -inputs -outputs
 
 detailed_placement

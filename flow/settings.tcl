@@ -170,9 +170,10 @@ set repair_max_transition 1.0
 set liberty_max_transition 2.5074
 set liberty_slew_margin    40
 
-# scan_en and test_mode are held constant in every mode, so their trees
-# need only meet Liberty's 2.5074 ns at sign-off, and 2.5074 / 1.52 gives
-# about 1.6 ns.
+# test_mode is held in every mode, and scan_en changes only between shift
+# and capture, where its setup and hold are timed. Their trees need only
+# meet Liberty's 2.5074 ns at sign-off, and 2.5074 / 1.52 gives about
+# 1.6 ns.
 set static_max_transition 1.6
 set static_leaf_buffer    sg13g2_buf_1
 set static_upper_buffer   sg13g2_buf_4

@@ -49,6 +49,16 @@ set clock_repeater_spacing 300.0
 # branch's last stage to about 50 fF.
 set macro_clock_early    1.25
 set macro_stack_span     400.0
+
+# scan_en's tree reaches the test enables up to 1.1 ns ahead of the group
+# clock of the same test_clk edge at the slow corner and 0.5 ns at the fast
+# one. Each delay cell adds about 0.6 ns at slow and 0.25 ns at fast. Four
+# leave about 0.7 ns of hold at fast, enough for the hold repair's session,
+# which loads both corners and sees these paths 0.54 ns worse there, and
+# about 0.6 ns of setup at slow. One is enough for the group gate logic.
+set scan_enable_delay       {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}
+set scan_enable_logic_delay {sg13g2_dlygate4sd3_1}
+
 set hold_margin          0.05
 set eco_setup_margin     0.05
 

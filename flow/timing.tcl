@@ -9,9 +9,9 @@ set mode   $::env(MODE)
 set corner $::env(CORNER)
 
 # One corner a session, as at sign-off. With both corners loaded, a
-# generated clock takes the other corner's latency up to its source pin,
-# so the group clocks of the test modes see the fast test clock tree at
-# the slow corner.
+# generated clock takes the slow corner's latency up to its source pin at
+# the fast corner too, so the group clocks of the test modes would see the
+# slow test clock trunk in the fast analysis.
 set corners [list $corner]
 load_checkpoint $stage
 set_corner_rc

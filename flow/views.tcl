@@ -29,7 +29,7 @@ if {$mode ne "shift"} {
 # Times count from the test_clk edge at the pin that pulses the group. A
 # scan input must be stable from its setup time before that edge until its
 # hold time after it, and a scan output changes between its earliest and
-# latest time after it.
+# latest time after it. scan_en counts from every test_clk edge.
 proc vertex_of {port} {
   return [lindex [[sta::get_port_pin [get_ports $port]] vertices] 0]
 }
@@ -56,7 +56,7 @@ proc output_time {port side} {
 # Latest (max) or earliest (min) arrival at an input that its worst path
 # allows, after the launching edge
 proc input_time {port side} {
-  set end [lindex [find_timing_paths -from [get_ports $port] -path_delay $side] 0]
+  set end [lindex [find_timing_paths -from [get_ports $port] -path_delay $side -sort_by_slack] 0]
   if {$end eq ""} {
     utl::error FLW 52 "$port has no $side path in shift."
   }
@@ -69,7 +69,7 @@ proc input_time {port side} {
 sta::worst_slack_cmd max
 set file [open build/final/bareilly_ceq_tester_$corner.txt w]
 puts $file "# Scan port timing in shift at the $corner corner, from $sdc(shift) on build/final/bareilly_ceq.odb"
-puts $file "# ns from the test_clk edge at the pin that pulses the group"
+puts $file "# ns from the test_clk edge at the pin that pulses the group, for scan_en from every test_clk edge"
 puts $file [format "%-12s %5s %8s %8s %8s %9s %9s" port group tree setup hold earliest latest]
 foreach group {0 1 2 3} {
   set clock shift_g$group
@@ -85,4 +85,10 @@ foreach group {0 1 2 3} {
     puts $file [format "%-12s %5d %8.3f %8s %8s %9.3f %9.3f" "scan_out\[$chain\]" $group $tree "" "" $earliest $latest]
   }
 }
+
+# scan_en, which reaches every group
+set period [sta::time_sta_ui [[sta::find_clock test_clk] period]]
+set latest   [input_time scan_en max]
+set earliest [input_time scan_en min]
+puts $file [format "%-12s %5s %8s %8.3f %8.3f" scan_en all "" [expr {$period - $latest}] $earliest]
 close $file

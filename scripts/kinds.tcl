@@ -18,6 +18,7 @@ set rules {
   {clock tree}         cts                                              any   {clkbuf_* clkload* delaybuf_* leafbuf* regionbuf* *trunk* macro_branch* *_leaf[0-9]* clock_repeater* clock_branch* gatebalance* *_root*}
   {clock tree}         eco                                              any   {ecoclk*}
   {hold repair}        {cts hold_shift hold_capture global_route eco}   any   {hold*}
+  {hold repair}        cts                                              any   {scan_en_delay*}
   {setup repair}       {place cts global_route eco}                     any   {rebuffer* split* clone*}
   {port buffers}       place                                            any   {input* output*}
   {electrical repair}  global_place                                     any   {place*}

@@ -107,6 +107,16 @@ modes          = ["capture"]
 period_ns      = 10.0
 uncertainty_ns = [0.05, 0.25]
 
+# scan_en is a scan port, held to the same 4 ns as scan_in and scan_out in
+# both test modes. Its budget counts from test_clk's own registers, which
+# stand by the pin.
+[[timing.port]]
+name     = "scan_en"
+modes    = ["shift", "capture"]
+input_ns = [0.0, 4.0]
+driver   = "sg13g2_buf_4"
+load_ff  = 15
+
 # Coverage
 # Two phase defaults of the transform's period tables (phases 11 to 15 of a
 # pass-4 period, 12 to 15 of a middle-pass one) never occur either. They stay
