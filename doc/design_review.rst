@@ -376,22 +376,23 @@ of release 1.1.1 (``runs/f12_release.rst``).
    * - S7
      - The snapshot inverted as the load condition of the phase handed to
        the transform.
-     - Not caught. ``h`` and ``n`` are stable for the two cycles before
-       any snapshot, so the phase loaded one cycle earlier is the same
-       (specification, section 6.1).
-     - ``make formal`` proves it on the phase logic by k-induction.
+     - Not caught in release 1.1. The phase was stable for the two cycles
+       before any snapshot, so the phase loaded one cycle earlier was the
+       same.
+     - The register no longer exists: the snapshot copy reads the banks in
+       grid order and needs no phase (specification, section 6.1).
 
 The argument for S4 to S6 covers functional mode. In capture only the
 selected clock group moves, so the datapath outputs carry no specified
 values there, and the RTL testbench checks only which edges they change
 on.
 
-Working through S3 found a fault of the memory BIST controller, given
-below. The RTL was frozen for release 1.1.1, which lists it as a known
-fault, ECO 1 of release 1.2 fixed it on the routed database, and release
-1.3 carries the fix in its RTL.
+Working through S3 found a fault of the memory BIST controller (V1 below).
+ECO 1 of release 1.2 fixed it on the routed database, and the RTL carries
+the fix since release 1.3. Rows V2 to V5 are faults of release 1.3, each
+mended in release 1.4.
 
-.. list-table:: Fault found in verification
+.. list-table:: Faults found in verification
    :header-rows: 1
    :widths: 5 33 8 30 24
 
@@ -415,3 +416,56 @@ fault, ECO 1 of release 1.2 fixed it on the routed database, and release
        bank, none missed, where the controller of release 1.1.1 misses
        four (``make mbist-faults-bad``). ``+test=mbist`` on the final
        netlists of runs F13 and F14.
+   * - V2
+     - A mode-1 symbol with the standard's TMCC and AC placement, forced
+       to the transmitter's phase: carrier 7, a data carrier, got no LLR
+       beat and carriers 10, 28 and 70 (AC and TMCC) got beats. The map
+       looked the rows up by segment number and repeated the mode-1 row in
+       each 108-carrier part of a segment, which classed 72, 110 and 272
+       carriers a symbol wrongly in modes 1, 2 and 3.
+     - high
+     - The row follows the 108-carrier column ``(k div 108) mod 13`` of
+       the standard's arrangement tables (specification, section 2.4).
+     - ``+test=mode1`` (carrier map set) and every vector set, with the
+       bench's own check of each beat against the typed column table.
+   * - V3
+     - Branch A at ``tdata`` 0 (or 2 LSB of noise) beside a normal branch
+       B: 92 to 97% of all LLRs were 0. The silent branch has the floor
+       code and set the common exponent, which shifted the live branch's
+       weight to 0.
+     - high
+     - A branch whose rounded power is 0 takes no weight and no part in
+       the exponent (specification, section 7.2). Noise of 8 to 30 LSB
+       on a dead branch counts as signal and still loses the live branch
+       on 0.6 to 0.9% of carriers in the model.
+     - ``+test=farpath`` (silent sets of either branch) and
+       ``+test=reacquire`` (2 LSB of noise), against the model and a
+       bound on the share of zero LLRs; model tests of the rule.
+   * - V4
+     - ``CTRL`` written with a new ``PHASE_VALUE`` during the first
+       snapshot symbol: ``TAPS_B`` read 0xa00130 against 0xa00131. The
+       copy read the bank of phase ``h + n + 1`` first, which the next
+       symbol rewrote under it when the new forced setting moved the
+       phase.
+     - low (status only)
+     - The copy reads the banks in grid order, which stays ahead of any
+       later symbol's writes whatever its phase (specification, section
+       6.1).
+     - ``+test=mode2`` (forced change set, four snapshots each followed
+       by a new forced value), with ``TAPS_A`` and ``TAPS_B`` checked after
+       every snapshot of every set.
+   * - V5
+     - ``scan_en`` falls before each capture pulse and rises for the next
+       load, but every mode held it by case analysis and gave it no input
+       delay, so no setup, hold or gating check covered its path to the
+       test enables and group gates. Timed against ``test_clk`` with 0 to
+       4 ns, the tree of release 1.3 reached the test enables 0.97 ns
+       (slow) and 0.46 ns (fast) before the group clock of the same edge.
+     - medium
+     - Shift and capture time ``scan_en`` with 4 ns on ``test_clk``, and
+       four delay cells ahead of its tree and one ahead of the group gate
+       logic meet hold without hold buffers at the leaves (specification,
+       section 16.2). The registers on its paths in group 3 spread 0.68 ns
+       against the 0.5 ns allowed for port registers, an open item.
+     - Sign-off ``slack`` in shift and capture; ``make check-scan-enable``
+       at every test enable and group gate enable.
