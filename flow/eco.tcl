@@ -299,13 +299,60 @@ foreach iterm [macro_cap_violators $eco_macro_cap_share] {
 }
 utl::report "ECO: $macro_buffers buffers at macro outputs."
 
+# repair_design sizes on wire load models here (EST-0027), so it leaves a
+# long routed wire from a weak buffer over the limit: run F16's routed
+# database kept 0.70 ns at bank A1's A_ADDR[3] from a sg13g2_buf_2 over
+# 390 um after it. The driver of each slew miss is sized up instead, on the
+# extracted wire, until the pin meets the limit with the flow's slew margin,
+# since the net is routed again after the resize.
+set buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+proc slew_misses {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::teeStringEnd]
+  set misses {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+\S+\s+\(VIOLATED\)} $line -> pin limit slew]} {
+      lappend misses [list $pin $limit]
+    }
+  }
+  return $misses
+}
+
+proc size_up_slew_drivers {} {
+  global buffer_sizes slew_margin
+  set sized 0
+  foreach miss [slew_misses] {
+    lassign $miss name limit
+    set pin [get_pins $name]
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set cell [get_cells -of_objects $driver]
+    set size [lsearch -exact $buffer_sizes [get_property $cell ref_name]]
+    if {$size < 0} continue
+    set target [expr {$limit * (1.0 - $slew_margin / 100.0)}]
+    foreach master [lrange $buffer_sizes [expr {$size + 1}] end] {
+      replace_cell $cell $master
+      if {[get_property $pin slew_max] <= $target} break
+    }
+    utl::report [format "ECO: %s sized up to %s, %.3f ns at %s against %.3f ns" \
+      [get_full_name $cell] [get_property $cell ref_name] [get_property $pin slew_max] $name $limit]
+    incr sized
+  }
+  return $sized
+}
+
+utl::report "ECO: [size_up_slew_drivers] drivers of slew misses sized up."
+set repair_misses [electrical_misses]
+
 # A net that the repair creates has no parasitics until it is routed, so
 # repair sizes its buffer on a wire load model. Run F9's ECO put a
 # sg13g2_buf_1 on 350 um of wire to an SRAM address pin, which then read
 # 0.72 ns of slew against 0.595 ns, so the weakest buffers are kept out.
 # repair_design counts diodes as fanout, so it runs only when a miss that
 # sign-off would see is left.
-if {$before_misses > 0} {
+if {$repair_misses > 0} {
   set_dont_use $eco_dont_use
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   unset_dont_use $eco_dont_use
