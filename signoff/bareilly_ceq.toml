@@ -67,25 +67,25 @@ to     = ["u_clock_reset.u_sync_axil.stage_1"]
 modes  = ["func"]
 reason = "register reset pin, asserted and released through a two-flop synchronizer on axil_clk"
 
-# Crossings in capture mode
+# Crossings in the test modes
 [[crossing]]
 scheme = "reset"
 from   = ["test_rst_n"]
 to     = ["u_clock_reset.u_sync_test.stage_1"]
-modes  = ["capture"]
+modes  = ["shift", "capture"]
 reason = "test reset pin, two-flop synchronizer on test_clk; in test mode it drives every internal reset"
 
 [[crossing]]
 scheme = "static"
 from   = ["rst_n", "axil_rst_n", "mbist_start"]
-modes  = ["capture"]
+modes  = ["shift", "capture"]
 reason = "in test mode the functional resets and the BIST request are bypassed and the tester holds these pins still"
 
 [[crossing]]
 scheme = "static"
 from   = ["s_carrier_a_*", "s_carrier_b_*", "s_axil_*", "test_group"]
-modes  = ["capture"]
-reason = "the tester applies each pattern's inputs before the capture pulse and holds them through it; test_group stays still for the whole test"
+modes  = ["shift", "capture"]
+reason = "the tester applies each pattern's inputs before the load and holds them through the shift and the capture pulse; test_group stays still for the whole test"
 
 # Structure
 [[allow]]
