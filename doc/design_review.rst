@@ -382,6 +382,32 @@ of release 1.1.1 (``runs/f12_release.rst``).
      - The register no longer exists: the snapshot copy reads the banks in
        grid order and needs no phase (specification, section 6.1).
 
+Release 1.4's RTL changed the text of ``ceq_carrier_in``, so sign-off
+draws a different mutant there. Its draw (run F18) leaves S4 to S6 and one
+more survivor of the draw over all modules, S8 below.
+
+.. list-table:: New survivor of release 1.4
+   :header-rows: 1
+   :widths: 5 27 38 30
+
+   * - No.
+     - Mutant
+     - Case and what the test shows
+     - Covered by
+   * - S8
+     - Branch B's held bank write enable stuck at 1 (mutant 23), so every
+       carrier but the first of a symbol that starts in ACQUIRE writes
+       branch B's bank.
+     - Not caught. Those writes land before the acquisition, and the first
+       round of writes, symbols a+1 to a+4, rewrites every word of every
+       bank with a first-write code before any code, estimate or snapshot
+       reaches a port (specification, section 3.4). The one effect left
+       is bank port traffic: a snapshot copy that runs into a symbol that
+       starts in ACQUIRE (after a mode change, say) can stall a few cycles
+       more, which moves ``IR_CYCLES``, and no test checks ``IR_CYCLES``
+       exactly under traffic.
+     - The argument only.
+
 The argument for S4 to S6 covers functional mode. In capture only the
 selected clock group moves, so the datapath outputs carry no specified
 values there, and the RTL testbench checks only which edges they change

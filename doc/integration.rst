@@ -271,21 +271,23 @@ before its group's pulse and strobes its output before the next
 from every rising ``test_clk`` edge at the pin, in shift and in capture
 alike. It must not change from its setup time before an edge until its hold
 time after it, and a negative hold time means that the window closes
-before the edge. The figures below were timed on the database after
-test-mode hold repair, with placement parasitics, and the window is
-rounded outward. All times are in ns.
+before the edge. The figures below come from the tester files of run
+F18's views (``bareilly_ceq_tester_CORNER.txt``), timed on the final
+database with its extraction, and the window is rounded inward. All times
+are in ns.
 
 ======  ======  ======  =================================
 Corner  Setup   Hold    ``scan_en`` may change
 ======  ======  ======  =================================
-slow    5.26    -1.04   from 1.04 before to 4.74 after
-fast    2.21    -0.40   from 0.40 before to 7.79 after
+slow    4.80    -0.97   from 0.96 before to 5.20 after
+typ     2.96    -0.56   from 0.56 before to 7.04 after
+fast    1.92    -0.34   from 0.34 before to 8.08 after
 ======  ======  ======  =================================
 
 A tester that changes ``scan_en`` 0 to 4 ns after a rising ``test_clk``
-edge meets both corners by at least 0.4 ns. Changed at the falling edge,
-as the scan inputs can be, it would miss the slow corner's setup by about
-0.26 ns.
+edge meets every corner by at least 0.34 ns. Changed at the falling edge,
+as the scan inputs can be, it would meet the slow corner's setup by only
+0.20 ns.
 
 6.3 Shift current
 -----------------

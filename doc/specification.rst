@@ -1206,25 +1206,23 @@ clocked by the test clock at the hub, about 0.7 ns after the pin at the
 slow corner, so its setup has less room, and it gets one delay cell of its
 own.
 
-The worst ``scan_en`` paths on the database after test-mode hold repair
-(``make check-scan-enable``, placement parasitics) are given below in ns.
-Shift and capture give the same figures, and hold repair added no buffer
-in either mode.
+The worst ``scan_en`` paths of run F18 (``make check-scan-enable`` on the
+ECO's database with its extraction) are given below in ns. Shift and
+capture give the same figures, and hold repair added no buffer in either
+mode.
 
 ===================  ======  ==========  =========  ==========  =========
 Endpoint             Pins    Setup,      Hold,      Setup,      Hold,
                              slow        slow       fast        fast
 ===================  ======  ==========  =========  ==========  =========
-Scan flop ``SCE``    7,979   0.563       1.839      3.717       0.707
-Clock gate ``SCE``   598     1.043       2.254      3.885       0.854
-Group gate ``GATE``  4       3.498       1.400      4.906       0.489
-Shift phase ``D``    2       3.798       1.213      4.967       0.481
+Scan flop ``SCE``    8,008   1.306       1.267      4.055       0.476
+Clock gate ``SCE``   593     1.046       1.764      4.014       0.655
+Group gate ``GATE``  4       3.651       1.274      4.975       0.432
+Shift phase ``D``    2       3.926       1.109      5.050       0.404
 ===================  ======  ==========  =========  ==========  =========
 
-With the parasitics of global route the worst setup becomes 1.051 ns at
-the slow corner and the worst hold 0.506 ns at the fast one. The slew of
-the tree counts in these paths, which keep at least 0.48 ns, so the tree
-keeps the test net limit of section 16.3.
+The slew of the tree counts in these paths, which keep at least 0.40 ns,
+so the tree keeps the test net limit of section 16.3.
 
 16.3 Design repair
 ------------------

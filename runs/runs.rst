@@ -56,6 +56,10 @@ Q9   Q8 at density 0.78                      global route        +0.136    0    
 Q10  Q9 at 1.25 ns                           global route        +0.001    0      +0.094     0         --       76,991           1,156,756
 F14  2f37806, release 1.3                    sign-off            +0.174    0      +0.058     0         0        77,655           1,162,972
 F15  F14 at density 0.85, ECO repair again  routed, stopped     +0.040    --     +0.057     0         --       77,519           1,160,211
+P16  f314a6c, release 1.4 RTL (two mends)    ECO (probe)         +0.351    0      +0.046     0         --       --               --
+F16  cadda13, release 1.4 candidate          sign-off            +0.342    0      +0.030     0         0        77,619           1,165,522
+F17  f0fef79, F16 with the ECO sizing        stopped             --        --     --         --        --       --               --
+F18  d2368d4, release 1.4                    sign-off            +0.340    0      +0.031     0         0        77,615           1,165,467
 ===  ======================================  ==================  ========  =====  =========  ========  =======  ===============  =====================
 
 2 Records
@@ -103,6 +107,8 @@ F15  F14 at density 0.85, ECO repair again  routed, stopped     +0.040    --    
   F15.
 - ``f14_release.rst``: run F14, the release run of version 1.3, against
   run F13.
+- ``f16_release.rst``: probe P16 and runs F16 to F18, the four mends of
+  release 1.4 and its release run.
 
 3 Function checks
 =================

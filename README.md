@@ -9,7 +9,7 @@ on IHP SG13G2 at 120 MHz with ten single-port SRAM macros.
 
 ![Routed block](doc/images/layout_routed.png)
 
-The routed block of release 1.3, from run F14's final database (`make
+The routed block of release 1.4, from run F18's final database (`make
 picture`), with cells coloured by unit:
 pilot banks (A0 to A3, B0 to B3) in the west corners, work banks (W0, W1)
 on the north and south edges, carriers in from the west, LLRs out to the
@@ -18,199 +18,119 @@ edge.
 
 ## Release
 
-Version 1.3 is built from commit 2f37806 by run F14, one uninterrupted
-`make signoff RECORD=--record` from a clean clone of that commit. Release
-1.3 is release 1.2's function re-implemented for power and area, with the
-same outline, pins, pin order, macro slots, power grid, clock distribution
-and scan chains. Its RTL is release 1.2's, with ECO 1 folded into
-`rtl/ceq_mbist.sv` (see RTL freeze), and its flow recovers the cells that
-release 1.2's repair added (specification, section 16).
+Version 1.4 is built from commit d2368d4 by run F18, one uninterrupted
+`make signoff RECORD=--record` from a clean clone of that commit. It is a
+new implementation from synthesis that mends four faults of release 1.3,
+with the same outline, pins, pin order, macro slots, power grid and clock
+distribution.
 
-Run F14 took 89 minutes and ended in **SIGNOFF FAIL** on one check,
-`goals`: release 1.3's burst power goal (88.02 mW against 87.4 mW) and
-cell area goal (1,162,972 um2 against 1,160,000 um2) are missed. Every
-other check of sign-off passed, as did every project check on run F14's
-outputs (record of run F14). With the two goals now rows of
-`signoff/pending`, sign-off of the same results gives SIGNOFF OPEN (28
-checks passed, `goals` open, in 32 minutes with its own output folder), so
-release 1.3 is not signed off. `signoff run --release` was not run,
-because its bars allow nothing open. The targets tables below and
-`runs/signoff.csv` are those of run F14.
+| Fault of release 1.3 | Mend in release 1.4 | Test |
+|---|---|---|
+| TMCC and AC carriers at the wrong positions: the map took its row by segment number (72, 110 and 272 carriers a symbol wrong in modes 1, 2 and 3) | the row follows the 108-carrier column of the standard's arrangement tables (specification, section 2.4) | `+test=mode1` (carrier map set), and in every vector set the bench's own check of each beat against the column table |
+| A branch without signal silenced the combiner: its floor code set the common exponent and shifted the live branch's weight to 0 (92 to 97% of LLRs zero) | a branch whose rounded power is 0 takes no weight and no part in the exponent (section 7.2) | `+test=farpath` (either branch silent), `+test=reacquire` (2 LSB of noise) |
+| The snapshot copy missed a new forced phase (status registers only) | the copy reads the banks in grid order, ahead of any later symbol's writes whatever its phase (section 6.1) | `+test=mode2` (forced change set), with `TAPS_A` and `TAPS_B` read after every snapshot |
+| `scan_en` was timed in no mode | shift and capture time it with 4 ns on `test_clk`, and delay cells ahead of its tree meet hold (section 16.2) | sign-off `slack` in shift and capture, `make check-scan-enable` |
 
-Version 1.2 stays released from commit b958e18 (run F13), version 1.1.1
-from commit dfd7c42 (run F12), version 1.1 from commit 437edf1 (run F11)
-and version 1.0 from commit 6dfc04d (run F6), each signed off and
-buildable from its commit. ECO 1 of release 1.2, its patches, its stage
-(`eco/eco1.tcl`), its netlist comparison, its configuration
-(`signoff/bareilly_ceq_eco1.toml`) and its make targets are in commit
-b958e18 and left main with the fold.
+Each test fails on release 1.3's RTL or constraints and passes on release
+1.4's. The design review (section 3, V2 to V5) gives each case. The flow's
+ECO stage now counts fanout as sign-off does, with antenna diodes aside,
+and keeps no result that misses a limit at a pin that met it before
+(record of runs F16 to F18).
 
-### Recovery of release 1.3
+Run F18 took 103 minutes and ended in **SIGNOFF OPEN**: 26 checks
+passed, and the two that failed, `clocks` and `goals`, failed only on
+items that `signoff/pending` lists, so release 1.4 is not signed off.
+`goals` misses release 1.3's burst power and cell area goals, as release
+1.3 did, and `clocks` finds the registers that `scan_en` reaches in
+capture group 3 spread 12 ps wider than port registers may be. Every
+project check passed on run F18's outputs. `signoff run --release` was
+not run, because its bars allow nothing open. The targets tables below
+and `runs/signoff.csv` are those of run F18. The pin tables generated from
+run F18's abstract are byte-identical to release 1.3's, so the outline,
+pins and pin order stay.
 
-Run B1 is release 1.2's flow on the folded RTL. It showed where release
-1.2's 10,054 electrical repair cells came from (record of run B1): a
-global placement that repaired against Liberty's slew limit and a
-placement repair that buffered the same nets again at 0.6 ns, a slew target
-that buffered short nets no sign-off limit asks for, a `scan_en` tree of
-20 levels, and a slew margin that followed no measured bound. Trials Q1 to
-Q10 took the causes one at a time and were judged at placement or global
-route (record of runs Q1 to Q10). Release 1.3 keeps these changes:
+Version 1.3 was built from commit 2f37806 by run F14 and not signed off
+(its power and cell area goals stand open). Version 1.2 stays released
+from commit b958e18 (run F13), version 1.1.1 from commit dfd7c42 (run
+F12), version 1.1 from commit 437edf1 (run F11) and version 1.0 from
+commit 6dfc04d (run F6), each buildable from its commit. ECO 1 of release
+1.2 (`eco/` and `signoff/bareilly_ceq_eco1*.toml`) stays in the tree,
+outside the build and CI; it runs at commit b958e18. The databases of
+releases 1.0 to 1.1.1 keep the BIST controller fault of design review V1,
+which the RTL has carried the fix of since release 1.3.
 
-- global placement repairs against the flow's slew limit, and the wire
-  length rule goes;
-- the flow's slew limit is 1.0 ns with a 10% margin, the 90th percentile
-  of the measured ratio of extracted to estimated slew, and the SRAM
-  inputs' 0.6 ns gets a 40% margin at global route;
-- `scan_en` and `test_mode`, held in every mode, get trees of the fewest
-  buffers the fanout limit allows and are repaired to 1.6 ns;
-- tie loads are grouped by location into groups of eight;
-- global placement runs at a target density of 0.78.
+### Mutants
 
-Power recovery by downsizing was tried and is not used: it swapped repair
-buffers for delay cells and left setup at -0.217 ns (trial Q4). The table
-sets run F14 against run F13 by kind (`make cell-kinds`, `make
-power-units`).
+Sign-off draws 50 mutants from release 1.4's RTL and caught 29 of 30 over
+all modules and 17 of 20 in control logic in run F18, against bars of 26
+and 14. Three survivors change no port in functional mode, and the fourth
+changes only `IR_CYCLES` when a snapshot copy runs into a symbol that
+starts in ACQUIRE, which no test checks exactly (design review, section
+3):
 
-| Item | Run F13 (release 1.2) | Release 1.3 target | Run F14 |
-|---|---|---|---|
-| Burst power, sign-off `power_mw` | 91.04 mW | at most 87.4 mW | 88.02 mW, open |
-| Combinational and clock network | 26.55 and 17.73 mW | clock at most 21 mW | 24.01 and 17.22 mW |
-| Sequential and macros | 32.91 and 13.85 mW | kept | 32.94 and 13.85 mW |
-| Cell area, sign-off `cell_area_um2` | 1,202,078 um2 | at most 1,160,000 um2 | 1,162,972 um2, open |
-| Setup, func, slow | +0.238 ns | at least +0.10 ns | +0.174 ns, met |
-| Electrical repair (`make cell-kinds`) | 10,054 cells, 109,588 um2, 8.62 mW | fewer | 7,962 cells, 70,239 um2, 6.45 mW |
-| Cells resized by the flow | 1,234 cells, +10,759 um2 | fewer | 598 cells, +5,278 um2 |
-| Hold buffers | 803 | at most 803 | 770, met |
-| Clock tree | 3,072 cells, 43,665 um2 | kept | 3,087 cells, 43,644 um2 |
-| Placed standard cells | 79,332 | | 77,655 |
-| Wire length | 4,376,131 um | | 3,948,841 um |
-| Shift power, slow | 38.3 mW | | 37.5 mW |
-| Shift IR drop, VDD and VSS | 0.21% and 0.23% | at most 2% | 0.19% and 0.23% |
-| `clk` mean insertion and spread, slow | 2.511 ns, 0.73 ns | 2.2 ns, 0.5 ns (release 1.1) | 2.432 ns, 0.68 ns, open |
-
-Against run B1, the same RTL on release 1.2's flow (91.46 mW, 1,205,838
-um2), the power fell by 3.44 mW and the cell area by 42,866 um2. Of the
-first, 2.25 mW is in the combinational group and 1.21 mW in the clock
-network, whose wires the denser placement shortened.
-
-### Survivors of release 1.1
-
-Sign-off's mutant check of release 1.1 left seven survivors. Three are
-caught since release 1.1.1, and the specification shows that the other
-four change nothing that a port shows in functional mode. The design
-review (section 3) gives every case. Release 1.3's configuration draws
-the same 50 mutants from the folded RTL as release 1.2's did, with the
-same verdicts in run F14 and in CI: 30 of 30 and 16 of 20, with the same
-four survivors.
-
-| Mutant | Release 1.1.1 |
+| Mutant | Why no run catches it |
 |---|---|
-| Bit 1 of branch B's prebuffered grid-3 pilot inverted | caught by `+test=mode1` (faded set) |
-| Bit 6 of the transform's sine table inverted | caught by `+test=echo12` (threshold set) |
-| Work bank W0's `A_BIST_CLK` inverted | caught by `+test=mbist` (march over a busy transform engine) |
-| Branch A's count-stage valid reset to 1 | not caught: the mutated netlist holds the valid high in every cycle, extra valid cycles reload held values, and stage 3 needs `carrier_accept` (specification, section 9) |
-| Branch B's held first-write flag inverted | not caught: the mutated netlist's flag alternates every cycle, and every carrier reads it an odd number of edges after it was taken, when it is right (specification, section 4.3) |
-| Bit 1 of the start phase stuck at 1 in the written-flag lookup | not caught: only first-round codes change, and they are rewritten before any symbol emits (specification, section 3.4) |
-| Snapshot inverted as the load condition of the transform's phase | not caught: the phase is stable for two cycles before any snapshot (specification, section 6.1; `make formal`) |
+| Branch A's count-stage valid reset to 1 | extra valid cycles reload held values, and stage 3 needs `carrier_accept` (specification, section 9) |
+| Branch B's held first-write flag inverted | the mutated flag alternates, and every carrier reads it an odd number of edges after it was taken (section 4.3) |
+| Bit 1 of the start phase stuck at 1 in the written-flag lookup | only first-round codes change, and they are rewritten before any symbol emits (section 3.4) |
+| Branch B's held bank write enable stuck at 1 | only symbols before the acquisition write more, and the first round rewrites every word; a snapshot copy that runs into such a symbol can stall a few cycles more |
 
-The arguments for the count-stage valid, the first-write flag and the
-start phase hold in functional mode. In capture only one clock group
-moves at a time, and the datapath outputs carry no specified values
-there.
-
-### Known fault of release 1.1.1
-
-The memory BIST controller of release 1.1.1 takes `mbist_fail` one cycle
-before the compare of the march's last read (word 511 in the last element)
-reaches it, so a fault that only that read shows is not reported. ECO 1
-fixed it in release 1.2, and release 1.3 carries the fix in its RTL. The
-fault is still present in the databases of releases 1.1.1, 1.1 and 1.0.
-`make mbist-faults` catches all 37 planted faults with no listed miss,
-and `make mbist-faults-bad` applies `tests/mbist/frozen_controller.patch`,
-a deliberate test fault that restores release 1.1.1's controller in a
-copy, and passes only because the same cases then miss four faults.
-Design review section 3 (V1) gives the case.
-
-### Clock distribution of release 1.1
-
-Release 1.1 takes the same frozen RTL and outline and builds a designed
-clock distribution: the group muxes and gates at a hub, trunks from the
-clock pins, a copy of each clock gate or a buffer as the region driver
-over the leaf buffers of every register, one tree per group, and branches
-of their own for the macros (specification, section 14.1). The table
-gives the targets of release 1.1 for both releases.
-
-| Item | Release 1.0 (run F6) | Release 1.1 target | Release 1.1 (run F11) |
-|---|---|---|---|
-| `clk` mean register insertion, slow, func | 3.26 ns | at most 2.2 ns | 2.511 ns, open |
-| `clk` register spread within each group, slow | 0.48 to 0.73 ns | at most 0.35 ns | 0.39 to 0.57 ns, open |
-| `clk` register spread over all registers, slow | 1.07 ns | at most 0.5 ns | 0.73 ns, open |
-| Macro clock lead | 0.47 to 0.74 ns (window stated 1.26 to 2.02) | inside the window derived from the tree | 0.95 to 1.20 ns against 1.55 to 5.41 ns, open |
-| Func setup, slow, routed database before the ECO | -0.126 ns (probe F5) | at least +0.10 ns | +0.237 ns (probe P11), met |
-| Hold, fast, every mode, before the ECO | +0.027 ns | met | +0.051 ns (probe P11), met |
-| Clock pin slew, typical, before the ECO | 152 ps (probe F5), 105 ps after | at most 150 ps, no clock net left to the ECO | 116.8 ps (probe P11), no clock net buffered by the ECO, met |
-| Clock network power, sign-off `clock_power_mw` | 24.97 mW | at most 21 mW | 17.73 mW, met |
-| Burst power, sign-off `power_mw` | 98.32 mW | below 98.3 mW | 91.04 mW, met |
-| Hold buffers inserted (`make cell-kinds`) | 1,723 | fewer than in 1.0 | 803, met |
-
-Everything else of release 1.0 is kept in release 1.1: the limits, the
-outline, the macro slots, the pin sides, the RTL apart from the bank
-port's simulation check, SIGNOFF PASS in every mode and every project
-check. The flow's test-mode timing loads one corner a session, as
-sign-off does, and agrees with sign-off on every endpoint of run F6
-(`runs/d1_clock_distribution.rst`). A region for the transform engine
-cost 14% of placed wire length for 28 ps of slack (run P3), so the
-placer's position is kept.
+The arguments hold in functional mode. In capture only one clock group
+moves at a time, and the datapath outputs carry no specified values there.
 
 ### Open
 
-Release 1.3 misses two of its own targets, and the three clock targets of
-release 1.1 stay missed. Each is a row of `signoff/pending` with its best
-figure and cause:
+Each item below is a row of `signoff/pending` with its best figure and
+cause.
 
-- Burst power 88.02 mW against 87.4 mW (run F14). The repair that is left
-  draws 6.45 mW, most of it in the fanout trees that the kit's limit of
-  eight needs, and the flops and the clock network, which the release
-  keeps, draw 50.2 mW. The slew limit (trials Q5, Q8, Q10), fanout trees
-  built by location (Q6) and the placement density (run F14, and 0.85 in
-  run F15, which left setup at +0.040 ns on its routed block) were each
-  tried.
-- Cell area 1,162,972 um2 against 1,160,000 um2 (run F14). A slew limit of
-  1.25 ns reached 1,156,756 um2 at global route (Q10) but left +0.001 ns
-  of setup there and 808 hold buffers, over run F13's 803.
-- Mean insertion 2.432 ns against 2.2 ns (best 2.323 ns, run F8): the trunk
-  from the west pin to the hub, the group mux's load and five tree levels
-  over a group that spans the die set it, and the region level adds a
-  stage.
-- Register spread 0.68 ns over all registers and 0.37 to 0.54 ns within
-  the groups (best 0.68 ns and 0.29 to 0.66 ns, run F8): the region and
-  leaf stages' delays follow their loads, and free registers arrive
-  earlier than gated ones.
-- Macro lead 0.87 to 1.09 ns against the window of 1.55 to 5.41 ns: the
-  hub offers no earlier clock, and hold buffers on the macro inputs meet
-  the input hold.
+- Burst power 88.41 mW against the 87.4 mW goal of release 1.3 (run F18;
+  best 88.02 mW, run F14, on release 1.3's RTL). The repair left draws
+  about 6.5 mW, most of it in the fanout trees that the kit's limit of eight needs, and the flops and the clock
+  network, which the release keeps, draw 50 mW. The slew limit (trials
+  Q5, Q8, Q10), fanout trees built by location (Q6) and the placement
+  density (run F14, and 0.85 in run F15) were each tried.
+- Cell area 1,165,467 um2 against 1,160,000 um2 (run F18; best 1,162,972
+  um2, run F14). A slew limit of 1.25 ns reached 1,156,756 um2 at global
+  route (Q10) but left +0.001 ns of setup there.
+- Port skew of `scan_en` in capture: of the 2,322 registers that it
+  reaches in group 3, the earliest (the register file, at 2.162 ns) lies
+  0.512 ns from their mean of 2.674 ns against 0.5 ns at the slow corner,
+  and 4 lie over (run F18). `scan_en` reaches every scan flop, so its
+  port registers are the whole group, and the group's spread
+  is the open clock spread below.
+- Mean `clk` insertion 2.434 ns against 2.2 ns (best 2.323 ns, run F8):
+  the trunk from the west pin to the hub, the group mux's load and five
+  tree levels over a group that spans the die set it.
+- `clk` spread 0.83 ns over all registers and 0.42 to 0.62 ns within the
+  groups against 0.5 ns and 0.35 ns (best 0.68 ns and 0.29 to 0.66 ns, run
+  F8). It grew against run F14 (0.68 and 0.37 to 0.54 ns), most in group
+  3, which was not analysed further for release 1.4.
+- Macro lead 0.85 to 1.07 ns against the window of 1.55 to 5.41 ns: the
+  hub offers no earlier clock, and hold buffers on the macro inputs meet the input
+  hold.
 
 The clock targets were missed by the tree trials D1 to D8, by runs F7 and
 F8, and by the region trials R1 to R6 and runs F9 to F11
 (`runs/d1_clock_distribution.rst`, `runs/f8_release.rst`,
 `runs/r1_clock_regions.rst`, `runs/f9_release.rst`).
 
-These are known limits of the flow that no sign-off check fails on:
+These are known limits that no sign-off check fails on:
 
-- The ECO stage counts antenna diodes as fanout, where sign-off does not,
-  and keeps a result that has fewer misses than the routed database it
-  started from, even when one of its misses is new. In run F9
-  it traded two SRAM output loads for a new slew miss at bank B2's
-  `A_ADDR[4]`, which sign-off then failed (`runs/f9_release.rst`). A second
-  ECO round on the remaining misses is not built.
+- A dead branch with 8 to 30 LSB of noise counts as a branch with signal,
+  since its estimate's rounded power is no longer 0, and its noise code
+  can then lie nine or more exponents below the live branch's, whose
+  weight becomes 0. In the model (mode 1, 64QAM, a clean live branch)
+  this loses the live branch on 0.6 to 0.9% of carriers, against 0.4 to
+  5.3% in release 1.3; 0 to 4 LSB of noise give the live branch's LLRs
+  exactly. These are model figures, not measured on the block.
 - `macro_clock_early` in the route settings (1.25 ns) only sets a warning
   threshold for the macro clock lead, and it lies below the lead window of
   1.55 to 5.41 ns derived from the tree (specification, section 13.3).
 
 ## Targets and results
 
-Figures come from run F14 (`make signoff RECORD=--record` in a clean clone
-of commit 2f37806, on six threads, twelve in detailed routing and the
+Figures come from run F18 (`make signoff RECORD=--record` in a clean clone
+of commit d2368d4, on six threads, twelve in detailed routing and the
 ECO, and eight for sign-off), unless the last column names another
 source. Sign-off timing uses extracted parasitics at max RC for the slow
 corner and min RC for the fast one, 5% derates and the uncertainties of
@@ -221,55 +141,51 @@ the specification.
 | Symbol of both branches, mode 3 | at most 11,234 cycles | 11,234 | sign-off `bench`, `+test=workload` |
 | Both impulse responses | within a symbol (plan 9,000) | 8,600 cycles | sign-off `bench` |
 | Carrier-to-LLR latency | at most 52, fixed | 48, spread 0 | sign-off `bench`, every beat of every run |
-| Bit-exact against the model | every beat | 10 vector sets, every beat | sign-off `bench` |
+| Bit-exact against the model | every beat | 15 vector sets, every beat, with `TAPS_A` and `TAPS_B` after every snapshot | sign-off `bench` |
 | Gate-level runs, synthesized and final netlist | every run from 4 starts | 24 of 24 | sign-off `gatesim` |
-| Final netlist against the RTL | equal | 25,993 of 26,205 compare points proved; the next states of 212 registers rest on 64 random runs of 20,000 cycles with no difference, and are not proved | sign-off `rtl` |
+| Final netlist against the RTL | equal | 26,083 of 26,292 compare points proved; the next states of 209 registers rest on 64 random runs of 20,000 cycles with no difference, and are not proved | sign-off `rtl` |
 | RTL coverage over all runs | 90% of lines and of branches | 99.84% / 99.82% | sign-off `coverage` |
-| Mutants caught | 26 of 30 / 14 of 20 | 30 of 30 / 16 of 20; the four survivors change no port (see Release) | sign-off `mutants` |
+| Mutants caught | 26 of 30 / 14 of 20 | 29 of 30 / 17 of 20; the four survivors are given under Release | sign-off `mutants` |
 | Memory BIST, every read reported | every planted fault | 37 of 37 planted coupling faults in a pilot and a work bank | `make mbist-faults` |
-| Setup, slow corner, 3 modes | met | +0.174 ns func, +2.465 ns shift, +1.841 ns capture | sign-off `slack` |
-| Hold, fast corner, 3 modes | met | +0.058 ns func, +0.074 ns shift, +0.074 ns capture | sign-off `slack` |
+| Setup, slow corner, 3 modes | met | +0.340 ns func, +1.046 ns shift, +1.046 ns capture | sign-off `slack` |
+| Hold, fast corner, 3 modes | met | +0.070 ns func, +0.031 ns shift, +0.031 ns capture | sign-off `slack` |
+| Scan ports, `scan_en` included | 4 ns | met in shift and capture at every corner; `scan_en` at worst 1.046 ns of setup (slow) and 0.404 ns of hold (fast) at its 8,607 endpoints | sign-off `slack`, `make check-scan-enable` |
 | Clock pin slew, typical corner | at most 150 ps | 116 ps | sign-off `clocks` |
-| Static IR drop, functional burst | 1.6% at the burst peak | 0.16% on VDD, 0.19% (2.27 mV) on VSS at 88.0 mW | sign-off `ir` |
-| Static IR drop, shift | 2% at 1.25 x the larger peak | 0.23% (2.50 mV) at 110.0 mW | `make ir-shift` |
-| Burst and shift peaks | stated | 88.0 mW burst, 37.5 mW shift | sign-off `power`, `make ir-shift` |
-| Burst power, release 1.3 | at most 87.4 mW | 88.02 mW, open | sign-off `goals` |
-| Cell area, release 1.3 | at most 1,160,000 um2 | 1,162,972 um2, open | sign-off `goals` |
+| Static IR drop, functional burst | 1.6% at the burst peak | 0.16% on VDD, 0.18% (2.21 mV) on VSS at 88.4 mW | sign-off `ir` |
+| Static IR drop, shift | 2% at 1.25 x the larger peak | 0.24% (2.56 mV) at 110.5 mW | `make ir-shift` |
+| Burst and shift peaks | stated | 88.4 mW burst, 37.6 mW shift | sign-off `power`, `make ir-shift` |
+| Burst power, release 1.3 goal | at most 87.4 mW | 88.41 mW, open | sign-off `goals` |
+| Cell area, release 1.3 goal | at most 1,160,000 um2 | 1,165,467 um2, open | sign-off `goals` |
 | DRC, LVS, routing | clean | 0 DRC markers, LVS clean, 0 router violations | sign-off `drc`, `lvs`, `routing` |
 | Antennas | none | 0 nets over the ratio | sign-off `antenna` |
 | Die area | at most 3,725,000 um2 | 3,709,069 um2 (2,428.80 x 1,527.12 um) | sign-off `goals` |
 | Utilization | 54% at the floorplan | 54.0% at the floorplan, 58.0% routed | sign-off `placement` |
-| Placed instances | about 33,000 (estimate) | 77,665 placed with the ten macros (77,655 standard cells, sign-off `placed_cells`), 64,268 synthesized | sign-off `size` |
+| Placed instances | about 33,000 (estimate) | 77,615 standard cells placed with the ten macros, 64,151 synthesized | sign-off `placement`, `size` |
 
 The estimate of about 33,000 instances is set against the synthesized
-netlist in the specification's table of cells by unit. The folded RTL
-synthesizes to 437 more cells than the frozen RTL of release 1.1.1
-because ABC maps the whole netlist again. `INTERP_TAPS` is at its smallest
-value, 4, and nothing was added or cut to reach a size.
+netlist in the specification's table of cells by unit. `INTERP_TAPS` is at
+its smallest value, 4, and nothing was added or cut to reach a size.
 
 ## Project's own checks
 
-Each was run on the final database and views of run F14 by `make signoff`,
+Each was run on the final database and views of run F18 by `make signoff`,
 unless noted, and each has been seen to fail on a bad input, as noted.
 
-| Check | Command | Result on F14 | Seen failing on |
+| Check | Command | Result on F18 | Seen failing on |
 |---|---|---|---|
-| Scan shift through all eight chains, group pulses in turn, capture of one group | `make scan-sim` | SCAN PASS, 2,324 pulses a group through chains of 707 to 1,162 flops | a swapped chain, a capture gate fault, a mid-pattern test reset |
-| Shift IR drop, both peaks stated | `make ir-shift` | 0.19% (2.03 mV) on VDD, 0.23% (2.50 mV) on VSS | the old grid (2.4% and 2.7%), a missing activity file |
-| Clock insertion and skew per clock and group | `make clock-skew` | clk 2.432 ns mean, 0.68 ns spread at slow; macros 0.87 to 1.09 ns ahead (run F13: 2.511 ns, 0.73 ns, 0.95 to 1.20 ns) | the tree without early macro taps |
-| Cells added by the flow, by kind | `make cell-kinds` | 13,387 added: 7,962 electrical repair (70,239 um2), 3,087 clock tree, 770 hold, 152 setup, 203 port, 146 diodes, 1,083 ties (run F13: 10,054 electrical repair, 109,588 um2, 803 hold); run after `make signoff` | a missing stage database, the final netlist given as the synthesized one |
-| Power by unit and kind | `make power-units` | 88.02 mW, of which 6.45 mW in electrical repair (run F13: 8.62 mW); run after `make signoff` | a kinds table without some cells, a power table without the fill, a netlist without a cell, a short line |
-| Repair buffers by root net, estimates against extraction | `make repair-nets` | 7,962 buffers on 3,813 root nets; run after `make signoff` | a missing power table, a cut power table, a missing SPEF |
-| Burst power estimate at global route | `make power-estimate` | 86.07 mW on run F14's global-routed database (an estimate; sign-off read 88.02 mW on the routed one) | a missing activity file |
-| RTL bench from an all-ones start | `make sim-ones` | every bench test of release 1.1.1 passes with assertions on (run on commit 70ab85e, whose testbench is release 1.1.1's; not part of `make signoff`) | the bank port's client check before the reset fix |
-| Snapshot phase of the phase logic | `make formal` | proved by k-induction in under a second (in CI; not part of `make signoff`) | a wrong property, copies whose acquisition keeps the age, whose forced phase sets age 4, or whose `n` counts idle cycles |
-| Memory BIST against planted coupling faults | `make mbist-faults` | 39 of 39 marches as expected, no listed miss (in `make signoff` and CI) | the controller of release 1.1.1, which misses four cases (`make mbist-faults-bad`, in `make signoff` and CI) |
+| Scan shift through all eight chains, group pulses in turn, capture of one group | `make scan-sim` | SCAN PASS, 2,322 pulses a group through chains of 704 to 1,161 flops | a swapped chain, a capture gate fault, a mid-pattern test reset |
+| `scan_en` timing at every test enable and group gate enable | `make check-scan-enable` | PASS in shift and capture at slow and fast on the ECO's extraction: 8,008 scan flops, 593 clock gates, 4 group gates and the shift phase counter, worst setup 1.046 ns (slow) and hold 0.404 ns (fast) | release 1.3's constraints (no path to 8,581 pins), release 1.3's tree (hold -0.965 ns) |
+| Shift IR drop, both peaks stated | `make ir-shift` | 0.19% (2.02 mV) on VDD, 0.24% (2.56 mV) on VSS | the old grid (2.4% and 2.7%), a missing activity file |
+| Clock insertion and skew per clock and group | `make clock-skew` | clk 2.434 ns mean, 0.83 ns spread at slow, 0.42 to 0.62 ns within the groups; macros 0.85 to 1.07 ns ahead (run F14: 2.432 ns, 0.68 ns, 0.87 to 1.09 ns) | the tree without early macro taps |
 | Floorplan, pins, layers and chains | `make check-final` | targets met | its own fault test (`make check-floorplan`) |
 | Four-state reset simulation | `bash scripts/xcheck.sh` | 357 cycles checked, 0 with an unknown control output | a copy whose `m_llr_tvalid` keeps its value in reset (19 cycles unknown) |
-| Abstract against the final database | `make check-abstract` | 237 pins, sides, layers and size equal; the abstract is byte-identical to run F13's | a moved pin, an open TopMetal1, pins under obstructions, a wider block |
+| Abstract against the final database | `make check-abstract` | 237 pins, sides, layers and size equal; the pin tables are byte-identical to release 1.3's | a moved pin, an open TopMetal1, pins under obstructions, a wider block |
 | Timing models against the block's port timing | `make check-model` | largest difference 0.084 ns slow, 0.052 ns typ, 0.036 ns fast; 0.167 ns allowed | the fast models timed at slow, an LLR arc 0.3 ns early |
-| Shift-group map against the shift simulation | `make check-scan-map` | 7,979 flops on 8 chains, every position, group and the pulse order | two swapped positions, a missing flop, a wrong pulse order |
-| Shift power of each group | `make shift-groups` | largest group 0 at 44.5 mW (41.2 mA) while it pulses, slow corner | group activity files whose macros lost their enables' states |
+| Shift-group map against the shift simulation | `make check-scan-map` | 8,008 flops on 8 chains, every position, group and the pulse order | two swapped positions, a missing flop, a wrong pulse order |
+| Shift power of each group | `make shift-groups` | largest group 0 at 44.4 mW (41.1 mA) while it pulses, slow corner | group activity files whose macros lost their enables' states |
+| Memory BIST against planted coupling faults | `make mbist-faults` | 39 of 39 marches as expected, no listed miss (in `make signoff` and CI) | the controller of release 1.1.1, which misses four cases (`make mbist-faults-bad`, in `make signoff` and CI) |
+| RTL bench from an all-ones start | `make sim-ones` | not run on release 1.4's testbench; last run on release 1.1.1's (commit 70ab85e) | the bank port's client check before the reset fix |
+| Cells added by the flow, by kind; power by unit and kind; repair buffers by root net; power estimate at global route | `make cell-kinds`, `make power-units`, `make repair-nets`, `make power-estimate` | not run on run F18; run F14's results stand in the record of run F14 | as listed in the record of run F14 |
 
 The planted faults of the view checks ran too: 9 faults caught, 0 missed.
 
@@ -285,14 +201,14 @@ core of 2,408.64 x 1,504.44 um and a die of 2,428.80 x 1,527.12 um
 specification's die-size section derives it. After the freeze an RTL change needs a reason from a report, a
 review or a failing test, named in its commit message.
 
-Since the freeze the RTL has changed twice. The bank port's client check
-waits for the first reset in simulation (release 1.1, a failing all-ones
-start), which left the netlist unchanged. The memory BIST controller takes
-the compare flags of the march's last read into `mbist_fail` (release
-1.2's ECO 1, design review section 3, V1). Release 1.2 applied that change
-as a patch on the routed database, and from release 1.3 it is part of
-`rtl/ceq_mbist.sv`, so the block synthesizes to 64,278 cells with
-907,141 um2 of cell area.
+Since the freeze the RTL has changed five times, each for a failing test.
+The bank port's client check waits for the first reset in simulation
+(release 1.1), which left the netlist unchanged. The memory BIST controller
+takes the compare flags of the march's last read into `mbist_fail`
+(design review V1; ECO 1 of release 1.2, and in the RTL since release
+1.3). Release 1.4 mends the carrier map, the combining of a branch without
+signal and the order of the snapshot copy (design review V2 to V4). The
+block now synthesizes to 64,151 cells (sign-off `size`, run F18).
 
 ## Using the repository
 
@@ -311,6 +227,7 @@ project's sign-off; only its verdict SIGNOFF PASS counts as signed off.
 | `make signoff` | the whole `signoff run` of `signoff/bareilly_ceq.toml` on the final database, then the views, the own checks and both memory BIST fault targets |
 | `make checks` | the project's own checks on the final database, `check-views` among them |
 | `make early` | `signoff run --early` on the placed database |
+| `make check-scan-enable` | setup and hold from `scan_en` to every test enable and group gate enable in shift and capture, at both corners (`SCAN_ENABLE_STAGE` names the stage, `eco` in `make checks`) |
 | `make check-floorplan` | floorplan and scan targets, with the check's own fault test |
 | `make picture` | unit map and placement density of the final database (`PICTURE_ODB` names another) |
 | `make cell-table` | synthesized cells and area by unit |
@@ -320,7 +237,6 @@ project's sign-off; only its verdict SIGNOFF PASS counts as signed off.
 | `make power-estimate` | burst power estimate of a checkpoint with the pin activity of a sign-off run (an estimate on placement parasitics) |
 | `make sram-timing` | SRAM setup, hold and read delay from the Liberty tables, and the macro clock lead |
 | `make sim-ones` | every testbench run from an all-ones start, with the RTL assertions on |
-| `make formal` | the proof of the snapshot phase on the phase logic (`tests/formal`) |
 | `make mbist-faults` | March C- through the BIST controller and a pilot and a work bank port with planted coupling faults, against the listed misses in `tests/mbist/known_misses` |
 | `make mbist-faults-bad` | the same cases on a copy of the controller with the deliberate test fault of `tests/mbist/frozen_controller.patch`, which they must fail |
 | `python3 model/gen_cases.py` | regenerates the test vectors in `tests/cases` |
