@@ -206,7 +206,9 @@ def combine(h_a, y_a, code_a, h_b, y_b, code_b, ici_shift):
         branches.append((hr * yi + hi * yq, hr * yq - hi * yi, power, floor_code))
 
     # A branch whose rounded power is 0 carries no signal, takes no weight
-    # and has no say in the common exponent.
+    # and has no say in the common exponent. Each branch's products are
+    # formed with its whole weight and then brought to the common exponent,
+    # rounded, so a branch's share of the sum is its CSI in units of 2^-E.
     exponent_a = branches[0][3] >> 3
     exponent_b = branches[1][3] >> 3
     signal_a = round_shift(branches[0][2], 8) != 0
@@ -214,16 +216,19 @@ def combine(h_a, y_a, code_a, h_b, y_b, code_b, ici_shift):
     exponent = np.minimum(np.where(signal_a, exponent_a, 31), np.where(signal_b, exponent_b, 31))
     exponent = np.where(signal_a | signal_b, exponent, np.minimum(exponent_a, exponent_b))
 
+    def aligned(value, shift):
+        return np.where(shift > 0, round_shift(value, np.maximum(shift, 1)), value)
+
     z_real = 0
     z_imag = 0
     gain = 0
     for (p_real, p_imag, power, floor_code), branch_exponent, signal in zip(
             branches, (exponent_a, exponent_b), (signal_a, signal_b)):
-        shift = np.maximum(branch_exponent - exponent, 0)
-        weight = np.where(signal & (shift < 9), RECIPROCAL[floor_code & 7] >> np.minimum(shift, 9), 0)
-        z_real = z_real + weight * round_shift(p_real, 8)
-        z_imag = z_imag + weight * round_shift(p_imag, 8)
-        gain = gain + weight * round_shift(power, 8)
+        shift = np.where(signal, branch_exponent - exponent, 0)
+        weight = np.where(signal, RECIPROCAL[floor_code & 7], 0)
+        z_real = z_real + aligned(weight * round_shift(p_real, 8), shift)
+        z_imag = z_imag + aligned(weight * round_shift(p_imag, 8), shift)
+        gain = gain + aligned(weight * round_shift(power, 8), shift)
     gain = as_int(gain)
 
     # normalization

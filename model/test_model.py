@@ -353,11 +353,15 @@ def combine_by_rule(h_a, y_a, code_a, h_b, y_b, code_b, ici_shift):
                       round_to(hr * yq - hi * yi, 8), round_to(power, 8)))
     live = [t for t in terms if t[4] != 0]
     e_min = min(t[0] for t in live) if live else 0
-    weights = [[256, 228, 205, 186, 171, 158, 146, 137][m] >> (e - e_min) if a != 0 and e - e_min < 9 else 0
-               for e, m, _, _, a in terms]
-    z_real = sum(w * t[2] for w, t in zip(weights, terms))
-    z_imag = sum(w * t[3] for w, t in zip(weights, terms))
-    g = sum(w * t[4] for w, t in zip(weights, terms))
+    weights = [[256, 228, 205, 186, 171, 158, 146, 137][m] if a != 0 else 0 for e, m, _, _, a in terms]
+    shifts = [e - e_min if a != 0 else 0 for e, _, _, _, a in terms]
+
+    def share(value, shift):
+        return round_to(value, shift) if shift > 0 else value
+
+    z_real = sum(share(w * t[2], s) for w, s, t in zip(weights, shifts, terms))
+    z_imag = sum(share(w * t[3], s) for w, s, t in zip(weights, shifts, terms))
+    g = sum(share(w * t[4], s) for w, s, t in zip(weights, shifts, terms))
     if g == 0:
         return 0, 0, 0
     lz = 26 - g.bit_length()
@@ -428,6 +432,63 @@ def test_combiner_silent_branch_keeps_live_branch():
             result = model.combine(h_live, y_live, code_live, h_dead, y_dead, code_dead, ici)
         for index in range(3):
             assert np.array_equal(result[index], alone[index])
+
+
+def test_combiner_noise_branch_keeps_live_share():
+    # Worked case of section 7: branch B carries only noise, with a rounded
+    # power of 1 and a noise code far below branch A's ICI floor
+    h_live = np.array([[1333, 200]])
+    y_live = np.array([[1000, 300]])
+    h_noise = np.array([[10, 8]])
+    y_noise = np.array([[12, -9]])
+    for code, expected in ((40, (371, 25, 144, 5)), (48, (381, 40, 140, 6))):
+        for live_first in (True, False):
+            if live_first:
+                result = model.combine(h_live, y_live, np.array([68]), h_noise, y_noise, np.array([code]), 8)
+            else:
+                result = model.combine(h_noise, y_noise, np.array([code]), h_live, y_live, np.array([68]), 8)
+            x_real, x_imag, csi, _, exponent = result
+            assert (int(x_real[0]), int(x_imag[0]), int(csi[0]), int(exponent[0])) == expected
+
+
+def test_combiner_follows_both_csi():
+    # Maximal ratio with the block's own weights c_b = RCP[m_b] / 2^e_b, for
+    # branch powers over the whole range and every noise code: the result is
+    # 512 (sum c_b pR_b) / (sum c_b a_b) within rounding, and the combined CSI
+    # is 2 sum c_b a_b (sum A_b / decode_power(code_b), as above), whichever
+    # branch sets the common exponent
+    rng = np.random.default_rng(31)
+    count = 100000
+    magnitude = np.exp(rng.uniform(np.log(8), np.log(2800), (2, count)))
+    angle = rng.uniform(0, 2 * np.pi, (2, count))
+    h = np.clip(np.stack([np.round(magnitude * np.cos(angle)), np.round(magnitude * np.sin(angle))], axis=-1),
+                -2048, 2047).astype(np.int64)
+    y = rng.integers(-2048, 2048, size=(2, count, 2))
+    codes = rng.integers(0, 256, size=(2, count))
+    ici = rng.integers(0, 32, size=count)
+    x_real, x_imag, csi, lz, exponent = model.combine(h[0], y[0], codes[0], h[1], y[1], codes[1], ici)
+
+    numerator = 0
+    gain = 0
+    for b in (0, 1):
+        power = (h[b] ** 2).sum(axis=-1)
+        rounded = model.round_shift(power, 8)
+        floor_code = np.maximum(np.maximum(codes[b], model.power_code(power >> ici)), 8)
+        weight = np.where(rounded > 0, model.RECIPROCAL[floor_code & 7] / np.exp2(floor_code >> 3), 0)
+        hc = h[b][:, 0] - 1j * h[b][:, 1]
+        yc = y[b][:, 0] + 1j * y[b][:, 1]
+        product = hc * yc
+        numerator = numerator + weight * (model.round_shift(np.round(product.real).astype(np.int64), 8)
+                                          + 1j * model.round_shift(np.round(product.imag).astype(np.int64), 8))
+        gain = gain + weight * rounded
+    some = gain > 0
+    ideal = 512 * numerator[some] / gain[some]
+    ideal = np.clip(ideal.real, -2048, 2047) + 1j * np.clip(ideal.imag, -2048, 2047)
+    error = np.maximum(np.abs(x_real[some] - ideal.real), np.abs(x_imag[some] - ideal.imag))
+    assert np.all(error <= 2 + np.abs(ideal) / 256)
+    measured = csi[some] * np.exp2(19.0 - lz[some] - exponent[some])
+    assert np.all(np.abs(measured / (2 * gain[some]) - 1) < 0.02)
+    assert np.all(csi[~some] == 0)
 
 
 def test_ici_floor_raises_code():
