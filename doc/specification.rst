@@ -187,8 +187,8 @@ LOCKED     Symbol ``n`` has pilot phase ``p = (h + n) mod 4``. When a
 =========  =========================================================
 
 The block enters ACQUIRE with an empty history after the core reset, a
-change of the applied mode, a stream contract error and the end of memory
-BIST. A forced phase (``PHASE_FORCE = 1``) sets ``h = PHASE_VALUE``; the
+change of the applied mode and a stream contract error, and at the start
+of a memory BIST march. A forced phase (``PHASE_FORCE = 1``) sets ``h = PHASE_VALUE``; the
 symbol before the first symbol that applies a new forced setting is the
 acquisition symbol, and class sums are still kept but do not act. When the
 force is released the block stays LOCKED and the class sums act again.
@@ -428,6 +428,11 @@ This holds for every carrier stream, legal or not, every settings change
 and every phase jump. A core reset clears the engine, and a march during a
 copy is described in section 12.
 
+A transform runs to its end and updates ``TAPS_A``, ``TAPS_B`` and
+``IR_CYCLES`` whatever follows its snapshot symbol, be it a contract error,
+a mode change, a new forced phase, ``PHASE_LOST`` or a march. Only a core
+reset stops it.
+
 6.2 Radix-4 passes
 ------------------
 
@@ -506,7 +511,9 @@ snapshot symbol and the next symbol use the banks during the copy.
 Counted cycle by cycle for every pilot phase and mode of both symbols,
 with and without first writes in the next symbol, and for every start of
 the next symbol from cycle ``t + 2`` to the end of the copy, the stalls
-number at most 5. The budget from the snapshot request to the filter
+number at most 5, and 5 occur (for example after a phase-0 snapshot symbol
+of mode 1, with a phase-2 symbol of mode 1 whose first carrier is accepted
+in cycle ``t + 5``). The budget from the snapshot request to the filter
 choice, with this worst-case traffic on the pilot banks, is below.
 
 =============================================================  =========
@@ -545,30 +552,46 @@ without signal on a carrier when ``a_b = 0``, that is when ``A_b`` is below
 7.2 Maximal-ratio weights and sum
 ---------------------------------
 
-The common exponent ``E`` is the smallest ``e_b`` among the branches with
-signal. A branch with signal has the weight ``w_b = RCP[m_b] >> (e_b - E)``,
-which is 0 when the shift is 9 or more, and a branch without signal has
-``w_b = 0``. This keeps an input of zero or a few LSB, whose code is at or
-near the floor of one, from setting ``E`` and shifting the other branch's
-weight to 0. When neither branch has signal, ``E`` has no effect, because
-the carrier's ``csi`` is then 0 (section 7.3) and so is each of its LLRs
-(section 8.2).
+A branch with signal has the weight ``w_b = RCP[m_b]`` at the exponent
+``e_b``, so its CSI is ``w_b a_b 2^-e_b``. A branch without signal has
+``w_b = 0``. The common exponent ``E`` is the smallest ``e_b`` among the
+branches with signal, and ``s_b = e_b - E`` (0 for a branch without
+signal). Each product is formed with the whole weight and then brought to
+``E``:
 
 ``pR_b = round_8(HR yI + HI yQ)``, ``pI_b = round_8(HR yQ - HI yI)``
 
-``zR = w_A pR_A + w_B pR_B``, ``zI = w_A pI_A + w_B pI_B``,
-``g = w_A a_A + w_B a_B``.
+``zR = sum_b r_b(w_b pR_b)``, ``zI = sum_b r_b(w_b pI_b)``,
+``g = sum_b r_b(w_b a_b)``
+
+where ``r_b(v) = v`` when ``s_b = 0`` and ``r_b(v) = round_s(v)`` with
+``s = s_b`` otherwise. At most one branch is shifted.
+
+``g`` is therefore the sum of the branches' CSI in units of ``2^-E``, each
+rounded to a unit. The branch that sets ``E`` contributes at least 137
+units, so a branch's share of ``g`` can round to 0 only when its CSI is
+below 1/274 of the other branch's, and the branch with the larger CSI keeps
+its share whatever the two powers and noise codes are. A branch without
+signal has no say in ``E``, so an input of zero or a few LSB leaves the
+live branch's result exactly as it is alone. When neither branch has
+signal, ``E`` has no effect, because the carrier's ``csi`` is then 0
+(section 7.3) and so is each of its LLRs (section 8.2).
 
 With ``ICI_SHIFT = 8``, branch A at ``H = (1333, 200)``, ``y = (1000, 300)``
 and code 68 and branch B all zero give ``E = 13``, ``x = (393, 56)`` and
-``csi = 136`` (section 7.3), the same as branch A alone.
+``csi = 136`` (section 7.3), the same as branch A alone. With branch B at
+``H = (10, 8)``, ``y = (12, -9)`` and code 40 (noise only, ``a_B = 1``),
+``E = 5``, ``s_A = 8``, ``g = round_8(158 x 7,097) + 256 = 4,636`` and
+``x = (371, 25)``, ``csi = 144``. This is ``512 (c_A pR_A + c_B pR_B) /
+(c_A a_A + c_B a_B)`` with ``c_b = RCP[m_b] 2^-e_b``, in which branch A's CSI
+is 17 times branch B's.
 
 7.3 Normalization
 -----------------
 
 ``g`` is 0 exactly when neither branch has signal, because the branch that
-sets ``E`` has a weight of at least 137. If ``g = 0``, ``xR = xI = 0`` and
-``csi = 0``. Otherwise, with ``lz`` the leading zeros of ``g`` in 26 bits
+sets ``E`` has a weight of at least 137 and is not shifted. If ``g = 0``,
+``xR = xI = 0`` and ``csi = 0``. Otherwise, with ``lz`` the leading zeros of ``g`` in 26 bits
 and ``gn = g << lz``:
 
 =================================================  ==========================
@@ -660,8 +683,8 @@ Input register, class and PRBS                 3       ``t + 3``
 Interpolator look-ahead (``3 x 8 - 2``)        22      ``t + 25``
 Interpolator filter                            4       ``t + 29``
 CSI and ICI derating                           3       ``t + 32``
-Maximal-ratio weights and sum                  3       ``t + 35``
-Normalization (two stages hold the result)     8       ``t + 43``
+Maximal-ratio weights, products and sum        4       ``t + 36``
+Normalization (one stage holds the result)     7       ``t + 43``
 Demapper and output register                   5       ``t + 48``
 =============================================  ======  ===========
 
@@ -753,18 +776,20 @@ group, stitched by location after placement.
 A rising edge of the synchronized ``mbist_start`` requests a March C-
 (``up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0``) on all ten
 macros at once through their BIST ports, with solid data backgrounds. The
-request is taken only between bursts, when no symbol is in progress; during
-the march the datapath drops carriers. ``mbist_done`` rises when the march
-ends and ``mbist_fail`` shows whether any read differed; both hold until
-the next request or core reset. The block re-acquires afterwards.
+march starts once 64 ``clk`` cycles have passed without an accepted
+carrier and no symbol is in progress, so a symbol that starts earlier is
+processed and postpones it, and symbols back to back postpone it for as
+long as they last. A rising edge while a march runs is ignored. When the
+march starts the phase logic enters ACQUIRE. During the march the datapath
+drops every carrier, ``tuser`` included, so no symbol starts and
+``SYMBOLS`` does not count. ``mbist_done`` rises when the march ends and
+``mbist_fail`` shows whether any read differed, and both hold until the
+next request or core reset.
 
 The compare flags of a read reach the controller in the third cycle after
 the read. For the march's last read (r0 of word 511 in the last element)
 that is the cycle at whose end ``mbist_done`` is set, and ``mbist_fail`` is
-set with it if that read or any earlier one differed. Release 1.1.1 took
-``mbist_fail`` from the earlier reads only, so a fault seen by the last
-read alone was not reported. ECO 1 of release 1.2 adds the last read's
-flags directly and leaves the cycle of ``mbist_done`` unchanged.
+set with it if that read or any earlier one differed.
 
 The march makes one access a cycle, 5,120 in all, and holds the BIST enable
 of every macro from its first access to its last. Every macro samples its

@@ -191,18 +191,18 @@ module ceq_combiner
   assign c43_valid = valid[43];
 
   // Fields move every second cycle, joined by the exponent at t+34 and by
-  // csi and lz at t+36
+  // csi and lz at t+38
   logic [13:0] carried_30;
   logic [13:0] carried_32;
   logic [18:0] carried_34;
-  logic [31:0] carried_36;
+  logic [18:0] carried_36;
   logic [31:0] carried_38;
   logic [31:0] carried_40;
   logic [31:0] carried_42;
 
   logic [4:0]  s33_exponent;
-  logic [15:0] s35_normal;
-  logic [4:0]  s35_lz;
+  logic [15:0] s36_normal;
+  logic [4:0]  s36_lz;
 
   always_ff @(posedge clk) begin
     if (i29_valid) begin
@@ -215,10 +215,10 @@ module ceq_combiner
       carried_34 <= {carried_32, s33_exponent};
     end
     if (valid[35]) begin
-      carried_36 <= {carried_34, s35_normal[15:8], s35_lz};
+      carried_36 <= carried_34;
     end
     if (valid[37]) begin
-      carried_38 <= carried_36;
+      carried_38 <= {carried_36, s36_normal[15:8], s36_lz};
     end
     if (valid[39]) begin
       carried_40 <= carried_38;
@@ -346,11 +346,12 @@ module ceq_combiner
   end
 
   // ==========================================================================
-  // Maximal-ratio weights and sum, t+33 to t+35
+  // Maximal-ratio weights and sum, t+33 to t+36
   // ==========================================================================
 
-  // Noise code raised to the ICI floor and to one, then weights against the
-  // smaller exponent of the branches with signal
+  // Noise code raised to the ICI floor and to one. The common exponent is
+  // the smaller one of the branches with signal, and the other branch's
+  // products are shifted to it after the multiply.
   logic [7:0] raised_a;
   logic [7:0] raised_b;
   logic [7:0] floor_a;
@@ -360,10 +361,10 @@ module ceq_combiner
   logic       smaller_a;
   logic       exponent_from_a;
   logic [4:0] exponent;
-  logic [8:0] reciprocal_a;
-  logic [8:0] reciprocal_b;
   logic [8:0] weight_a;
   logic [8:0] weight_b;
+  logic [4:0] shift_a;
+  logic [4:0] shift_b;
 
   assign raised_a = (s31_code_a > s31_ici_code_a) ? s31_code_a : s31_ici_code_a;
   assign raised_b = (s32_code_b > s32_ici_code_b) ? s32_code_b : s32_ici_code_b;
@@ -372,19 +373,23 @@ module ceq_combiner
 
   // A branch whose rounded power is 0 has no signal, so it takes no weight
   // and no part in the exponent. Without signal on either branch the
-  // exponent is that of A, which no LLR sees, because csi is then 0.
+  // exponent is that of A, which no LLR sees, because csi is then 0. The
+  // shift of a branch without signal may wrap, which its zero products
+  // ignore.
   assign signal_a        = (s31_gain_a != 16'd0);
   assign signal_b        = (s32_gain_b != 16'd0);
   assign smaller_a       = (floor_a[7:3] < floor_b[7:3]);
   assign exponent_from_a = ~signal_b | (signal_a & smaller_a);
   assign exponent        = exponent_from_a ? floor_a[7:3] : floor_b[7:3];
-  assign reciprocal_a    = signal_a ? code_reciprocal(floor_a[2:0]) : 9'd0;
-  assign reciprocal_b    = signal_b ? code_reciprocal(floor_b[2:0]) : 9'd0;
-  assign weight_a        = reciprocal_a >> (floor_a[7:3] - exponent);
-  assign weight_b        = reciprocal_b >> (floor_b[7:3] - exponent);
+  assign weight_a        = signal_a ? code_reciprocal(floor_a[2:0]) : 9'd0;
+  assign weight_b        = signal_b ? code_reciprocal(floor_b[2:0]) : 9'd0;
+  assign shift_a         = exponent_from_a ? 5'd0 : floor_a[7:3] - floor_b[7:3];
+  assign shift_b         = exponent_from_a ? floor_b[7:3] - floor_a[7:3] : 5'd0;
 
   logic [14:0]        s33_weight_a;
   logic [14:0]        s33_weight_b;
+  logic [4:0]         s33_shift_a;
+  logic [4:0]         s33_shift_b;
   logic signed [16:0] s33_imag_b;
 
   always_ff @(posedge clk) begin
@@ -392,13 +397,15 @@ module ceq_combiner
       s33_weight_a <= 15'(booth_digits({20'd0, weight_a}));
       s33_weight_b <= 15'(booth_digits({20'd0, weight_b}));
       s33_exponent <= exponent;
+      s33_shift_a  <= shift_a;
+      s33_shift_b  <= shift_b;
       s33_imag_b   <= s31_imag_b;
     end
   end
 
-  // Operands of the two sums. The pair of products takes the gains at t+33
-  // and the real products at t+34. The single product takes the imaginary
-  // products of A and then of B, and accumulates.
+  // Operands of the products. The pair of multipliers takes the gains at
+  // t+33 and the real products at t+34. The single multiplier takes the
+  // imaginary products of A and then of B.
   logic signed [16:0] s33_operand_a;
   logic signed [16:0] s33_operand_b;
   logic signed [16:0] s33_operand_imag;
@@ -418,31 +425,74 @@ module ceq_combiner
     end
   end
 
-  // Gain g at t+34 and zR at t+35 from the pair, zI at t+35
-  logic signed [25:0] pair_sum;
-  logic signed [25:0] single_sum;
-  logic signed [25:0] s34_pair;
-  logic signed [25:0] s34_single;
-
-  assign pair_sum   = 26'(booth_product(29'(s33_operand_a), 45'(s33_weight_a), 17, 5) + booth_product(29'(s33_operand_b), 45'(s33_weight_b), 17, 5));
-  assign single_sum = 26'(booth_product(29'(s33_operand_imag), 45'(s33_weight_imag), 17, 5) + (valid[34] ? 46'(s34_single) : 46'sd0));
+  // Whole products, gains at t+34 and real products at t+35 from the pair,
+  // imaginary products of A at t+34 and of B at t+35
+  logic signed [25:0] s34_product_a;
+  logic signed [25:0] s34_product_b;
+  logic signed [25:0] s34_product_imag;
+  logic signed [25:0] s35_imag_a;
 
   always_ff @(posedge clk) begin
     if (valid[33] | valid[34]) begin
-      s34_pair   <= pair_sum;
-      s34_single <= single_sum;
+      s34_product_a    <= 26'(booth_product(29'(s33_operand_a), 45'(s33_weight_a), 17, 5));
+      s34_product_b    <= 26'(booth_product(29'(s33_operand_b), 45'(s33_weight_b), 17, 5));
+      s34_product_imag <= 26'(booth_product(29'(s33_operand_imag), 45'(s33_weight_imag), 17, 5));
+    end
+    if (valid[34]) begin
+      s35_imag_a <= s34_product_imag;
+    end
+  end
+
+  // Sum of two products at the common exponent. A product shifted by s
+  // adds round_s of itself, taken as ((p >> (s - 1)) + 1) >> 1 with the 1
+  // folded into one carry-in, so only one of the two may be shifted. Each
+  // shift is held as s - 1 and a flag for s = 0.
+  function automatic logic signed [25:0] aligned_sum(input logic signed [25:0] first, input logic signed [25:0] second,
+                                                     input logic [5:0] shift_first, input logic [5:0] shift_second);
+    logic signed [26:0] term_first;
+    logic signed [26:0] term_second;
+    logic signed [27:0] total;
+    logic               carry;
+    carry       = ~(shift_first[5] & shift_second[5]);
+    term_first  = shift_first[5] ? 27'(first) <<< 1 : 27'(first) >>> shift_first[4:0];
+    term_second = shift_second[5] ? 27'(second) <<< 1 : 27'(second) >>> shift_second[4:0];
+    total = 28'(term_first) + 28'(term_second) + 28'(carry);
+    aligned_sum = 26'(total >>> 1);
+  endfunction
+
+  // Shifts held for the three sums of a carrier
+  logic [5:0] s34_shift_a;
+  logic [5:0] s34_shift_b;
+
+  always_ff @(posedge clk) begin
+    if (valid[33]) begin
+      s34_shift_a <= {s33_shift_a == 5'd0, s33_shift_a - 5'd1};
+      s34_shift_b <= {s33_shift_b == 5'd0, s33_shift_b - 5'd1};
+    end
+  end
+
+  // Gain g at t+35 and zR at t+36 from the pair, zI at t+36
+  logic signed [25:0] s35_pair;
+  logic signed [25:0] s36_imag;
+
+  always_ff @(posedge clk) begin
+    if (valid[34] | valid[35]) begin
+      s35_pair <= aligned_sum(s34_product_a, s34_product_b, s34_shift_a, s34_shift_b);
+    end
+    if (valid[35]) begin
+      s36_imag <= aligned_sum(s35_imag_a, s34_product_imag, s34_shift_a, s34_shift_b);
     end
   end
 
   // ==========================================================================
-  // Normalization, t+35 to t+43
+  // Normalization, t+36 to t+43
   // ==========================================================================
 
   // Leading zeros of the gain in 26 bits, 0 for a zero gain
   logic [24:0] gain_sum;
   logic [4:0]  leading_zeros;
 
-  assign gain_sum = s34_pair[24:0];
+  assign gain_sum = s35_pair[24:0];
 
   always_comb begin
     leading_zeros = 5'd0;
@@ -454,9 +504,9 @@ module ceq_combiner
   end
 
   always_ff @(posedge clk) begin
-    if (valid[34]) begin
-      s35_normal <= 16'(({1'b0, gain_sum} << leading_zeros) >> 10);
-      s35_lz     <= leading_zeros;
+    if (valid[35]) begin
+      s36_normal <= 16'(({1'b0, gain_sum} << leading_zeros) >> 10);
+      s36_lz     <= leading_zeros;
     end
   end
 
@@ -464,59 +514,58 @@ module ceq_combiner
   // subtraction
   // Every seed has bit 15 set and every twist bit 14, so those bits are not
   // stored.
-  logic [14:0] s36_seed_low;
-  logic [13:0] s36_twist_low;
-  logic [15:0] s36_seed;
-  logic [14:0] s36_twist;
-  logic [14:0] s36_digits;
+  logic [14:0] s37_seed_low;
+  logic [13:0] s37_twist_low;
+  logic [15:0] s37_seed;
+  logic [14:0] s37_twist;
+  logic [14:0] s37_digits;
 
-  assign s36_seed  = {1'b1, s36_seed_low};
-  assign s36_twist = {1'b1, s36_twist_low};
+  assign s37_seed  = {1'b1, s37_seed_low};
+  assign s37_twist = {1'b1, s37_twist_low};
 
-  // Newton step on one multiplier. Its first pass, registered at t+37, forms
+  // Newton step on one multiplier. Its first pass, registered at t+38, forms
   // q - 2^31 = 256 twist - r y0 and recodes delta = (q >> 15) - 2^16. Its
-  // second pass, registered at t+38, adds y0 2^16 to y0 delta, which gives
+  // second pass, registered at t+39, adds y0 2^16 to y0 delta, which gives
   // y1 = y0 + (y0 delta) >> 16 in the upper bits.
   logic signed [45:0] newton;
 
-  assign newton = booth_product(29'({1'b0, s36_seed}), 45'(s36_digits), 17, 5) + (valid[37] ? $signed({14'd0, s36_seed, 16'd0}) : $signed({23'd0, s36_twist, 8'd0}));
+  assign newton = booth_product(29'({1'b0, s37_seed}), 45'(s37_digits), 17, 5) + (valid[38] ? $signed({14'd0, s37_seed, 16'd0}) : $signed({23'd0, s37_twist, 8'd0}));
 
   always_ff @(posedge clk) begin
-    if (valid[35]) begin
-      s36_seed_low  <= SEED[s35_normal[14:8]][14:0];
-      s36_twist_low <= TWIST[s35_normal[14:8]][13:0];
-    end
     if (valid[36]) begin
-      s36_digits <= 15'(booth_digits(29'($signed(newton[24:15]))));
-    end else if (valid[35]) begin
-      s36_digits <= 15'(booth_negate(booth_digits({21'd0, s35_normal[7:0]})));
-    end
-  end
-
-  logic [15:0] s38_reciprocal;
-
-  always_ff @(posedge clk) begin
-    if (valid[37]) begin
-      s38_reciprocal <= 16'(newton >>> 16);
-    end
-  end
-
-  // Sums held for the shift, which takes zR at t+37 and zI at t+38
-  logic signed [25:0] s36_real;
-  logic signed [25:0] s36_imag;
-  logic signed [25:0] s37_sum;
-
-  always_ff @(posedge clk) begin
-    if (valid[35]) begin
-      s36_real <= s34_pair;
-      s36_imag <= s34_single;
+      s37_seed_low  <= SEED[s36_normal[14:8]][14:0];
+      s37_twist_low <= TWIST[s36_normal[14:8]][13:0];
     end
     if (valid[37]) begin
-      s37_sum <= s36_imag;
+      s37_digits <= 15'(booth_digits(29'($signed(newton[24:15]))));
     end else if (valid[36]) begin
-      s37_sum <= s36_real;
+      s37_digits <= 15'(booth_negate(booth_digits({21'd0, s36_normal[7:0]})));
     end
   end
+
+  logic [15:0] s39_reciprocal;
+
+  always_ff @(posedge clk) begin
+    if (valid[38]) begin
+      s39_reciprocal <= 16'(newton >>> 16);
+    end
+  end
+
+  // Sums held for the shift, which takes zR at t+38 and zI at t+39
+  logic signed [25:0] s37_real;
+  logic signed [25:0] s38_imag;
+  logic signed [25:0] sum;
+
+  always_ff @(posedge clk) begin
+    if (valid[36]) begin
+      s37_real <= s35_pair;
+    end
+    if (valid[37]) begin
+      s38_imag <= s36_imag;
+    end
+  end
+
+  assign sum = valid[39] ? s38_imag : s37_real;
 
   // Numerators pre-shifted by lz, so the quotient is always rounded at bit
   // 32. A value beyond 29 bits is clipped, because y1 is at least 2^15 and
@@ -529,46 +578,46 @@ module ceq_combiner
   logic               clip;
   logic signed [28:0] numerator;
 
-  assign shift     = valid[38] ? carried_38[4:0] : carried_36[4:0];
-  assign zero_gain = valid[38] ? ~carried_38[12] : ~carried_36[12];
-  assign shifted   = 51'(s37_sum) <<< shift;
+  assign shift     = carried_38[4:0];
+  assign zero_gain = ~carried_38[12];
+  assign shifted   = 51'(sum) <<< shift;
   assign clip      = (shifted[50:28] != {23{shifted[50]}});
   assign numerator = zero_gain ? 29'sd0 : clip ? {shifted[50], {28{~shifted[50]}}} : shifted[28:0];
 
-  logic [44:0] s38_numerator;
-
-  always_ff @(posedge clk) begin
-    if (valid[37] | valid[38]) begin
-      s38_numerator <= booth_digits(numerator);
-    end
-  end
-
-  // Quotient rounded at bit 32, real at t+39 and imaginary at t+40
-  logic signed [13:0] quotient;
-  logic signed [13:0] s39_quotient;
-
-  assign quotient = 14'((booth_product(29'({1'b0, s38_reciprocal}), s38_numerator, 17, 15) + (46'sd1 <<< 31)) >>> 32);
+  logic [44:0] s39_numerator;
 
   always_ff @(posedge clk) begin
     if (valid[38] | valid[39]) begin
-      s39_quotient <= quotient;
+      s39_numerator <= booth_digits(numerator);
+    end
+  end
+
+  // Quotient rounded at bit 32, real at t+40 and imaginary at t+41
+  logic signed [13:0] quotient;
+  logic signed [13:0] s40_quotient;
+
+  assign quotient = 14'((booth_product(29'({1'b0, s39_reciprocal}), s39_numerator, 17, 15) + (46'sd1 <<< 31)) >>> 32);
+
+  always_ff @(posedge clk) begin
+    if (valid[39] | valid[40]) begin
+      s40_quotient <= quotient;
     end
   end
 
   // Saturation to 12 bits, held to t+43
-  logic [11:0] s40_x_real;
-  logic [11:0] s41_x_imag;
+  logic [11:0] s41_x_real;
+  logic [11:0] s42_x_imag;
 
   always_ff @(posedge clk) begin
-    if (valid[39]) begin
-      s40_x_real <= saturate_12(s39_quotient);
-    end
     if (valid[40]) begin
-      s41_x_imag <= saturate_12(s39_quotient);
+      s41_x_real <= saturate_12(s40_quotient);
     end
     if (valid[41]) begin
-      c43_x_real <= s40_x_real;
-      c43_x_imag <= s41_x_imag;
+      s42_x_imag <= saturate_12(s40_quotient);
+    end
+    if (valid[42]) begin
+      c43_x_real <= s41_x_real;
+      c43_x_imag <= s42_x_imag;
     end
   end
 
