@@ -101,6 +101,16 @@ class RandomCarriers:
         return rng.integers(-self.amplitude, self.amplitude, size=(len(symbol), 2))
 
 
+# Gaussian carriers that ignore the transmitted symbol
+@dataclass
+class NoiseCarriers:
+    sigma: float
+
+    def apply(self, rng, symbol):
+        samples = np.round(rng.standard_normal((len(symbol), 2)) * self.sigma)
+        return np.clip(samples, -2048, 2047).astype(np.int64)
+
+
 # ----------------------------------------------------------------------------
 # Scenarios
 # ----------------------------------------------------------------------------
@@ -117,6 +127,7 @@ class Scenario:
     gains: list = field(default_factory=list)
     phases: list = field(default_factory=list)
     symbol_channels: list = field(default_factory=list)
+    bit_file: bool = False
 
 
 def polar(magnitude, degrees):
@@ -318,6 +329,39 @@ def silent_b():
     return silent_branch("silent_b", 1313, "b", np.inf, 11)
 
 
+# One branch with noise alone, 8 to 30 LSB per component, beside a clean
+# single-path branch (pilots of about 1,300), from a forced phase and with
+# ESTIMATION at its reset value. The noise branch's rounded power is small
+# but often nonzero, and on some carriers its noise code lies 8 or more
+# exponents below the live branch's ICI floor.
+def noise_branch(name, seed, mode, dead, sigma):
+    value = 1
+    base = model.Settings(mode=mode, guard=2, phase_force=1, phase_value=value, segments_a=13,
+                          modulation_a=2, llr_shift_a=6)
+    live = Channel([(0.0, 2.0)], SILENT_NOISE_DB)
+    noise = NoiseCarriers(sigma)
+    channels = (noise, live) if dead == "a" else (live, noise)
+    count = 14
+    return Scenario(name, seed, value, channels, [base] * count, [FIRST_IDLE] + [0] * (count - 1),
+                    bit_file=True)
+
+
+def noise_b15():
+    return noise_branch("noise_b15", 1515, 2, "b", 15.0)
+
+
+def noise_a14():
+    return noise_branch("noise_a14", 1616, 1, "a", 14.0)
+
+
+def noise_a8():
+    return noise_branch("noise_a8", 1717, 2, "a", 8.0)
+
+
+def noise_b30():
+    return noise_branch("noise_b30", 1818, 1, "b", 30.0)
+
+
 # New forced phases right after snapshots. Weak random carriers fill the
 # four banks from a fresh acquisition; the symbol after the snapshot symbol
 # applies a new forced value and carries one strong path, whose pilots would
@@ -344,7 +388,8 @@ def forced_change():
 
 
 SCENARIOS = (workload, mode1, mode2, layers, echo12, farpath, reacquire, forced, faded, threshold,
-             carrier_map, silent_a, noise_a, silent_b, forced_change)
+             carrier_map, silent_a, noise_a, silent_b, forced_change, noise_b15, noise_a14, noise_a8,
+             noise_b30)
 
 
 # ----------------------------------------------------------------------------
@@ -362,6 +407,7 @@ class Vectors:
     errors: int
     bits: int
     filters: list
+    sent: list
 
 
 # The tap count is the top level's INTERP_TAPS
@@ -382,6 +428,7 @@ def simulate(scenario, taps=6):
     cycles = 0
     filters = []
     taps = []
+    sent_words = []
     for index, (settings, idle) in enumerate(zip(scenario.settings, scenario.idle)):
         flags = scenario.flags[index] if scenario.flags else 1
         number = index + 1
@@ -413,13 +460,14 @@ def simulate(scenario, taps=6):
             llrs, used = unpack_llrs(result.words)
             llr_values.append(llrs[used])
             sent = bits[result.carriers]
+            sent_words.extend(int(word) for word in sent @ (1 << np.arange(6)))
             decided = (llrs < 0).astype(np.int64)
             errors += int(np.sum((decided != sent) & used & (llrs != 0)))
             checked += int(np.sum(used))
 
     symbol_words.append([0] * 8)
     llrs = np.concatenate(llr_values) if llr_values else np.zeros(0, dtype=np.int64)
-    return Vectors(symbol_words, inputs, outputs, taps, cycles, llrs, errors, checked, filters)
+    return Vectors(symbol_words, inputs, outputs, taps, cycles, llrs, errors, checked, filters, sent_words)
 
 
 def unpack_llrs(words):
@@ -432,7 +480,7 @@ def unpack_llrs(words):
     return llrs, used
 
 
-def file_texts(name, vectors):
+def file_texts(name, vectors, bit_file=False):
     texts = {}
     lines = [BANNER] + [f"{word:08x}" for row in vectors.symbols for word in row]
     texts[f"{name}.sym.hex"] = "\n".join(lines) + "\n"
@@ -444,6 +492,10 @@ def file_texts(name, vectors):
     if vectors.taps:
         lines = [BANNER] + [f"{index:04x}{word:016x}" for index, word in vectors.taps]
         texts[f"{name}.taps.hex"] = "\n".join(lines) + "\n"
+    # Transmitted bits of each LLR beat, b0 in bit 0
+    if bit_file:
+        lines = [BANNER] + [f"{word:02x}" for word in vectors.sent]
+        texts[f"{name}.bits.hex"] = "\n".join(lines) + "\n"
     return texts
 
 
@@ -465,7 +517,7 @@ def main():
     for build in SCENARIOS:
         scenario = build()
         vectors = simulate(scenario, args.taps)
-        texts = file_texts(scenario.name, vectors)
+        texts = file_texts(scenario.name, vectors, scenario.bit_file)
         expected.update(texts)
         total_cycles += vectors.cycles
         size = sum(len(text) for text in texts.values())

@@ -352,9 +352,11 @@ module bareilly_ceq_tb;
   logic [47:0] beat_words     [MAX_BEATS];
   logic [63:0] expected_words [MAX_EXPECTED];
   logic [79:0] taps_words     [MAX_SNAPSHOTS];
+  logic [7:0]  sent_words     [MAX_EXPECTED];
   int          symbol_total;
   int          beat_total;
   int          expected_total;
+  int          sent_total;
   int          beat_first     [MAX_SYMBOLS + 1];
   int          expected_first [MAX_SYMBOLS + 1];
   int          emitting_first;
@@ -473,6 +475,8 @@ module bareilly_ceq_tb;
     $readmemh({base, ".out.hex"}, expected_words);
     foreach (taps_words[i]) taps_words[i] = '1;
     if (file_exists({base, ".taps.hex"})) $readmemh({base, ".taps.hex"}, taps_words);
+    foreach (sent_words[i]) sent_words[i] = '1;
+    if (file_exists({base, ".bits.hex"})) $readmemh({base, ".bits.hex"}, sent_words);
 
     // Symbols
     symbol_total = 0;
@@ -488,6 +492,8 @@ module bareilly_ceq_tb;
     beat_first[symbol_total] = beat_total;
     taps_total = 0;
     while (taps_total < MAX_SNAPSHOTS && taps_words[taps_total] != '1) taps_total++;
+    sent_total = 0;
+    while (sent_total < MAX_EXPECTED && sent_words[sent_total] != '1) sent_total++;
     if (symbol_total == 0 || beat_total > MAX_BEATS) begin
       fail($sformatf("vector set %s: %0d symbols, %0d carriers", name, symbol_total, beat_total));
       finish_run();
@@ -915,6 +921,7 @@ module bareilly_ceq_tb;
     bit          first;
     int          symbol;
     int          carrier;
+    int          index;
     bit          optional;
   } expected_beat_t;
 
@@ -927,6 +934,7 @@ module bareilly_ceq_tb;
     entry.first      = expected_words[index][40];
     entry.symbol     = expected_symbol(index);
     entry.carrier    = expected_carrier(index);
+    entry.index      = index;
     entry.optional   = 1'b0;
     expected_queue.push_back(entry);
   endfunction
@@ -1082,6 +1090,9 @@ module bareilly_ceq_tb;
 
   bit          checker_on       = 1'b0;
   int          compared_beats   = 0;
+  bit          sent_check_on    = 1'b0;
+  int          sent_checked     = 0;
+  int          sent_errors      = 0;
   int          latency_minimum  = 1 << 30;
   int          latency_maximum  = 0;
   int unsigned output_start [MAX_SYMBOLS];
@@ -1090,6 +1101,19 @@ module bareilly_ceq_tb;
     return $sformatf("0x%010h (llr %0d %0d %0d %0d %0d %0d, layer %0d, modulation %0d, segment %0d, phase %0d, tuser %0d)",
                      data, $signed(data[4:0]), $signed(data[9:5]), $signed(data[14:10]), $signed(data[19:15]),
                      $signed(data[24:20]), $signed(data[29:25]), data[31:30], data[33:32], data[37:34], data[39:38], user);
+  endfunction
+
+  // Hard decisions against the transmitted bits, over the nonzero LLRs of
+  // the bits that the beat's modulation uses
+  function automatic void count_bit_errors(int index);
+    int         used;
+    logic [4:0] llr;
+    used = m_llr_tdata[33:32] == 2'd0 ? 2 : (m_llr_tdata[33:32] == 2'd1 ? 4 : 6);
+    for (int bit_index = 0; bit_index < used; bit_index++) begin
+      llr = m_llr_tdata[5 * bit_index +: 5];
+      sent_checked++;
+      if (llr != 5'd0 && llr[4] != sent_words[index][bit_index]) sent_errors++;
+    end
   endfunction
 
   function automatic void compare_beat(expected_beat_t entry, int unsigned now);
@@ -1106,6 +1130,7 @@ module bareilly_ceq_tb;
       fail($sformatf("symbol %0d carrier %0d: expected %s, got %s", entry.symbol, entry.carrier,
                      beat_fields(entry.data, entry.first), beat_fields(m_llr_tdata, m_llr_tuser)));
     if (entry.first && entry.symbol < MAX_SYMBOLS) output_start[entry.symbol] = now - 2 * entry.carrier;
+    if (sent_check_on) count_bit_errors(entry.index);
   endfunction
 
   // A beat exactly LATENCY cycles after each data carrier of the standard,
@@ -1278,8 +1303,9 @@ module bareilly_ceq_tb;
   endtask
 
   // Every symbol of the loaded set, checked, then the status it leaves.
-  // A zero limit below 0 leaves the share of zero LLRs unchecked.
-  task automatic vector_pass(input string situation, input int zero_limit_percent = -1);
+  // A zero limit below 0 leaves the share of zero LLRs unchecked, and an
+  // error limit below 0 the hard decisions.
+  task automatic vector_pass(input string situation, input int zero_limit_percent = -1, input int error_limit = -1);
     logic [31:0] value;
     logic [31:0] taps_a;
     logic [31:0] taps_b;
@@ -1312,6 +1338,9 @@ module bareilly_ceq_tb;
     play_from_start = 1'b1;
     map_check_on    = 1'b1;
     zero_count_on   = 1'b1;
+    sent_checked    = 0;
+    sent_errors     = 0;
+    sent_check_on   = error_limit >= 0;
     fork
       snapshot_status(situation);
     join_none
@@ -1320,6 +1349,7 @@ module bareilly_ceq_tb;
     drain();
     map_check_on  = 1'b0;
     zero_count_on = 1'b0;
+    sent_check_on = 1'b0;
     check(compared_beats - compared_before == expected_total,
           $sformatf("%s: %0d of %0d LLR beats compared", situation, compared_beats - compared_before, expected_total));
     check(map_carriers - map_before == map_expected,
@@ -1330,6 +1360,15 @@ module bareilly_ceq_tb;
     if (zero_limit_percent >= 0)
       check(llr_used > 0 && llr_zero * 100 <= zero_limit_percent * llr_used,
             $sformatf("%s: %0d of %0d LLRs are zero, more than %0d%%", situation, llr_zero, llr_used, zero_limit_percent));
+    if (error_limit >= 0) begin
+      $display("BENCH %s: %s: %0d of %0d LLRs disagree with the transmitted bits, limit %0d",
+               test_name, situation, sent_errors, sent_checked, error_limit);
+      check(sent_total == expected_total && sent_checked > 0,
+            $sformatf("%s: %0d transmitted bit words for %0d LLR beats", situation, sent_total, expected_total));
+      check(sent_errors <= error_limit,
+            $sformatf("%s: %0d of %0d LLRs disagree with the transmitted bits, more than %0d",
+                      situation, sent_errors, sent_checked, error_limit));
+    end
 
     // Status after the transform of the last snapshot
     wait_until_edge(last_beat_edge + TRANSFORM_WAIT);
@@ -1398,7 +1437,7 @@ module bareilly_ceq_tb;
         burst_window(symbol_total - 2);
       join_none
     end
-    vector_pass($sformatf("vector set %s", name), zero_limit_percent);
+    vector_pass($sformatf("vector set %s", name), zero_limit_percent, error_limit_of(name));
 
     if (workload) begin
       register_read(REGISTER_ADDRESS[REG_IR_CYCLES], value);
@@ -1462,18 +1501,22 @@ module bareilly_ceq_tb;
     run_vectors(name, 1'b0, zero_limit_percent);
   endtask
 
-  // Mode 1, a weak signal with branch A in a fade, and TMCC and AC carriers
-  // at the standard's positions, each from a core reset
+  // Mode 1, a weak signal with branch A in a fade, TMCC and AC carriers at
+  // the standard's positions, and branch B with noise alone, each from a
+  // core reset
   task automatic run_mode1();
     run_vectors("mode1", 1'b0);
     next_set_after_reset("faded");
     next_set_after_reset("carrier_map");
+    next_set_after_reset("noise_b30");
   endtask
 
-  // Mode 2, then new forced phases in the symbols after snapshots
+  // Mode 2, new forced phases in the symbols after snapshots, then branch A
+  // with noise alone in mode 1
   task automatic run_mode2();
     run_vectors("mode2", 1'b0);
     next_set_after_reset("forced_change");
+    next_set_after_reset("noise_a14");
   endtask
 
   // A branch without signal gives the live branch's result (specification,
@@ -1492,15 +1535,38 @@ module bareilly_ceq_tb;
     return -1;
   endfunction
 
+  // A branch of noise alone, 8 to 30 LSB per component, beside a clean one.
+  // Where its rounded power is nonzero and its noise code lies 8 or more
+  // exponents below the live branch's ICI floor, a weight shifted to the
+  // common exponent before the multiply would be 0, and the beat would carry
+  // the noise branch's bits. Errors remain where the noise code lies so far
+  // below the branch's real noise that it takes a real share, and in mode 1
+  // from the widest filter in the four symbols that emit before the first
+  // chosen filter applies (about 115 with the noise branch silent). Each
+  // limit lies about halfway between the model's counts with the products
+  // aligned after the multiply and with the weights shifted before it, given
+  // beside it in that order.
+  function automatic int error_limit_of(string name);
+    case (name)
+      "noise_b15": return 200;  // 79, 327
+      "noise_a14": return 200;  // 120, 291
+      "noise_a8":  return 70;   // 32, 114
+      "noise_b30": return 180;  // 128, 231
+      default:     return -1;
+    endcase
+  endfunction
+
   task automatic run_farpath();
     run_vectors("farpath", 1'b0);
     next_set_after_reset("silent_a", SILENT_ZERO_PERCENT);
     next_set_after_reset("silent_b", SILENT_ZERO_PERCENT);
+    next_set_after_reset("noise_a8");
   endtask
 
   task automatic run_reacquire();
     run_vectors("reacquire", 1'b0);
     next_set_after_reset("noise_a", SILENT_ZERO_PERCENT);
+    next_set_after_reset("noise_b15");
   endtask
 
   // Echoes, then taps one LSB either side of the tap threshold from a core reset
