@@ -69,7 +69,8 @@ functional clocks are timed as related clocks. The chip must therefore hold
 every rising edge of ``axil_clk`` within 0.4 ns of every second rising edge
 of ``clk`` at the block's pins, either way, at every corner and with its own
 skew and jitter included. ``axil_clk`` has exactly twice the period of
-``clk``. ``test_clk`` must stay low in functional mode.
+``clk``. ``test_clk`` must stay low in functional mode, and ``scan_en``
+must be low whenever ``test_mode`` is low.
 
 The insertion delays below are taken from the timing models of run F11, from
 a sharp edge at the block's pin. The mean is the average arrival at the
@@ -167,13 +168,17 @@ ports. It is requested as follows:
 2. Raise ``mbist_start`` and hold it for at least two ``clk`` cycles, so
    that its synchronizer sees the level (the testbench holds it for six).
    The rising edge is the request.
-3. The march starts when no symbol is in progress. During it the datapath
-   drops every carrier.
+3. The march starts once 64 ``clk`` cycles have passed without an accepted
+   carrier, so symbols back to back postpone it. During it the datapath
+   drops every carrier, ``tuser`` included.
 4. Wait for ``mbist_done``. ``mbist_fail`` low then means that every read
    matched.
 
-A request made between bursts ended 5,121 ``clk`` cycles later in the
-gate-level run of the final netlist of run F11. The results are given below.
+From the first ``clk`` edge that samples ``mbist_start`` high to the edge
+that registers ``mbist_done``, the block takes 5,126 cycles when the
+request comes at least 64 cycles after the last carrier. The testbench's
+``+test=mbist`` run counts 5,121 of them after the sixth edge of its
+request pulse, on the RTL and on the final netlist. The results are given below.
 
 ================  =====  ==================================================
 Pin               Dir    Meaning

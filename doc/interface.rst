@@ -94,14 +94,23 @@ Long symbol                         a valid beat without ``tuser`` follows
                                     carrier ``Nc - 1``
 ==================================  ===========================================
 
-After an error the symbol in progress is abandoned. No LLR beat leaves
-later than two cycles after the input cycle in which the error is seen
-(the cycle of the offending beat, or of the slot where a beat was due).
-The beats that leave earlier belong to carriers whose look-ahead window
-ends before the error, so they are correct. Carriers are dropped until the
-next ``tuser``, and the phase logic enters ACQUIRE with an empty history.
-A short symbol's early ``tuser`` starts the next symbol. The carrier index saturates at
-``Nc - 1``, so no bank is addressed beyond word 468.
+After an error the symbol in progress is abandoned. LLR beats registered
+at the output up to the edge that samples the offending input (or the slot
+where a beat was due) leave, and they are correct, because their carriers'
+look-ahead windows end before the error. Beats of the next two edges may
+be cut, and no later beat of the symbol leaves. When the error abandons a
+symbol after its carrier ``Nc - 25``, whether that symbol's close acts (its
+``PHASE_LOST`` and lock decision) is not specified. Carriers are dropped
+until the next ``tuser``, and the phase logic enters ACQUIRE with an empty
+history. A short symbol's early ``tuser`` starts the next symbol. The
+carrier index saturates at ``Nc - 1``, so no bank is addressed beyond word
+468.
+
+A valid beat without ``tuser`` is a long-symbol error only after a
+symbol's last carrier. After a reset, a march, a ``MODE`` 0 symbol or an
+error, such a beat is dropped without an error. Out-of-step and too-fast
+beats are errors in every state except during a march, when nothing is
+checked.
 
 3 LLR stream
 ============
@@ -128,9 +137,11 @@ is always OKAY. A read returns OKAY with the register's value, or 0 for an
 unmapped address. ``wstrb`` selects the bytes written. ``awprot`` and
 ``arprot`` are ignored. The low two address bits are ignored.
 
-When a read and a write of the same register complete their address
-handshakes in the same cycle, the read returns the value from before the
-write.
+A read returns the value of every write to the same register whose last
+handshake (address or data) came in a cycle before the read's address
+handshake, and of no other write. A read and a write whose address
+handshakes fall in the same cycle therefore return the value from before
+the write.
 
 4.2 Register map
 ----------------
@@ -167,21 +178,41 @@ Offset   Register         Kind  Fields
                                 latest snapshot symbol to its filter choice
 =======  ===============  ====  ========================================
 
-``MODE`` 1 to 3 selects the mode; 0 stops the datapath, which then drops
-every carrier. ``GUARD`` 0 to 3 is 1/32, 1/16, 1/8 and 1/4 of the useful
-symbol. ``MODULATION`` 0 to 2 is QPSK, 16QAM and 64QAM; 3 acts as 64QAM.
+``MODE`` 1 to 3 selects the mode. With ``MODE`` 0 a ``tuser`` still starts
+a symbol, which counts in the symbol counter and in ``SYMBOLS``, and the
+datapath drops its carriers. Applying ``MODE`` 0, and later a mode again,
+is each a change of the applied mode. ``GUARD`` 0 to 3 is 1/32, 1/16, 1/8
+and 1/4 of the useful symbol. ``MODULATION`` 0 to 2 is QPSK, 16QAM and
+64QAM, and 3 acts as 64QAM.
+
+Every read-only field other than ``ID`` resets to 0. ``EMITTING`` is high
+when the last started symbol emits LLR beats, and a contract error and a
+march clear it. A status field shows its cause within 32 ``clk`` cycles,
+and the decision of a symbol's close within 48, before a symbol back to
+back can start. ``TAPS_A`` and ``TAPS_B`` change together with
+``IR_CYCLES`` when the filter is chosen.
+
+A write of 1 to ``CONTRACT_ERROR`` or ``PHASE_LOST`` clears the bit at the
+``clk`` edge one cycle after the edge at which its ``bvalid`` rises. A set
+that reaches the bit at that edge or later survives the clear.
 
 4.3 Settings against symbol start
 ---------------------------------
 
 The core copies ``CTRL``, ``LAYER_*`` and ``ESTIMATION`` at each symbol
-start into the shadow set of that symbol. A symbol uses the values that
-the register file held at the ``clk`` edge that sampled its first carrier.
-A write whose response ``bvalid`` rises at least two ``clk`` cycles before
-that edge is always seen by the symbol; one whose ``bvalid`` rises later
-is seen by the next symbol. In the two cycles between, either outcome may
-occur, and the whole write is seen by one symbol or by the other, never in
-part.
+start into the shadow set of that symbol. With ``t0`` the ``clk`` edge
+that samples the symbol's first carrier, the window for a write's response
+``bvalid`` is as follows.
+
+=====================  ==============================================
+``bvalid`` rises at    Write seen by
+=====================  ==============================================
+``t0 - 2`` or earlier  the symbol
+``t0 - 1`` or ``t0``   the symbol or the next symbol, whole
+``t0 + 1`` or later    the next symbol
+=====================  ==============================================
+
+A write is never seen in part.
 
 5 Resets
 ========
@@ -205,16 +236,17 @@ Reset                   Clears                                     Minimum
 
 The reset takes effect at the second rising edge of its clock after the pin
 is sampled low, and ends at the second rising edge after the pin is sampled
-high. While ``rst_n`` is in effect, carriers are dropped and no LLR beat
-leaves; after it ends the block waits for a ``tuser`` and enters ACQUIRE.
-The register file keeps its settings, and reads return the status reset
+high. The edge at which a reset takes effect takes no transfer, and the
+edge at which it ends is the first that takes one.
+
+While ``rst_n`` is in effect, carriers are dropped and no LLR beat leaves.
+After it ends the block waits for a ``tuser`` and enters ACQUIRE. The
+register file keeps its settings, and reads return the status reset
 values. While ``axil_rst_n`` is in effect, ``awready``, ``wready``,
-``arready``, ``bvalid`` and ``rvalid`` are low, so no transfer is accepted;
-a transfer offered in the first cycle after it ends is accepted and
-completes normally. The core keeps running on its shadow sets, and the
-next symbol start takes the register file's reset values. The SRAM
-contents survive every reset; the write counts make them unused until
-rewritten.
+``arready``, ``bvalid`` and ``rvalid`` are low, so no transfer is accepted.
+The core keeps running on its shadow sets, and the next symbol start takes
+the register file's reset values. The SRAM contents survive every reset,
+and the write counts make them unused until rewritten.
 
 In test mode ``test_rst_n`` is pulsed once before the first pattern and is
 then held high through every shift and capture. The test constraints rely
@@ -225,8 +257,14 @@ group flip-flops.
 =============
 
 ``mbist_start`` is asynchronous and synchronized in the ``clk`` domain.
-Its rising edge requests a march, which starts when no symbol is in
-progress. ``mbist_done`` and ``mbist_fail`` are static levels, also in
+Its rising edge requests a march. The block starts the march once 64
+``clk`` cycles have passed without an accepted carrier, so a symbol that
+starts earlier is processed and postpones the march, and symbols back to
+back postpone it for as long as they last. A rising edge of
+``mbist_start`` while a march runs is ignored. When the march starts, the
+phase logic enters ACQUIRE (``LOCKED`` and ``EMITTING`` read 0). During
+the march carriers are dropped, ``tuser`` included, so no symbol starts
+and ``SYMBOLS`` does not count. ``mbist_done`` and ``mbist_fail`` are static levels, also in
 ``STATUS``, cleared by the core reset and at the next request.
 ``mbist_fail`` is high when any read of the march, the last one included,
 returned a word other than the background that it expects.
