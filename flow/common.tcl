@@ -123,8 +123,14 @@ proc repair_setup {margin utilization} {
     }
   }
   utl::report "Removing [llength $chained] chained rebuffer cells."
+  # One at a time: removing a whole chain in one call crashed in the global
+  # router's net callback once the nets of its cells had merged.
+  foreach name $chained {
+    if {[[block] findInst $name] ne "NULL"} {
+      remove_buffers $name
+    }
+  }
   if {[llength $chained]} {
-    remove_buffers {*}$chained
     repair_timing -setup -setup_margin $margin -max_utilization $utilization -skip_buffering -skip_last_gasp
   }
 }
