@@ -416,7 +416,8 @@ on.
 Working through S3 found a fault of the memory BIST controller (V1 below).
 ECO 1 of release 1.2 fixed it on the routed database, and the RTL carries
 the fix since release 1.3. Rows V2 to V5 are faults of release 1.3, each
-mended in release 1.4.
+mended in release 1.4, and row V6 is a fault of release 1.4, mended in
+release 1.5.
 
 .. list-table:: Faults found in verification
    :header-rows: 1
@@ -461,9 +462,8 @@ mended in release 1.4.
        weight to 0.
      - high
      - A branch whose rounded power is 0 takes no weight and no part in
-       the exponent (specification, section 7.2). Noise of 8 to 30 LSB
-       on a dead branch counts as signal and still loses the live branch
-       on 0.6 to 0.9% of carriers in the model.
+       the exponent (specification, section 7.2). A dead branch with more
+       noise is row V6.
      - ``+test=farpath`` (silent sets of either branch) and
        ``+test=reacquire`` (2 LSB of noise), against the model and a
        bound on the share of zero LLRs; model tests of the rule.
@@ -495,3 +495,18 @@ mended in release 1.4.
        against the 0.5 ns allowed for port registers, an open item.
      - Sign-off ``slack`` in shift and capture; ``make check-scan-enable``
        at every test enable and group gate enable.
+   * - V6
+     - Branch B with noise alone (8 to 30 LSB) beside a clean branch A:
+       with ``H_A = (1333, 200)``, code 68, and ``H_B = (10, 8)``, code
+       40, ``a_B = 1`` gave ``E = 5``, branch A's weight ``158 >> 8 = 0``
+       and ``x = (0, -512)``, branch B's noise alone, on 0.1 to 0.8% of
+       the data carriers.
+     - high
+     - Each product is formed with the whole weight ``RCP[m_b]`` and then
+       rounded to the common exponent, so a share of ``g`` rounds to 0
+       only below 1/274 of the other branch's CSI (specification, section
+       7.2). The worked carrier gives ``x = (371, 25)``.
+     - ``+test=mode1``, ``mode2``, ``farpath`` and ``reacquire`` (noise
+       sets of either branch, 8 to 30 LSB), against the model and a limit
+       on the LLRs that disagree with the transmitted bits; model tests
+       of the rule over random pairs of powers and noise codes.
