@@ -229,20 +229,20 @@ rises in the period after it. Each change is made 0 to 4 ns after a rising
 ``test_clk`` edge at the pin (section 6.2), and no idle test-clock cycle is
 needed around the capture pulse.
 
-The chains of run F11 are listed below. Chains ``2g`` and ``2g + 1`` lie in
+The chains of run F19 are listed below. Chains ``2g`` and ``2g + 1`` lie in
 group ``g``.
 
 =====  =====  ======  ==============  ===============
 Chain  Group  Flops   Input           Output
 =====  =====  ======  ==============  ===============
-0      0      1,136   ``scan_in[0]``  ``scan_out[0]``
-1      0      1,136   ``scan_in[1]``  ``scan_out[1]``
-2      1      984     ``scan_in[2]``  ``scan_out[2]``
-3      1      984     ``scan_in[3]``  ``scan_out[3]``
-4      2      708     ``scan_in[4]``  ``scan_out[4]``
-5      2      707     ``scan_in[5]``  ``scan_out[5]``
-6      3      1,162   ``scan_in[6]``  ``scan_out[6]``
-7      3      1,162   ``scan_in[7]``  ``scan_out[7]``
+0      0      1,149   ``scan_in[0]``  ``scan_out[0]``
+1      0      1,148   ``scan_in[1]``  ``scan_out[1]``
+2      1      990     ``scan_in[2]``  ``scan_out[2]``
+3      1      990     ``scan_in[3]``  ``scan_out[3]``
+4      2      705     ``scan_in[4]``  ``scan_out[4]``
+5      2      704     ``scan_in[5]``  ``scan_out[5]``
+6      3      1,205   ``scan_in[6]``  ``scan_out[6]``
+7      3      1,204   ``scan_in[7]``  ``scan_out[7]``
 =====  =====  ======  ==============  ===============
 
 The shift-group map names every scan flip-flop with its group, chain and
@@ -253,7 +253,8 @@ order and each chain's length and ports.
 --------------------
 
 The windows below count from the ``test_clk`` edge at the pin that pulses
-the group, in shift, as timed on run F11. A scan input must not change inside
+the group, in shift, from the tester files of run F19's views
+(``bareilly_ceq_tester_CORNER.txt``). A scan input must not change inside
 its window, and a scan output changes inside its window. Each window spans
 both chains of the group and is rounded outward. The tree delay is the
 group's mean clock arrival from the ``test_clk`` pin, and all times are in
@@ -262,10 +263,10 @@ ns.
 =====  ==========  ==================  ==================  ==========  ==================  ==================
 Group  Tree, slow  scan_in held, slow  scan_out, slow      Tree, fast  scan_in held, fast  scan_out, fast
 =====  ==========  ==================  ==================  ==========  ==================  ==================
-0      2.87        0.84 to 2.24        3.92 to 4.67        1.17        0.22 to 0.94        1.59 to 1.87
-1      2.73        0.46 to 2.10        3.35 to 4.40        1.12        0.07 to 0.89        1.37 to 1.77
-2      2.85        1.45 to 2.45        3.50 to 4.44        1.15        0.47 to 1.05        1.40 to 1.78
-3      2.83        0.84 to 2.38        3.58 to 4.26        1.16        0.23 to 1.01        1.47 to 1.72
+0      2.70        1.05 to 2.09        3.34 to 4.01        1.11        0.26 to 0.89        1.38 to 1.64
+1      2.79        1.43 to 2.10        3.57 to 4.35        1.14        0.45 to 0.88        1.41 to 1.76
+2      2.82        1.52 to 2.25        3.48 to 3.91        1.15        0.48 to 0.99        1.39 to 1.58
+3      2.69        1.30 to 1.98        3.35 to 3.78        1.12        0.42 to 0.86        1.41 to 1.58
 =====  ==========  ==================  ==================  ==========  ==================  ==================
 
 A tester that changes each chain's input at the falling ``test_clk`` edge
@@ -276,29 +277,29 @@ before its group's pulse and strobes its output before the next
 from every rising ``test_clk`` edge at the pin, in shift and in capture
 alike. It must not change from its setup time before an edge until its hold
 time after it, and a negative hold time means that the window closes
-before the edge. The figures below come from the tester files of run
-F18's views (``bareilly_ceq_tester_CORNER.txt``), timed on the final
-database with its extraction, and the window is rounded inward. All times
+before the edge. The figures below come from the same tester files of run
+F19, timed on the final database with its extraction, and the window is
+rounded inward. All times
 are in ns.
 
 ======  ======  ======  =================================
 Corner  Setup   Hold    ``scan_en`` may change
 ======  ======  ======  =================================
-slow    4.80    -0.97   from 0.96 before to 5.20 after
-typ     2.96    -0.56   from 0.56 before to 7.04 after
-fast    1.92    -0.34   from 0.34 before to 8.08 after
+slow    4.86    -1.04   from 1.04 before to 5.14 after
+typ     2.99    -0.60   from 0.59 before to 7.01 after
+fast    1.94    -0.36   from 0.36 before to 8.05 after
 ======  ======  ======  =================================
 
 A tester that changes ``scan_en`` 0 to 4 ns after a rising ``test_clk``
-edge meets every corner by at least 0.34 ns. Changed at the falling edge,
+edge meets every corner by at least 0.36 ns. Changed at the falling edge,
 as the scan inputs can be, it would meet the slow corner's setup by only
-0.20 ns.
+0.14 ns.
 
 6.3 Shift current
 -----------------
 
 Each group draws its shift current in the test-clock periods in which it
-pulses. The figures below were taken on run F11's database from the scan
+pulses. The figures below were taken on run F19's database from the scan
 simulation's shift activity, in which every other pulse of a group toggles
 each of its flip-flops, split by the group that pulses. The draw of a group
 is its power over its own periods, which is four times its share of the
@@ -307,16 +308,16 @@ whole window.
 =====  ======  ================  ==============  ================  ==============
 Group  Flops   Slow draw (mW)    Slow (mA)       Fast draw (mW)    Fast (mA)
 =====  ======  ================  ==============  ================  ==============
-0      2,272   44.8              41.5            65.9              49.9
-1      1,968   42.6              39.4            62.8              47.6
-2      1,415   34.1              31.6            52.0              39.4
-3      2,324   33.1              30.6            47.7              36.1
+0      2,297   44.5              41.2            65.4              49.6
+1      1,980   41.2              38.2            60.9              46.1
+2      1,409   32.7              30.2            49.9              37.8
+3      2,409   34.3              31.8            49.5              37.5
 =====  ======  ================  ==============  ================  ==============
 
-Averaged over the four groups the shift draws 38.3 mW at the slow corner
-and 56.6 mW at the fast corner, leakage included. These are static averages
-over a test-clock period. The current within one period peaks higher at
-each pulse, and that peak was not analysed.
+Averaged over the four groups the shift draws 38.1 mW at the slow corner
+and 56.4 mW at the fast corner, as the sum of the groups' shares. These
+are static averages over a test-clock period. The current within one
+period peaks higher at each pulse, and that peak was not analysed.
 
 7 Power
 =======
@@ -512,3 +513,36 @@ The burst power fell from 91.0 mW (run F13) to 88.0 mW and the shift peak
 from 38.3 to 37.5 mW, with static drops of 0.19% (2.3 mV) in the burst and
 0.23% (2.5 mV) in shift at 1.25 times the burst (run F14), against run
 F11's figures in section 7.
+
+11 Release 1.5
+==============
+
+Release 1.5 changes the combiner's arithmetic (specification, section 7.2)
+and builds the block again with the same outline, pins, pin order, macro
+slots, power grid and clock distribution (run F19, commit 5a623ed). The
+pin tables generated from run F19's abstract are identical to those of
+releases 1.3 and 1.4, so section 2 and the pin tables hold as they stand.
+The latency stays 48 cycles, and no port, register or interface rule
+changed.
+
+The timing models were built anew. ``scripts/compare_models.py`` sets each
+table of run F19's models against run F18's (release 1.4). The median
+table moved by 50 ps at the slow corner (30 ps typical, 17 ps fast), and
+the tables below moved most, at the slow corner.
+
+==================================  ======================  ========
+Arc                                 Table                   Change
+==================================  ======================  ========
+``axil_clk`` to ``s_axil_rdata``    clock to output         -1.55 ns
+``axil_clk`` to ``s_axil_rvalid``   clock to output         -0.91 ns
+``axil_clk`` to ``s_axil_awready``  clock to output         +0.71 ns
+``clk`` to ``rst_n``                setup                   +0.61 ns
+==================================  ======================  ========
+
+Each stays inside the port budgets of section 4, which run F19 met in
+every mode. A chip that was timed with release 1.4's models must be timed
+again with these. The scan chains hold 8,095 flip-flops against 8,008, so
+the chain lengths, scan port windows and shift currents of section 6 are
+those of run F19. The burst power rose from 88.4 mW (run F18) to 89.6 mW,
+with static drops of 0.18% (2.2 mV) in the burst and 0.24% (2.6 mV) in
+shift at 1.25 times the burst (run F19).

@@ -1231,7 +1231,7 @@ clocked by the test clock at the hub, about 0.7 ns after the pin at the
 slow corner, so its setup has less room, and it gets one delay cell of its
 own.
 
-The worst ``scan_en`` paths of run F18 (``make check-scan-enable`` on the
+The worst ``scan_en`` paths of run F19 (``make check-scan-enable`` on the
 ECO's database with its extraction) are given below in ns. Shift and
 capture give the same figures, and hold repair added no buffer in either
 mode.
@@ -1240,13 +1240,13 @@ mode.
 Endpoint             Pins    Setup,      Hold,      Setup,      Hold,
                              slow        slow       fast        fast
 ===================  ======  ==========  =========  ==========  =========
-Scan flop ``SCE``    8,008   1.306       1.267      4.055       0.476
-Clock gate ``SCE``   593     1.046       1.764      4.014       0.655
-Group gate ``GATE``  4       3.651       1.274      4.975       0.432
-Shift phase ``D``    2       3.926       1.109      5.050       0.404
+Scan flop ``SCE``    8,095   0.987       1.581      3.989       0.591
+Clock gate ``SCE``   581     1.437       2.009      4.133       0.739
+Group gate ``GATE``  4       3.423       1.359      4.914       0.445
+Shift phase ``D``    2       3.866       1.185      5.033       0.422
 ===================  ======  ==========  =========  ==========  =========
 
-The slew of the tree counts in these paths, which keep at least 0.40 ns,
+The slew of the tree counts in these paths, which keep at least 0.42 ns,
 so the tree keeps the test net limit of section 16.3.
 
 16.3 Design repair

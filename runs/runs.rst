@@ -60,6 +60,9 @@ P16  f314a6c, release 1.4 RTL (two mends)    ECO (probe)         +0.351    0    
 F16  cadda13, release 1.4 candidate          sign-off            +0.342    0      +0.030     0         0        77,619           1,165,522
 F17  f0fef79, F16 with the ECO sizing        stopped             --        --     --         --        --       --               --
 F18  d2368d4, release 1.4                    sign-off            +0.340    0      +0.031     0         0        77,615           1,165,467
+P17  combiner summed in its product stage    global route        -0.308    -148   +0.054     --        --       --               --
+P18  release 1.5 RTL, development build     sign-off (probe)    +0.181    0      +0.028     0         0        79,071           1,179,554
+F19  5a623ed, release 1.5                    sign-off            +0.181    0      +0.028     0         0        79,071           1,179,554
 ===  ======================================  ==================  ========  =====  =========  ========  =======  ===============  =====================
 
 2 Records
@@ -109,6 +112,8 @@ F18  d2368d4, release 1.4                    sign-off            +0.340    0    
   run F13.
 - ``f16_release.rst``: probe P16 and runs F16 to F18, the four mends of
   release 1.4 and its release run.
+- ``f19_release.rst``: probes P17 and P18 and run F19, the combiner of
+  release 1.5 and its release run.
 
 3 Function checks
 =================

@@ -9,7 +9,7 @@ on IHP SG13G2 at 120 MHz with ten single-port SRAM macros.
 
 ![Routed block](doc/images/layout_routed.png)
 
-The routed block of release 1.4, from run F18's final database (`make
+The routed block of release 1.5, from run F19's final database (`make
 picture`), with cells coloured by unit:
 pilot banks (A0 to A3, B0 to B3) in the west corners, work banks (W0, W1)
 on the north and south edges, carriers in from the west, LLRs out to the
@@ -18,51 +18,53 @@ edge.
 
 ## Release
 
-Version 1.4 is built from commit d2368d4 by run F18, one uninterrupted
+Version 1.5 is built from commit 5a623ed by run F19, one uninterrupted
 `make signoff RECORD=--record` from a clean clone of that commit. It is a
-new implementation from synthesis that mends four faults of release 1.3,
+new implementation from synthesis that mends one fault of release 1.4,
 with the same outline, pins, pin order, macro slots, power grid and clock
 distribution.
 
-| Fault of release 1.3 | Mend in release 1.4 | Test |
+| Fault of release 1.4 | Mend in release 1.5 | Test |
 |---|---|---|
-| TMCC and AC carriers at the wrong positions: the map took its row by segment number (72, 110 and 272 carriers a symbol wrong in modes 1, 2 and 3) | the row follows the 108-carrier column of the standard's arrangement tables (specification, section 2.4) | `+test=mode1` (carrier map set), and in every vector set the bench's own check of each beat against the column table |
-| A branch without signal silenced the combiner: its floor code set the common exponent and shifted the live branch's weight to 0 (92 to 97% of LLRs zero) | a branch whose rounded power is 0 takes no weight and no part in the exponent (section 7.2) | `+test=farpath` (either branch silent), `+test=reacquire` (2 LSB of noise) |
-| The snapshot copy missed a new forced phase (status registers only) | the copy reads the banks in grid order, ahead of any later symbol's writes whatever its phase (section 6.1) | `+test=mode2` (forced change set), with `TAPS_A` and `TAPS_B` read after every snapshot |
-| `scan_en` was timed in no mode | shift and capture time it with 4 ns on `test_clk`, and delay cells ahead of its tree meet hold (section 16.2) | sign-off `slack` in shift and capture, `make check-scan-enable` |
+| A dead branch with 8 to 30 LSB of noise has a nonzero rounded power and a noise code far below the live branch's ICI floor. It set the common exponent, and the live branch's weight, shifted to it before the multiply, became 0 on 0.1 to 0.8% of the data carriers, whose beats then carried the noise branch's bits | each branch's products are formed with its whole weight and then rounded to the common exponent, so a branch's share of the sum rounds to 0 only below 1/274 of the other branch's CSI (specification, section 7.2) | `+test=mode1`, `mode2`, `farpath` and `reacquire`: four sets with noise alone on either branch (8, 14, 15 and 30 LSB), against the model and a limit on the LLRs that disagree with the transmitted bits |
 
-Each test fails on release 1.3's RTL or constraints and passes on release
-1.4's. The design review (section 3, V2 to V5) gives each case. The flow's
-ECO stage now counts fanout as sign-off does, with antenna diodes aside,
-and keeps no result that misses a limit at a pin that met it before
-(record of runs F16 to F18).
+The test fails on release 1.4's RTL (each set differs from the model on
+1,831 to 6,541 beats and exceeds its limit with 114 to 327 disagreeing
+LLRs) and passes on release 1.5's (79, 120, 32 and 128 against limits of
+200, 200, 70 and 180). The design review gives the case (section 3, V6).
+The products of the two branches are registered apart and summed in a
+stage of their own, and normalization takes the cycle from the stage that
+held its result, so the latency stays 48 cycles. The flow's setup repair
+now removes chained rebuffer cells one at a time, since one call for 149
+of them crashed the global router (record of probe P17 and run F19).
 
-Run F18 took 103 minutes and ended in **SIGNOFF OPEN**: 26 checks
+Run F19 took 102 minutes and ended in **SIGNOFF OPEN**: 26 checks
 passed, and the two that failed, `clocks` and `goals`, failed only on
-items that `signoff/pending` lists, so release 1.4 is not signed off.
-`goals` misses release 1.3's burst power and cell area goals, as release
-1.3 did, and `clocks` finds the registers that `scan_en` reaches in
-capture group 3 spread 12 ps wider than port registers may be. Every
-project check passed on run F18's outputs. `signoff run --release` was
-not run, because its bars allow nothing open. The targets tables below
-and `runs/signoff.csv` are those of run F18. The pin tables generated from
-run F18's abstract are byte-identical to release 1.3's, so the outline,
-pins and pin order stay.
+items that `signoff/pending` lists, so release 1.5 is not signed off.
+`goals` misses release 1.3's burst power and cell area goals, by more
+than release 1.4 did, and `clocks` finds the registers that `scan_en`
+reaches in capture group 3 spread 73 ps wider than port registers may be.
+Every project check passed on run F19's outputs. `signoff run --release`
+was not run, because its bars allow nothing open. The targets tables
+below and `runs/signoff.csv` are those of run F19. The pin tables
+generated from run F19's abstract are identical to release 1.4's, so the
+outline, pins and pin order stay.
 
-Version 1.3 was built from commit 2f37806 by run F14 and not signed off
-(its power and cell area goals stand open). Version 1.2 stays released
-from commit b958e18 (run F13), version 1.1.1 from commit dfd7c42 (run
-F12), version 1.1 from commit 437edf1 (run F11) and version 1.0 from
-commit 6dfc04d (run F6), each buildable from its commit. ECO 1 of release
-1.2 (`eco/` and `signoff/bareilly_ceq_eco1*.toml`) stays in the tree,
-outside the build and CI; it runs at commit b958e18. The databases of
-releases 1.0 to 1.1.1 keep the BIST controller fault of design review V1,
-which the RTL has carried the fix of since release 1.3.
+Version 1.4 was built from commit d2368d4 by run F18 and not signed off
+(its power, cell area and `scan_en` port skew items stand open). Version
+1.3 was built from commit 2f37806 by run F14 and not signed off. Version
+1.2 stays released from commit b958e18 (run F13), version 1.1.1 from
+commit dfd7c42 (run F12), version 1.1 from commit 437edf1 (run F11) and
+version 1.0 from commit 6dfc04d (run F6), each buildable from its commit.
+ECO 1 of release 1.2 (`eco/` and `signoff/bareilly_ceq_eco1*.toml`) stays
+in the tree, outside the build and CI; it runs at commit b958e18. The
+databases of releases 1.0 to 1.1.1 keep the BIST controller fault of
+design review V1, which the RTL has carried the fix of since release 1.3.
 
 ### Mutants
 
-Sign-off draws 50 mutants from release 1.4's RTL and caught 29 of 30 over
-all modules and 17 of 20 in control logic in run F18, against bars of 26
+Sign-off draws 50 mutants from release 1.5's RTL and caught 29 of 30 over
+all modules and 17 of 20 in control logic in run F19, against bars of 26
 and 14. Three survivors change no port in functional mode, and the fourth
 changes only `IR_CYCLES` when a snapshot copy runs into a symbol that
 starts in ACQUIRE, which no test checks exactly (design review, section
@@ -83,31 +85,35 @@ moves at a time, and the datapath outputs carry no specified values there.
 Each item below is a row of `signoff/pending` with its best figure and
 cause.
 
-- Burst power 88.41 mW against the 87.4 mW goal of release 1.3 (run F18;
-  best 88.02 mW, run F14, on release 1.3's RTL). The repair left draws
-  about 6.5 mW, most of it in the fanout trees that the kit's limit of eight needs, and the flops and the clock
-  network, which the release keeps, draw 50 mW. The slew limit (trials
-  Q5, Q8, Q10), fanout trees built by location (Q6) and the placement
-  density (run F14, and 0.85 in run F15) were each tried.
-- Cell area 1,165,467 um2 against 1,160,000 um2 (run F18; best 1,162,972
-  um2, run F14). A slew limit of 1.25 ns reached 1,156,756 um2 at global
-  route (Q10) but left +0.001 ns of setup there.
-- Port skew of `scan_en` in capture: of the 2,322 registers that it
-  reaches in group 3, the earliest (the register file, at 2.162 ns) lies
-  0.512 ns from their mean of 2.674 ns against 0.5 ns at the slow corner,
-  and 4 lie over (run F18). `scan_en` reaches every scan flop, so its
-  port registers are the whole group, and the group's spread
-  is the open clock spread below.
-- Mean `clk` insertion 2.434 ns against 2.2 ns (best 2.323 ns, run F8):
-  the trunk from the west pin to the hub, the group mux's load and five
-  tree levels over a group that spans the die set it.
-- `clk` spread 0.83 ns over all registers and 0.42 to 0.62 ns within the
-  groups against 0.5 ns and 0.35 ns (best 0.68 ns and 0.29 to 0.66 ns, run
-  F8). It grew against run F14 (0.68 and 0.37 to 0.54 ns), most in group
-  3, which was not analysed further for release 1.4.
-- Macro lead 0.85 to 1.07 ns against the window of 1.55 to 5.41 ns: the
-  hub offers no earlier clock, and hold buffers on the macro inputs meet the input
-  hold.
+- Burst power 89.64 mW against the 87.4 mW goal of release 1.3 (run F19;
+  88.41 mW in run F18 and best 88.02 mW in run F14, on the RTL of
+  releases 1.4 and 1.3). Release 1.5's combiner registers both branches'
+  products apart and adds a sum stage. The repair left draws about 6.5 mW
+  (run F14), most of it in the fanout trees that the kit's limit of eight
+  needs, and the flops and the clock network draw 51 mW. The slew limit
+  (trials Q5, Q8, Q10), fanout trees built by location (Q6) and the
+  placement density (run F14, and 0.85 in run F15) were each tried.
+- Cell area 1,179,554 um2 against 1,160,000 um2 (run F19; 1,165,467 um2
+  in run F18, best 1,162,972 um2 in run F14). The combiner synthesizes on
+  its own to 183,330 um2 against release 1.4's 174,974 um2. A slew limit
+  of 1.25 ns reached 1,156,756 um2 at global route on release 1.3's RTL
+  (Q10) but left +0.001 ns of setup there.
+- Port skew of `scan_en` in capture: of the 2,409 registers that it
+  reaches in group 3, the earliest (the register file, at 2.112 ns) lies
+  0.573 ns from their mean of 2.685 ns against 0.5 ns at the slow corner,
+  and 21 lie over (run F19; run F18: 0.512 ns, 4 over). `scan_en`
+  reaches every scan flop, so its port registers are the whole group, and
+  the group's spread is the open clock spread below.
+- Mean `clk` insertion 2.412 ns against 2.2 ns (run F19; best 2.323 ns,
+  run F8). The trunk from the west pin to the hub, the group mux's load
+  and five tree levels over a group that spans the die set it.
+- `clk` spread 0.75 ns over all registers and 0.40 to 0.61 ns within the
+  groups against 0.5 ns and 0.35 ns (run F19; run F18: 0.83 and 0.42 to
+  0.62 ns; best 0.68 ns and 0.29 to 0.66 ns, run F8). Groups 0 and 3
+  spread most, which was not analysed further.
+- Macro lead 0.78 to 1.07 ns (run F19) against the window of 1.55 to
+  5.41 ns. The hub offers no earlier clock, and hold buffers on the macro
+  inputs meet the input hold.
 
 The clock targets were missed by the tree trials D1 to D8, by runs F7 and
 F8, and by the region trials R1 to R6 and runs F9 to F11
@@ -116,21 +122,27 @@ F8, and by the region trials R1 to R6 and runs F9 to F11
 
 These are known limits that no sign-off check fails on:
 
-- A dead branch with 8 to 30 LSB of noise counts as a branch with signal,
-  since its estimate's rounded power is no longer 0, and its noise code
-  can then lie nine or more exponents below the live branch's, whose
-  weight becomes 0. In the model (mode 1, 64QAM, a clean live branch)
-  this loses the live branch on 0.6 to 0.9% of carriers, against 0.4 to
-  5.3% in release 1.3; 0 to 4 LSB of noise give the live branch's LLRs
-  exactly. These are model figures, not measured on the block.
+- Beside a dead branch the result follows the block's own estimates, as
+  maximal ratio does. Where the dead branch's change-power code lies far
+  below its real noise, its CSI is comparable to the live branch's and it
+  takes a real share. With 15 LSB on branch B in mode 2 (set
+  `noise_b15`), 79 of 104,832 LLRs disagree with the transmitted bits in
+  the model and the testbench, and none in the model with branch B
+  silent.
+- At `INTERP_TAPS` 4 the widest filter (3) passes a flat channel of 1,280
+  as 1,106 to 1,279 between the grid pilots, 14% low at worst (model).
+  Symbols that use it, those before the first chosen filter applies and
+  those of channels with the longest echoes, lose some 64QAM bits. In
+  mode 1 with a clean branch alone, 112 to 117 of 52,416 LLRs disagree
+  with the transmitted bits (model, the noise sets' channel).
 - `macro_clock_early` in the route settings (1.25 ns) only sets a warning
   threshold for the macro clock lead, and it lies below the lead window of
   1.55 to 5.41 ns derived from the tree (specification, section 13.3).
 
 ## Targets and results
 
-Figures come from run F18 (`make signoff RECORD=--record` in a clean clone
-of commit d2368d4, on six threads, twelve in detailed routing and the
+Figures come from run F19 (`make signoff RECORD=--record` in a clean clone
+of commit 5a623ed, on six threads, twelve in detailed routing and the
 ECO, and eight for sign-off), unless the last column names another
 source. Sign-off timing uses extracted parasitics at max RC for the slow
 corner and min RC for the fast one, 5% derates and the uncertainties of
@@ -141,26 +153,27 @@ the specification.
 | Symbol of both branches, mode 3 | at most 11,234 cycles | 11,234 | sign-off `bench`, `+test=workload` |
 | Both impulse responses | within a symbol (plan 9,000) | 8,600 cycles | sign-off `bench` |
 | Carrier-to-LLR latency | at most 52, fixed | 48, spread 0 | sign-off `bench`, every beat of every run |
-| Bit-exact against the model | every beat | 15 vector sets, every beat, with `TAPS_A` and `TAPS_B` after every snapshot | sign-off `bench` |
+| Bit-exact against the model | every beat | 19 vector sets, every beat, with `TAPS_A` and `TAPS_B` after every snapshot | sign-off `bench` |
+| Live branch beside a branch of noise alone | within each set's limit | 79, 120, 32 and 128 disagreeing LLRs against limits of 200, 200, 70 and 180 | sign-off `bench`, noise sets |
 | Gate-level runs, synthesized and final netlist | every run from 4 starts | 24 of 24 | sign-off `gatesim` |
-| Final netlist against the RTL | equal | 26,083 of 26,292 compare points proved; the next states of 209 registers rest on 64 random runs of 20,000 cycles with no difference, and are not proved | sign-off `rtl` |
+| Final netlist against the RTL | equal | 26,329 of 26,553 compare points proved; the next states of 224 registers rest on 20,000 random cycles with no difference, and are not proved | sign-off `rtl` |
 | RTL coverage over all runs | 90% of lines and of branches | 99.84% / 99.82% | sign-off `coverage` |
 | Mutants caught | 26 of 30 / 14 of 20 | 29 of 30 / 17 of 20; the four survivors are given under Release | sign-off `mutants` |
 | Memory BIST, every read reported | every planted fault | 37 of 37 planted coupling faults in a pilot and a work bank | `make mbist-faults` |
-| Setup, slow corner, 3 modes | met | +0.340 ns func, +1.046 ns shift, +1.046 ns capture | sign-off `slack` |
-| Hold, fast corner, 3 modes | met | +0.070 ns func, +0.031 ns shift, +0.031 ns capture | sign-off `slack` |
-| Scan ports, `scan_en` included | 4 ns | met in shift and capture at every corner; `scan_en` at worst 1.046 ns of setup (slow) and 0.404 ns of hold (fast) at its 8,607 endpoints | sign-off `slack`, `make check-scan-enable` |
-| Clock pin slew, typical corner | at most 150 ps | 116 ps | sign-off `clocks` |
-| Static IR drop, functional burst | 1.6% at the burst peak | 0.16% on VDD, 0.18% (2.21 mV) on VSS at 88.4 mW | sign-off `ir` |
-| Static IR drop, shift | 2% at 1.25 x the larger peak | 0.24% (2.56 mV) at 110.5 mW | `make ir-shift` |
-| Burst and shift peaks | stated | 88.4 mW burst, 37.6 mW shift | sign-off `power`, `make ir-shift` |
-| Burst power, release 1.3 goal | at most 87.4 mW | 88.41 mW, open | sign-off `goals` |
-| Cell area, release 1.3 goal | at most 1,160,000 um2 | 1,165,467 um2, open | sign-off `goals` |
+| Setup, slow corner, 3 modes | met | +0.181 ns func, +0.987 ns shift, +0.987 ns capture | sign-off `slack` |
+| Hold, fast corner, 3 modes | met | +0.028 ns func, +0.066 ns shift, +0.066 ns capture | sign-off `slack` |
+| Scan ports, `scan_en` included | 4 ns | met in shift and capture at every corner; `scan_en` at worst 0.987 ns of setup (slow) and 0.422 ns of hold (fast) at its 8,682 endpoints | sign-off `slack`, `make check-scan-enable` |
+| Clock pin slew, typical corner | at most 150 ps | 117 ps | sign-off `clocks` |
+| Static IR drop, functional burst | 1.6% at the burst peak | 0.17% (2.00 mV) on VDD, 0.18% (2.17 mV) on VSS at 89.6 mW | sign-off `ir` |
+| Static IR drop, shift | 2% at 1.25 x the larger peak | 0.24% (2.62 mV) at 112.0 mW | `make ir-shift` |
+| Burst and shift peaks | stated | 89.6 mW burst, 37.9 mW shift | sign-off `power`, `make ir-shift` |
+| Burst power, release 1.3 goal | at most 87.4 mW | 89.64 mW, open | sign-off `goals` |
+| Cell area, release 1.3 goal | at most 1,160,000 um2 | 1,179,554 um2, open | sign-off `goals` |
 | DRC, LVS, routing | clean | 0 DRC markers, LVS clean, 0 router violations | sign-off `drc`, `lvs`, `routing` |
 | Antennas | none | 0 nets over the ratio | sign-off `antenna` |
 | Die area | at most 3,725,000 um2 | 3,709,069 um2 (2,428.80 x 1,527.12 um) | sign-off `goals` |
-| Utilization | 54% at the floorplan | 54.0% at the floorplan, 58.0% routed | sign-off `placement` |
-| Placed instances | about 33,000 (estimate) | 77,615 standard cells placed with the ten macros, 64,151 synthesized | sign-off `placement`, `size` |
+| Utilization | 54% at the floorplan | 54.0% at the floorplan, 58.4% routed | sign-off `placement` |
+| Placed instances | about 33,000 (estimate) | 79,071 standard cells placed with the ten macros, 65,438 synthesized | sign-off `placement`, `size` |
 
 The estimate of about 33,000 instances is set against the synthesized
 netlist in the specification's table of cells by unit. `INTERP_TAPS` is at
@@ -168,24 +181,24 @@ its smallest value, 4, and nothing was added or cut to reach a size.
 
 ## Project's own checks
 
-Each was run on the final database and views of run F18 by `make signoff`,
+Each was run on the final database and views of run F19 by `make signoff`,
 unless noted, and each has been seen to fail on a bad input, as noted.
 
-| Check | Command | Result on F18 | Seen failing on |
+| Check | Command | Result on F19 | Seen failing on |
 |---|---|---|---|
-| Scan shift through all eight chains, group pulses in turn, capture of one group | `make scan-sim` | SCAN PASS, 2,322 pulses a group through chains of 704 to 1,161 flops | a swapped chain, a capture gate fault, a mid-pattern test reset |
-| `scan_en` timing at every test enable and group gate enable | `make check-scan-enable` | PASS in shift and capture at slow and fast on the ECO's extraction: 8,008 scan flops, 593 clock gates, 4 group gates and the shift phase counter, worst setup 1.046 ns (slow) and hold 0.404 ns (fast) | release 1.3's constraints (no path to 8,581 pins), release 1.3's tree (hold -0.965 ns) |
-| Shift IR drop, both peaks stated | `make ir-shift` | 0.19% (2.02 mV) on VDD, 0.24% (2.56 mV) on VSS | the old grid (2.4% and 2.7%), a missing activity file |
-| Clock insertion and skew per clock and group | `make clock-skew` | clk 2.434 ns mean, 0.83 ns spread at slow, 0.42 to 0.62 ns within the groups; macros 0.85 to 1.07 ns ahead (run F14: 2.432 ns, 0.68 ns, 0.87 to 1.09 ns) | the tree without early macro taps |
+| Scan shift through all eight chains, group pulses in turn, capture of one group | `make scan-sim` | SCAN PASS, 2,410 pulses a group through chains of 704 to 1,205 flops | a swapped chain, a capture gate fault, a mid-pattern test reset |
+| `scan_en` timing at every test enable and group gate enable | `make check-scan-enable` | PASS in shift and capture at slow and fast on the ECO's extraction: 8,095 scan flops, 581 clock gates, 4 group gates and 2 other endpoints, worst setup 0.987 ns (slow) and hold 0.422 ns (fast) | release 1.3's constraints (no path to 8,581 pins), release 1.3's tree (hold -0.965 ns) |
+| Shift IR drop, both peaks stated | `make ir-shift` | 0.20% (2.12 mV) on VDD, 0.24% (2.62 mV) on VSS | the old grid (2.4% and 2.7%), a missing activity file |
+| Clock insertion and skew per clock and group | `make clock-skew` | clk 2.412 ns mean, 0.745 ns spread at slow, 0.40 to 0.61 ns within the groups; macros 0.78 to 1.07 ns ahead (run F18: 2.434 ns, 0.83 ns, 0.85 to 1.07 ns) | the tree without early macro taps |
 | Floorplan, pins, layers and chains | `make check-final` | targets met | its own fault test (`make check-floorplan`) |
 | Four-state reset simulation | `bash scripts/xcheck.sh` | 357 cycles checked, 0 with an unknown control output | a copy whose `m_llr_tvalid` keeps its value in reset (19 cycles unknown) |
-| Abstract against the final database | `make check-abstract` | 237 pins, sides, layers and size equal; the pin tables are byte-identical to release 1.3's | a moved pin, an open TopMetal1, pins under obstructions, a wider block |
+| Abstract against the final database | `make check-abstract` | 237 pins, sides, layers and size equal; the pin tables are identical to release 1.4's | a moved pin, an open TopMetal1, pins under obstructions, a wider block |
 | Timing models against the block's port timing | `make check-model` | largest difference 0.084 ns slow, 0.052 ns typ, 0.036 ns fast; 0.167 ns allowed | the fast models timed at slow, an LLR arc 0.3 ns early |
-| Shift-group map against the shift simulation | `make check-scan-map` | 8,008 flops on 8 chains, every position, group and the pulse order | two swapped positions, a missing flop, a wrong pulse order |
-| Shift power of each group | `make shift-groups` | largest group 0 at 44.4 mW (41.1 mA) while it pulses, slow corner | group activity files whose macros lost their enables' states |
+| Shift-group map against the shift simulation | `make check-scan-map` | 8,095 flops on 8 chains, every position, group and the pulse order | two swapped positions, a missing flop, a wrong pulse order |
+| Shift power of each group | `make shift-groups` | largest group 0 at 44.5 mW (41.2 mA) while it pulses, slow corner | group activity files whose macros lost their enables' states |
 | Memory BIST against planted coupling faults | `make mbist-faults` | 39 of 39 marches as expected, no listed miss (in `make signoff` and CI) | the controller of release 1.1.1, which misses four cases (`make mbist-faults-bad`, in `make signoff` and CI) |
-| RTL bench from an all-ones start | `make sim-ones` | not run on release 1.4's testbench; last run on release 1.1.1's (commit 70ab85e) | the bank port's client check before the reset fix |
-| Cells added by the flow, by kind; power by unit and kind; repair buffers by root net; power estimate at global route | `make cell-kinds`, `make power-units`, `make repair-nets`, `make power-estimate` | not run on run F18; run F14's results stand in the record of run F14 | as listed in the record of run F14 |
+| RTL bench from an all-ones start | `make sim-ones` | all twelve runs pass on release 1.5's RTL and testbench, run in the development build (not part of `make signoff`) | the bank port's client check before the reset fix |
+| Cells added by the flow, by kind; power by unit and kind; repair buffers by root net; power estimate at global route | `make cell-kinds`, `make power-units`, `make repair-nets`, `make power-estimate` | not run on run F19; run F14's results stand in the record of run F14 | as listed in the record of run F14 |
 
 The planted faults of the view checks ran too: 9 faults caught, 0 missed.
 
@@ -201,14 +214,16 @@ core of 2,408.64 x 1,504.44 um and a die of 2,428.80 x 1,527.12 um
 specification's die-size section derives it. After the freeze an RTL change needs a reason from a report, a
 review or a failing test, named in its commit message.
 
-Since the freeze the RTL has changed five times, each for a failing test.
+Since the freeze the RTL has changed six times, each for a failing test.
 The bank port's client check waits for the first reset in simulation
 (release 1.1), which left the netlist unchanged. The memory BIST controller
 takes the compare flags of the march's last read into `mbist_fail`
 (design review V1; ECO 1 of release 1.2, and in the RTL since release
 1.3). Release 1.4 mends the carrier map, the combining of a branch without
-signal and the order of the snapshot copy (design review V2 to V4). The
-block now synthesizes to 64,151 cells (sign-off `size`, run F18).
+signal and the order of the snapshot copy (design review V2 to V4).
+Release 1.5 mends the combining beside a branch of noise alone (design
+review V6). The block now synthesizes to 65,438 cells (sign-off `size`,
+run F19).
 
 ## Using the repository
 
