@@ -45,10 +45,11 @@ Probe P18 is ``make final`` and then ``signoff run`` (without
 stage's own registers did not appear among the worst paths. Setup repair
 at global route started at -1.208 ns at ``u_combiner.s39_reciprocal``, the
 Newton step (run F18: -0.993 ns at ``u_transform.exponent``), and ended at
-+0.185 ns. Its sign-off was that of run F19 below, except for
-``record``, which failed only on the two figures that the release changes
-(``synth_cells`` 65,438 against 64,151 recorded, ``excepted_endpoints``
-4,069 against 4,061).
++0.185 ns. Its sign-off gave the verdicts of run F19 below, except that
+``lock`` ran and passed in the development checkout and ``record``, run
+without ``--record``, failed on the two figures that moved beyond their
+tolerance (``synth_cells`` 65,438 against 64,151 recorded,
+``excepted_endpoints`` 4,069 against 4,061).
 
 3 Run F19
 =========
