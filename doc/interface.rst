@@ -98,7 +98,7 @@ After an error the symbol in progress is abandoned. LLR beats registered
 at the output up to the edge that samples the offending input (or the slot
 where a beat was due) leave, and they are correct, because their carriers'
 look-ahead windows end before the error. Beats of the next two edges may
-be cut, and no later beat of the symbol leaves. When the error abandons a
+be cut, and no later beat leaves. When the error abandons a
 symbol after its carrier ``Nc - 25``, whether that symbol's close acts (its
 ``PHASE_LOST`` and lock decision) is not specified. Carriers are dropped
 until the next ``tuser``, and the phase logic enters ACQUIRE with an empty
