@@ -1147,12 +1147,18 @@ The grid is built from the layers below.
 Layer               Straps per net                Pitch            Role
 ==================  ============================  ===============  ===============
 TopMetal1 trunk     80 um under each tap, edge    at each tap      tap to die
-                    to edge
+                    to edge, as three 24 um
+                    straps with 4 um slits
 TopMetal1 column    10 um, north to south         50.53 um         north to south
 Metal5              6 um, east to west            30.24 um         east to west
 Metal4              1 um, north to south          12.63 um         Metal5 to rails
 Metal1 rails        0.44 um                       row pitch        cells
 ==================  ============================  ===============  ===============
+
+The kit allows TopMetal1 no wider than 30 um without a slit (rule
+Slt.c.TM1 of its extra rules), so each rail's trunk is drawn as three
+parallel straps of 24 um with 4 um between them, which hold the trunk's
+80 um and the tap pin within one strap.
 
 Metal5 sets most of the remaining drop, because it carries the current east
 and west away from the tap columns. The Metal4 pitch matters as much,

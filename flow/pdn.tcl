@@ -41,10 +41,25 @@ add_pdn_stripe -grid core -layer Metal5 -width $strap_m5_width \
 
 # Trunks under the taps go first. A column strap that would overlap a trunk
 # is then left out by pdngen, so the columns need no gaps of their own.
+# TopMetal1 wider than 30 um needs slits (the kit's rule Slt.c.TM1), so each
+# rail's trunk is drawn as parallel straps with a slit between neighbours:
+# VDD fills the trunk width west of the tap gap, VSS the same width east.
+set trunk_strap_width [expr {($trunk_width - ($trunk_straps - 1) * $trunk_slit) / $trunk_straps}]
+if {$trunk_strap_width > 30.0} {
+  utl::error FLW 57 "TopMetal1 trunk straps of $trunk_strap_width um need slits"
+}
 foreach fraction [concat $taps_north $taps_south] {
-  add_pdn_stripe -grid core -layer TopMetal1 -width $trunk_width -spacing $tap_gap \
-    -offset [pair_offset [tap_centre $fraction] $trunk_width] \
-    -pitch $die_width -number_of_straps 1 -extend_to_boundary
+  set centre [tap_centre $fraction]
+  for {set k 0} {$k < $trunk_straps} {incr k} {
+    set step [expr {$k * ($trunk_strap_width + $trunk_slit)}]
+    dict for {net west} [list VDD [expr {$centre - $tap_gap / 2 - $trunk_width}] \
+                              VSS [expr {$centre + $tap_gap / 2}]] {
+      set middle [expr {$west + $step + $trunk_strap_width / 2 - $core_x0}]
+      add_pdn_stripe -grid core -layer TopMetal1 -nets $net -width $trunk_strap_width \
+        -offset [expr {round($middle / 0.005) * 0.005}] \
+        -pitch $die_width -number_of_straps 1 -extend_to_boundary
+    }
+  }
 }
 
 # The column pitch divides the width into a whole number of columns, and

@@ -128,6 +128,8 @@ set strap_m5_pitch  30.24
 set tm1_columns     48
 set strap_tm1_width 10.0
 set trunk_width     80.0
+set trunk_straps    3
+set trunk_slit      4.0
 set macro_m5_width  4.0
 set macro_m5_pitch  20.0
 

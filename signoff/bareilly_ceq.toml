@@ -171,7 +171,9 @@ max    = 1160000
 figure = "setup_slack_func_slow_1p08V_125C_ns"
 min    = 0.10
 
-# The extra rules run on one core and take over an hour on this die, so the
-# whole run checks the main rules, as a release of this size does.
+# The kit's extra rules (its maximal deck) hold rules that the main deck
+# lacks, among them the slits that TopMetal1 wider than 30 um needs, so the
+# whole run checks both, although the extra rules take over an hour on this
+# die.
 [decks]
-extra_rules = false
+extra_rules = true
