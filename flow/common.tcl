@@ -308,6 +308,78 @@ proc check_mode {mode} {
 }
 
 # ----------------------------------------------------------------------------
+# Antenna diodes at the SRAMs
+# ----------------------------------------------------------------------------
+
+# The SRAMs' LEFs give their own wire on each pin but not all of it: the
+# gates and metal inside a macro are seen in the GDS only. A net into an
+# SRAM input, or out of an SRAM output into a gate, can so break the
+# antenna rule in the GDS while check_antennas passes, and a rerouted net
+# moves the fault elsewhere. Every SRAM input and every gate input that an
+# SRAM output drives gets a diode of its own, placed beside the pin and
+# named after it, so that the router joins it on low metal. The procedure
+# adds only the diodes that are missing and reconnects one that a repair
+# left on another net; the caller legalizes the new cells.
+proc diode_name {iterm} {
+  regsub -all {[^A-Za-z0-9_]} "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]" _ name
+  return "sram_diode_$name"
+}
+
+proc protect_pin {iterm} {
+  global antenna_diode
+  set net [$iterm getNet]
+  set name [diode_name $iterm]
+  set inst [[block] findInst $name]
+  if {$inst eq "NULL"} {
+    set master [[ord::get_db] findMaster $antenna_diode]
+    set inst [odb::dbInst_create [block] $master $name]
+    lassign [$iterm getAvgXY] ok x y
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    return 1
+  }
+  set pin [$inst findITerm A]
+  if {[$pin getNet] ne $net} {
+    $pin disconnect
+    $pin connect $net
+    return 1
+  }
+  return 0
+}
+
+proc protect_macro_pins {} {
+  global antenna_diode
+  set inputs 0
+  set gates 0
+  set changed 0
+  foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      switch [[$iterm getMTerm] getIoType] {
+        INPUT {
+          incr inputs
+          incr changed [protect_pin $iterm]
+        }
+        OUTPUT {
+          foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set master [[$load getInst] getMaster]
+            if {[$master isBlock] || [$master getName] eq $antenna_diode} continue
+            incr gates
+            incr changed [protect_pin $load]
+          }
+        }
+      }
+    }
+  }
+  utl::report "SRAM diodes: $inputs SRAM inputs and $gates gates driven by SRAMs, $changed diodes added or reconnected."
+  return $changed
+}
+
+# ----------------------------------------------------------------------------
 # Supplies
 # ----------------------------------------------------------------------------
 

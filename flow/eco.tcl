@@ -360,6 +360,9 @@ if {$repair_misses > 0} {
 repair_setup $eco_setup_margin 75
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization 75
 
+# A gate that the repairs put behind an SRAM output gets its diode too.
+protect_macro_pins
+
 # Only new and resized cells are legalized: every other cell is locked in
 # its routed place for the detailed placement, and set back after it.
 set locked {}

@@ -47,6 +47,14 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_rep
 # Antennas
 # ----------------------------------------------------------------------------
 
+# The SRAMs' diodes go in after the repairs, which would count them as
+# fanout, and before the router's own antenna repair, which sees no gate
+# inside a macro.
+global_route -start_incremental
+protect_macro_pins
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_diodes.rpt
+
 repair_antennas $antenna_diode -iterations $antenna_rounds -ratio_margin $antenna_margin
 check_placement -verbose
 connect_supplies
