@@ -162,12 +162,34 @@ $(VIEW_LIST): $(KEYS)/views build/final/bareilly_ceq.odb build/final/bareilly_ce
 
 # The whole sign-off: every check of signoff/bareilly_ceq.toml on the final
 # database and GDS, then the hand-off views and the project's own checks,
-# whatever the verdict. RECORD=--record renews runs/signoff.csv from this
-# run's figures.
+# whatever the verdict; the GDS antenna check runs beside them from the
+# start. RECORD=--record renews runs/signoff.csv from this run's figures.
 RECORD ?=
 signoff: build/final/bareilly_ceq.gds
+	@mkdir -p $(LOGS)
+	$(MAKE) antenna-gds > $(LOGS)/antenna_gds.txt 2>&1 & antenna=$$!; \
 	signoff run signoff/bareilly_ceq.toml --out build/signoff/bareilly_ceq -j 8 $(RECORD); status=$$?; \
-	  $(MAKE) views checks mbist-faults mbist-faults-bad || status=1; exit $$status
+	  $(MAKE) views checks mbist-faults mbist-faults-bad || status=1; \
+	  wait $$antenna || status=1; tail -40 $(LOGS)/antenna_gds.txt; exit $$status
+
+# ----------------------------------------------------------------------------
+# Antenna ratios of the GDS
+# ----------------------------------------------------------------------------
+
+# The kit's antenna deck, made stricter at run time, on the streamed GDS with
+# the SRAMs' own gates and wire (scripts/antenna_gds.sh). antenna-gds-bad
+# runs it on the same GDS with every diode taken out, and passes only if the
+# check fails there.
+.PHONY: antenna-gds antenna-gds-bad
+antenna-gds: build/final/bareilly_ceq.gds
+	bash scripts/antenna_gds.sh build/final/bareilly_ceq.gds build/antenna
+
+antenna-gds-bad: build/final/bareilly_ceq.gds
+	@rm -rf build/antenna_bad && mkdir -p build/antenna_bad
+	$(PYTHON_EXE) scripts/strip_diodes.py build/final/bareilly_ceq.gds build/antenna_bad/no_diodes.gds
+	@if bash scripts/antenna_gds.sh build/antenna_bad/no_diodes.gds build/antenna_bad/check; then \
+	  echo "ANTENNA GDS BAD: the GDS without diodes passed"; exit 1; \
+	else echo "ANTENNA GDS BAD: the GDS without diodes fails, as required"; fi
 
 # ----------------------------------------------------------------------------
 # Shift IR drop
