@@ -62,6 +62,32 @@ foreach fraction [concat $taps_north $taps_south] {
   }
 }
 
+# A slit or the gap between a tap's rails is narrower than a TopMetal1
+# wire and its spacing on both sides, yet the router counts tracks in it and
+# took one for a signal over a macro, whose vias then shorted the Metal5
+# straps below. Each gap is closed to signal routing on TopMetal1.
+proc block_trunk_gaps {} {
+  global taps_north taps_south trunk_straps trunk_strap_width trunk_slit trunk_width tap_gap die_height
+  set layer [[ord::get_db_tech] findLayer TopMetal1]
+  set gaps 0
+  foreach fraction [concat $taps_north $taps_south] {
+    set west [expr {[tap_centre $fraction] - $tap_gap / 2 - $trunk_width}]
+    set edges {}
+    for {set k 1} {$k < $trunk_straps} {incr k} {
+      lappend edges [expr {$west + $k * $trunk_strap_width + ($k - 1) * $trunk_slit}] $trunk_slit
+    }
+    lappend edges [expr {$west + $trunk_width}] $tap_gap
+    for {set k 1} {$k < $trunk_straps} {incr k} {
+      lappend edges [expr {$west + $trunk_width + $tap_gap + $k * $trunk_strap_width + ($k - 1) * $trunk_slit}] $trunk_slit
+    }
+    foreach {x0 width} $edges {
+      odb::dbObstruction_create [block] $layer [dbu $x0] 0 [dbu [expr {$x0 + $width}]] [dbu $die_height]
+      incr gaps
+    }
+  }
+  utl::report "TopMetal1 closed to signals in $gaps trunk gaps."
+}
+
 # The column pitch divides the width into a whole number of columns, and
 # every tap falls on one of them.
 set column_pitch [expr {round($die_width / $tm1_columns / 0.01) * 0.01}]
@@ -87,6 +113,7 @@ add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen -dont_add_pins
+block_trunk_gaps
 
 # ----------------------------------------------------------------------------
 # Supply pins
