@@ -1158,7 +1158,10 @@ Metal1 rails        0.44 um                       row pitch        cells
 The kit allows TopMetal1 no wider than 30 um without a slit (rule
 Slt.c.TM1 of its extra rules), so each rail's trunk is drawn as three
 parallel straps of 24 um with 4 um between them, which hold the trunk's
-80 um and the tap pin within one strap.
+80 um and the tap pin within one strap. A slit, like the 4 um gap between
+a tap's two rails, is narrower than a TopMetal1 wire with its spacing on
+both sides, yet the router counts tracks in it, so each of the 25 gaps
+carries a TopMetal1 routing obstruction from die edge to die edge.
 
 Metal5 sets most of the remaining drop, because it carries the current east
 and west away from the tap columns. The Metal4 pitch matters as much,

@@ -63,9 +63,9 @@ foreach fraction [concat $taps_north $taps_south] {
 }
 
 # A slit or the gap between a tap's rails is narrower than a TopMetal1
-# wire and its spacing on both sides, yet the router counts tracks in it and
-# took one for a signal over a macro, whose vias then shorted the Metal5
-# straps below. Each gap is closed to signal routing on TopMetal1.
+# wire and its spacing on both sides, yet the router counts tracks in it,
+# and a signal sent there over a macro cannot drop to Metal5 between the
+# macro grid's straps. Each gap is closed to signal routing on TopMetal1.
 proc block_trunk_gaps {} {
   global taps_north taps_south trunk_straps trunk_strap_width trunk_slit trunk_width tap_gap die_height
   set layer [[ord::get_db_tech] findLayer TopMetal1]
