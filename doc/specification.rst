@@ -1298,3 +1298,25 @@ paths that a slower slew makes critical. Power recovery by downsizing
 route (trial Q4). It gave back 4,500 um2 but swapped repair buffers for
 delay cells, whose slews reached 1.4 ns, and left setup at -0.217 ns on the
 routed block, so it is not used.
+
+16.4 Antenna diodes
+-------------------
+
+The router's antenna repair works by the technology LEF's rules: three
+rounds at global route and up to two after detailed routing and after
+the ECO, each with a ratio margin of 30%. It knows an SRAM only as its LEF
+states it, and the gates and wire inside a macro appear only in its
+layout. A net into an SRAM input, or from an SRAM output into a gate, can
+so break the rule in the GDS, and a new route moves such a fault to
+another net. Every SRAM input and every gate input that an SRAM output
+drives therefore has a ``sg13g2_antennanp`` of its own, named after the
+pin and placed beside it: after the repairs at global route, which would
+count the diodes as fanout, and again in the ECO for a gate that its
+repairs put behind an SRAM output. The ten SRAMs have 1,816 connected
+inputs and drive 384 gate inputs, so 2,200 diodes (11,968 um2) are placed,
+on average 41 um from their pins, the macro halo.
+
+``make antenna-gds`` measures the streamed GDS with the kit's antenna deck
+made stricter: at each metal layer a gate's metal counts unless a driver
+or diode joins the gate through that layer or a lower one, where the kit's
+deck counts any driver or diode on the net. Every marker fails it.

@@ -22,8 +22,10 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-gds=${1:-build/final/bareilly_ceq.gds}
-out=${2:-build/antenna}
+# KLayout takes a relative report path from the GDS's folder, so both
+# paths are made absolute.
+gds=$(realpath -m "${1:-build/final/bareilly_ceq.gds}")
+out=$(realpath -m "${2:-build/antenna}")
 threads=${ANTENNA_THREADS:-4}
 decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 
