@@ -18,7 +18,7 @@ MODES     := func shift capture
 export RTL_FILES
 export INTERP_TAPS
 
-.PHONY: all synth floorplan scan pdn global_place stitch place cts hold global_route detail_route eco final gds views \
+.PHONY: all synth floorplan scan pdn global_place stitch place cts hold global_route detail_route eco antenna final gds views \
         signoff early ir ir-shift check-floorplan checks ci clean FORCE
 all: gds views
 
@@ -48,7 +48,9 @@ $(KEYS)/hold_capture: $(KEYS)/hold_shift constraints/capture.sdc FORCE ; $(key)
 $(KEYS)/global_route: $(KEYS)/hold_capture flow/global_route.tcl FORCE ; $(key)
 $(KEYS)/detail_route: $(KEYS)/global_route flow/detail_route.tcl FORCE ; $(key)
 $(KEYS)/eco:          $(KEYS)/detail_route flow/eco.tcl flow/extract.tcl constraints/func.sdc FORCE ; $(key)
-$(KEYS)/final:        $(KEYS)/eco flow/final.tcl FORCE ; $(key)
+$(KEYS)/antenna:      $(KEYS)/eco flow/antenna.tcl scripts/antenna_gds.sh scripts/antenna_gds_report.py \
+                      scripts/stream_gds.py FORCE ; $(key)
+$(KEYS)/final:        $(KEYS)/antenna flow/final.tcl FORCE ; $(key)
 $(KEYS)/gds:          $(KEYS)/final scripts/stream_gds.py FORCE ; $(key)
 $(KEYS)/views:        $(KEYS)/final flow/views.sh flow/views_common.tcl flow/views_extract.tcl flow/views_model.tcl flow/views.tcl \
                       $(COMMON) $(ROUTE_SET) $(SDC_FILES) FORCE ; $(key)
@@ -141,8 +143,13 @@ $(FLOW)/eco.odb: $(KEYS)/eco $(FLOW)/detail_route.odb
 	$(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || (tail -20 $(LOGS)/eco.log; exit 1)
 	$(call timing_reports,eco)
 
+antenna: $(FLOW)/antenna.odb
+$(FLOW)/antenna.odb: $(KEYS)/antenna $(FLOW)/eco.odb
+	$(OPENROAD) flow/antenna.tcl > $(LOGS)/antenna.log 2>&1 || (tail -20 $(LOGS)/antenna.log; exit 1)
+	@grep -E '^Antenna stage' $(LOGS)/antenna.log
+
 final: build/final/bareilly_ceq.odb
-build/final/bareilly_ceq.odb: $(KEYS)/final $(FLOW)/eco.odb
+build/final/bareilly_ceq.odb: $(KEYS)/final $(FLOW)/antenna.odb
 	$(OPENROAD) flow/final.tcl > $(LOGS)/final.log 2>&1 || (tail -20 $(LOGS)/final.log; exit 1)
 
 gds: build/final/bareilly_ceq.gds
@@ -344,7 +351,7 @@ clock-skew: $(VIEW_LIST)
 	@grep -E '^(clock|clk|axil_clk|CLOCK)' $(LOGS)/clock_skew.log
 
 checks: check-final clock-skew scan-map scan-sim scan-activity shift-groups check-views
-	$(MAKE) check-scan-enable SCAN_ENABLE_STAGE=eco
+	$(MAKE) check-scan-enable SCAN_ENABLE_STAGE=antenna
 	$(MAKE) ir-shift IR_SHIFT_ACTIVITY=build/scan/shift_activity.vcd \
 	  IR_FUNC_ACTIVITY=build/signoff/bareilly_ceq/report.json
 	bash scripts/xcheck.sh

@@ -5,7 +5,7 @@
 
 source flow/common.tcl
 source flow/settings_route.tcl
-load_checkpoint eco
+load_checkpoint antenna
 file mkdir build/final
 
 set ::clock_tree_built 1

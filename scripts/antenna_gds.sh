@@ -12,6 +12,7 @@
 # switches a whole net to the rule with diode is cleared, and at each layer a
 # gate's metal counts unless a driver or diode of more than 0.16 um2 is
 # joined to it through that layer or a lower one. Every marker fails.
+# FOLDER/markers.txt lists the markers, one "rule x y ratio" a line.
 #
 #   bash scripts/antenna_gds.sh [GDS] [FOLDER]
 #
@@ -61,4 +62,4 @@ if ! klayout -b -r "$out/strict.drc" -rd input="$gds" -rd topcell=bareilly_ceq \
 fi
 echo "KLayout ran the deck in $(( $(date +%s) - start )) s"
 
-"$PYTHON_EXE" scripts/antenna_gds_report.py "$out/antenna.lyrdb" "$out/antenna.log"
+"$PYTHON_EXE" scripts/antenna_gds_report.py "$out/antenna.lyrdb" "$out/antenna.log" "$out/markers.txt"

@@ -3,11 +3,13 @@
 # Verdict of scripts/antenna_gds.sh from the deck's report and log
 # ============================================================================
 #
-#   python antenna_gds_report.py REPORT.lyrdb DECK.log
+#   python antenna_gds_report.py REPORT.lyrdb DECK.log [MARKERS.txt]
 #
-# Prints each rule with markers, the first markers' places (um) and any
-# values the deck wrote, and fails on any marker, on a missing or unreadable
-# report, and on a log that does not reach the deck's last rule.
+# Prints each rule with markers, the first markers' places (um) and the
+# ratio each judged, and fails on any marker, on a missing or unreadable
+# report, and on a log that does not reach the deck's last rule. MARKERS.txt
+# receives every marker as "rule x y ratio" once the report has been read,
+# for the flow's antenna stage.
 
 import sys
 
@@ -33,9 +35,10 @@ def fail(message):
 
 
 def main():
-    if len(sys.argv) != 3:
-        fail("usage: antenna_gds_report.py REPORT.lyrdb DECK.log")
-    report, log = sys.argv[1:]
+    if len(sys.argv) not in (3, 4):
+        fail("usage: antenna_gds_report.py REPORT.lyrdb DECK.log [MARKERS.txt]")
+    report, log = sys.argv[1:3]
+    listing = sys.argv[3] if len(sys.argv) == 4 else None
     try:
         with open(log, encoding="utf-8", errors="replace") as file:
             text = file.read()
@@ -57,28 +60,35 @@ def main():
 
     counts = {}
     places = {}
+    rows = []
     for item in database.each_item():
         name = database.category_by_id(item.category_id()).path()
         counts[name] = counts.get(name, 0) + 1
-        if len(places.get(name, [])) >= 10:
-            continue
         # The deck writes each gate's ratios as named values; the one that
         # the rule judged is the cumulative sum up to its layer.
-        where = ""
+        centre = None
         ratios = {}
         for value in item.each_value():
             if value.is_polygon() or value.is_box():
                 box = value.polygon().bbox() if value.is_polygon() else value.box()
-                where = f"gate at ({box.center().x:.3f}, {box.center().y:.3f})"
+                centre = box.center()
             elif value.is_float():
                 ratios[database.tag_name(value.tag_id)] = value.float()
+        if centre is None:
+            fail(f"a marker of {name} has no shape")
         judged = RATIO.get(name.strip("'"), "")
-        figure = f", {judged} {ratios[judged]:.1f}" if judged in ratios else ""
-        places.setdefault(name, []).append(where + figure)
+        ratio = ratios.get(judged, float("nan"))
+        rows.append(f"{name.strip(chr(39))} {centre.x:.3f} {centre.y:.3f} {ratio:.1f}")
+        if len(places.get(name, [])) < 10:
+            figure = f", {judged} {ratio:.1f}" if judged in ratios else ""
+            places.setdefault(name, []).append(f"gate at ({centre.x:.3f}, {centre.y:.3f}){figure}")
 
     categories = sum(1 for _ in database.each_category())
     if categories == 0:
         fail(f"the report {report} holds no rule")
+    if listing:
+        with open(listing, "w", encoding="utf-8") as file:
+            file.write("".join(row + "\n" for row in rows))
     markers = sum(counts.values())
     for name in sorted(counts):
         print(f"{name}: {counts[name]} markers")

@@ -16,8 +16,8 @@ set corners [list $corner]
 load_checkpoint $stage
 set_corner_rc
 set ::clock_tree_built 1
-if {$stage eq "eco"} {
-  read_spef -corner $corner $build_dir/eco_$corner.spef
+if {$stage in {eco antenna}} {
+  read_spef -corner $corner $build_dir/${stage}_$corner.spef
 } else {
   estimate_parasitics -placement
 }

@@ -32,8 +32,13 @@ lefdef.lef_files = [os.path.join(platform, "lef", "sg13g2_tech.lef"),
                    [os.path.join(sram, "lef", macro + ".lef") for macro in macros]
 lefdef.read_lef_with_def = False
 
+# STREAM_DEF and STREAM_GDS name another DEF and GDS, for the flow's
+# antenna stage.
+def_file = os.environ.get("STREAM_DEF", "build/final/bareilly_ceq.def")
+gds_file = os.environ.get("STREAM_GDS", "build/final/bareilly_ceq.gds")
+
 layout = db.Layout()
-layout.read("build/final/bareilly_ceq.def", options)
+layout.read(def_file, options)
 top_index = layout.cell(top).cell_index()
 
 # ----------------------------------------------------------------------------
@@ -74,6 +79,7 @@ for cell in result.each_cell():
 if errors:
     sys.exit(1)
 
-result.write("build/final/bareilly_ceq.tmp.gds")
-os.replace("build/final/bareilly_ceq.tmp.gds", "build/final/bareilly_ceq.gds")
-print(f"Wrote build/final/bareilly_ceq.gds with {result.cells()} cells")
+temporary = os.path.splitext(gds_file)[0] + ".tmp.gds"
+result.write(temporary)
+os.replace(temporary, gds_file)
+print(f"Wrote {gds_file} with {result.cells()} cells")
