@@ -1313,10 +1313,20 @@ drives therefore has a ``sg13g2_antennanp`` of its own, named after the
 pin and placed beside it: after the repairs at global route, which would
 count the diodes as fanout, and again in the ECO for a gate that its
 repairs put behind an SRAM output. The ten SRAMs have 1,816 connected
-inputs and drive 384 gate inputs, so 2,200 diodes (11,968 um2) are placed,
-on average 41 um from their pins, the macro halo.
+inputs and drive 384 gate inputs, so 2,200 diodes (11,975 um2) are placed
+(run F20), on average 41 um from their pins across the macro halo (probe
+P19's placement).
 
 ``make antenna-gds`` measures the streamed GDS with the kit's antenna deck
 made stricter: at each metal layer a gate's metal counts unless a driver
 or diode joins the gate through that layer or a lower one, where the kit's
 deck counts any driver or diode on the net. Every marker fails it.
+
+The antenna stage, after the ECO, runs the same measurement on the ECO's
+database. It gives each input of every cell whose gate the deck marks a
+diode beside the pin, routes only those nets again and extracts the block
+anew; without a marker the ECO's database passes on. In run F20 the
+router's repair added 139 diodes at global route and 50 after detailed
+routing, and the antenna stage marked one cell, the hold buffer
+``hold27426`` at a ratio of 202.9 from Metal4 up, and added one diode;
+``make antenna-gds`` then found no marker on the final GDS.

@@ -63,6 +63,9 @@ F18  d2368d4, release 1.4                    sign-off            +0.340    0    
 P17  combiner summed in its product stage    global route        -0.308    -148   +0.054     --        --       --               --
 P18  release 1.5 RTL, development build     sign-off (probe)    +0.181    0      +0.028     0         0        79,071           1,179,554
 F19  5a623ed, release 1.5                    sign-off            +0.181    0      +0.028     0         0        79,071           1,179,554
+P19  d28035b, slit trunks and SRAM diodes    routed, stopped     +0.120    0      +0.087     0         0        --               --
+P20  P19 with the trunk gaps closed          sign-off (partial)  +0.182    0      +0.040     0         0        81,313           1,192,725
+F20  F20ROW
 ===  ======================================  ==================  ========  =====  =========  ========  =======  ===============  =====================
 
 2 Records
@@ -114,6 +117,8 @@ F19  5a623ed, release 1.5                    sign-off            +0.181    0    
   release 1.4 and its release run.
 - ``f19_release.rst``: probes P17 and P18 and run F19, the combiner of
   release 1.5 and its release run.
+- ``f20_release.rst``: probes P19 and P20 and run F20, the slit trunks
+  and SRAM diodes of release 1.5.1 and its release run.
 
 3 Function checks
 =================

@@ -9,8 +9,9 @@ on IHP SG13G2 at 120 MHz with ten single-port SRAM macros.
 
 ![Routed block](doc/images/layout_routed.png)
 
-The routed block of release 1.5, from run F19's final database (`make
-picture`), with cells coloured by unit:
+The routed block of release 1.5.1, from run F20's final database (`make
+picture`), with cells coloured by unit (the SRAMs' diodes with their bank
+ports):
 pilot banks (A0 to A3, B0 to B3) in the west corners, work banks (W0, W1)
 on the north and south edges, carriers in from the west, LLRs out to the
 east, the register port on the north edge and the test pins on the south
@@ -18,39 +19,40 @@ edge.
 
 ## Release
 
-Version 1.5 is built from commit 5a623ed by run F19, one uninterrupted
-`make signoff RECORD=--record` from a clean clone of that commit. It is a
-new implementation from synthesis that mends one fault of release 1.4,
-with the same outline, pins, pin order, macro slots, power grid and clock
-distribution.
+Version 1.5.1 is built from commit b5fdb2d by run F20, `make signoff
+RECORD=--record` from a clean clone (section 3 of `runs/f20_release.rst`
+gives how the run went). It keeps release 1.5's RTL, outline, pins, pin
+order, macro slots and clock distribution, and mends two faults of
+release 1.5's layout that sign-off, as then configured, did not show.
 
-| Fault of release 1.4 | Mend in release 1.5 | Test |
+| Fault of release 1.5 | Mend in release 1.5.1 | Check |
 |---|---|---|
-| A dead branch with 8 to 30 LSB of noise has a nonzero rounded power and a noise code far below the live branch's ICI floor. It set the common exponent, and the live branch's weight, shifted to it before the multiply, became 0 on 0.1 to 0.8% of the data carriers, whose beats then carried the noise branch's bits | each branch's products are formed with its whole weight and then rounded to the common exponent, so a branch's share of the sum rounds to 0 only below 1/274 of the other branch's CSI (specification, section 7.2) | `+test=mode1`, `mode2`, `farpath` and `reacquire`: four sets with noise alone on either branch (8, 14, 15 and 30 LSB), against the model and a limit on the LLRs that disagree with the transmitted bits |
+| The TopMetal1 trunks under the taps are 80 um wide and break the kit's rule Slt.c.TM1 (TopMetal1 wider than 30 um needs a slit), which only the kit's extra rules check; sign-off ran the main rules alone | each rail's trunk is three 24 um straps with 4 um slits, and the slits and tap gaps are closed to signal routing on TopMetal1 (specification, section 15); sign-off runs the extra rules | sign-off `drc`, main and extra rules |
+| Two nets break the antenna rule once the gates and wire inside the SRAMs count and a driver or diode counts only from the metal that joins it: an SRAM input (`A_BIST_ADDR[6]` of bank B1, 254 on Metal3) and a gate behind an SRAM output (254 on Metal4); `check_antennas` knows a macro only by its LEF and counts a driver at every layer | a diode beside every SRAM input and every gate that an SRAM output drives (2,200), and an antenna stage after the ECO that measures the GDS and puts a diode beside each input of every cell whose gate is over the ratio (section 16.4) | `make antenna-gds` on the final GDS, in `make signoff` |
 
-The test fails on release 1.4's RTL (each set differs from the model on
-1,831 to 6,541 beats and exceeds its limit with 114 to 327 disagreeing
-LLRs) and passes on release 1.5's (79, 120, 32 and 128 against limits of
-200, 200, 70 and 180). The design review gives the case (section 3, V6).
-The products of the two branches are registered apart and summed in a
-stage of their own, and normalization takes the cycle from the stage that
-held its result, so the latency stays 48 cycles. The flow's setup repair
-now removes chained rebuffer cells one at a time, since one call for 149
-of them crashed the global router (record of probe P17 and run F19).
+The two faults are those of release 1.5's GDS as measured by the kit's
+maximal deck and the stricter antenna deck; that GDS was not measured
+again here.
 
-Run F19 took 102 minutes and ended in **SIGNOFF OPEN**: 26 checks
-passed, and the two that failed, `clocks` and `goals`, failed only on
-items that `signoff/pending` lists, so release 1.5 is not signed off.
-`goals` misses release 1.3's burst power and cell area goals, by more
-than release 1.4 did, and `clocks` finds the registers that `scan_en`
-reaches in capture group 3 spread 73 ps wider than port registers may be.
-Every project check passed on run F19's outputs. `signoff run --release`
-was not run, because its bars allow nothing open. The targets tables
-below and `runs/signoff.csv` are those of run F19. The pin tables
-generated from run F19's abstract are identical to release 1.4's, so the
+Run F20 ended in **SIGNOFF OPEN**: 26 checks passed, `drc` with the
+kit's main and extra rules among them (862 rules, no marker), and the two
+that failed, `clocks` and `goals`, failed only on items that
+`signoff/pending` lists, so release 1.5.1 is not signed off. `goals`
+misses release 1.3's burst power and cell area goals, the area by more
+than release 1.5 did because of the diodes, and `clocks` finds the
+registers that `scan_en` reaches in capture group 3 spread 76 ps wider
+than port registers may be. `make antenna-gds` found no marker on the
+final GDS. Every project check passed on run F20's outputs. `signoff run
+--release` was not run, because its bars allow nothing open. The targets
+tables below and `runs/signoff.csv` are those of run F20. The pin tables
+generated from run F20's abstract are identical to release 1.5's, so the
 outline, pins and pin order stay.
 
-Version 1.4 was built from commit d2368d4 by run F18 and not signed off
+Version 1.5 was built from commit 5a623ed by run F19 and not signed off
+(its power, cell area and `scan_en` port skew items stand open, and its
+layout holds the two faults above); it mends the combining beside a
+branch of noise alone (design review, V6). Version 1.4 was built from
+commit d2368d4 by run F18 and not signed off
 (its power, cell area and `scan_en` port skew items stand open). Version
 1.3 was built from commit 2f37806 by run F14 and not signed off. Version
 1.2 stays released from commit b958e18 (run F13), version 1.1.1 from
@@ -64,7 +66,7 @@ design review V1, which the RTL has carried the fix of since release 1.3.
 ### Mutants
 
 Sign-off draws 50 mutants from release 1.5's RTL and caught 29 of 30 over
-all modules and 17 of 20 in control logic in run F19, against bars of 26
+all modules and 17 of 20 in control logic in run F20, against bars of 26
 and 14. Three survivors change no port in functional mode, and the fourth
 changes only `IR_CYCLES` when a snapshot copy runs into a symbol that
 starts in ACQUIRE, which no test checks exactly (design review, section
@@ -85,33 +87,36 @@ moves at a time, and the datapath outputs carry no specified values there.
 Each item below is a row of `signoff/pending` with its best figure and
 cause.
 
-- Burst power 89.64 mW against the 87.4 mW goal of release 1.3 (run F19;
-  88.41 mW in run F18 and best 88.02 mW in run F14, on the RTL of
-  releases 1.4 and 1.3). Release 1.5's combiner registers both branches'
+- Burst power 89.68 mW against the 87.4 mW goal of release 1.3 (run F20;
+  89.64 mW in run F19, 88.41 mW in run F18 and best 88.02 mW in run F14,
+  on the RTL of releases 1.5, 1.4 and 1.3). Release 1.5's combiner registers both branches'
   products apart and adds a sum stage. The repair left draws about 6.5 mW
   (run F14), most of it in the fanout trees that the kit's limit of eight
   needs, and the flops and the clock network draw 51 mW. The slew limit
   (trials Q5, Q8, Q10), fanout trees built by location (Q6) and the
   placement density (run F14, and 0.85 in run F15) were each tried.
-- Cell area 1,179,554 um2 against 1,160,000 um2 (run F19; 1,165,467 um2
-  in run F18, best 1,162,972 um2 in run F14). The combiner synthesizes on
-  its own to 183,330 um2 against release 1.4's 174,974 um2. A slew limit
+- Cell area 1,191,507 um2 against 1,160,000 um2 (run F20; 1,179,554 um2
+  in run F19, 1,165,467 um2 in run F18, best 1,162,972 um2 in run F14).
+  Release 1.5.1's 2,392 antenna diodes take 13,020 um2, 2,200 of them at
+  the SRAMs. The combiner synthesizes on its own to 183,330 um2 against
+  release 1.4's 174,974 um2. A slew limit
   of 1.25 ns reached 1,156,756 um2 at global route on release 1.3's RTL
   (Q10) but left +0.001 ns of setup there.
 - Port skew of `scan_en` in capture: of the 2,409 registers that it
-  reaches in group 3, the earliest (the register file, at 2.112 ns) lies
-  0.573 ns from their mean of 2.685 ns against 0.5 ns at the slow corner,
-  and 21 lie over (run F19; run F18: 0.512 ns, 4 over). `scan_en`
+  reaches in group 3, the earliest (the register file, at 2.119 ns) lies
+  0.576 ns from their mean of 2.695 ns against 0.5 ns at the slow corner,
+  and 21 lie over (run F20; run F19: 0.573 ns, 21 over; run F18:
+  0.512 ns, 4 over). `scan_en`
   reaches every scan flop, so its port registers are the whole group, and
   the group's spread is the open clock spread below.
-- Mean `clk` insertion 2.412 ns against 2.2 ns (run F19; best 2.323 ns,
+- Mean `clk` insertion 2.411 ns against 2.2 ns (run F20; best 2.323 ns,
   run F8). The trunk from the west pin to the hub, the group mux's load
   and five tree levels over a group that spans the die set it.
-- `clk` spread 0.75 ns over all registers and 0.40 to 0.61 ns within the
-  groups against 0.5 ns and 0.35 ns (run F19; run F18: 0.83 and 0.42 to
-  0.62 ns; best 0.68 ns and 0.29 to 0.66 ns, run F8). Groups 0 and 3
+- `clk` spread 0.74 ns over all registers and 0.39 to 0.60 ns within the
+  groups against 0.5 ns and 0.35 ns (run F20; run F19: 0.75 and 0.40 to
+  0.61 ns; best 0.68 ns and 0.29 to 0.66 ns, run F8). Groups 0 and 3
   spread most, which was not analysed further.
-- Macro lead 0.78 to 1.07 ns (run F19) against the window of 1.55 to
+- Macro lead 0.77 to 1.06 ns (run F20) against the window of 1.55 to
   5.41 ns. The hub offers no earlier clock, and hold buffers on the macro
   inputs meet the input hold.
 
@@ -141,10 +146,10 @@ These are known limits that no sign-off check fails on:
 
 ## Targets and results
 
-Figures come from run F19 (`make signoff RECORD=--record` in a clean clone
-of commit 5a623ed, on six threads, twelve in detailed routing and the
-ECO, and eight for sign-off), unless the last column names another
-source. Sign-off timing uses extracted parasitics at max RC for the slow
+Figures come from run F20 (`make signoff RECORD=--record` from a clean
+clone, at commit b5fdb2d from the antenna stage on, on six threads,
+twelve in detailed routing and the ECO, and eight for sign-off), unless
+the last column names another source. Sign-off timing uses extracted parasitics at max RC for the slow
 corner and min RC for the fast one, 5% derates and the uncertainties of
 the specification.
 
@@ -156,24 +161,24 @@ the specification.
 | Bit-exact against the model | every beat | 19 vector sets, every beat, with `TAPS_A` and `TAPS_B` after every snapshot | sign-off `bench` |
 | Live branch beside a branch of noise alone | within each set's limit | 79, 120, 32 and 128 disagreeing LLRs against limits of 200, 200, 70 and 180 | sign-off `bench`, noise sets |
 | Gate-level runs, synthesized and final netlist | every run from 4 starts | 24 of 24 | sign-off `gatesim` |
-| Final netlist against the RTL | equal | 26,329 of 26,553 compare points proved; the next states of 224 registers rest on 20,000 random cycles with no difference, and are not proved | sign-off `rtl` |
+| Final netlist against the RTL | equal | outputs, clocks, resets and 1,816 macro inputs proved; the next states of 228 of 8,456 registers rest on 64 random runs of 20,000 cycles with no difference, and are not proved | sign-off `rtl` |
 | RTL coverage over all runs | 90% of lines and of branches | 99.84% / 99.82% | sign-off `coverage` |
 | Mutants caught | 26 of 30 / 14 of 20 | 29 of 30 / 17 of 20; the four survivors are given under Release | sign-off `mutants` |
 | Memory BIST, every read reported | every planted fault | 37 of 37 planted coupling faults in a pilot and a work bank | `make mbist-faults` |
-| Setup, slow corner, 3 modes | met | +0.181 ns func, +0.987 ns shift, +0.987 ns capture | sign-off `slack` |
-| Hold, fast corner, 3 modes | met | +0.028 ns func, +0.066 ns shift, +0.066 ns capture | sign-off `slack` |
+| Setup, slow corner, 3 modes | met | +0.219 ns func, +0.866 ns shift, +0.866 ns capture | sign-off `slack` |
+| Hold, fast corner, 3 modes | met | +0.047 ns func, +0.069 ns shift, +0.069 ns capture | sign-off `slack` |
 | Scan ports, `scan_en` included | 4 ns | met in shift and capture at every corner; `scan_en` at worst 0.987 ns of setup (slow) and 0.422 ns of hold (fast) at its 8,682 endpoints | sign-off `slack`, `make check-scan-enable` |
-| Clock pin slew, typical corner | at most 150 ps | 117 ps | sign-off `clocks` |
-| Static IR drop, functional burst | 1.6% at the burst peak | 0.17% (2.00 mV) on VDD, 0.18% (2.17 mV) on VSS at 89.6 mW | sign-off `ir` |
+| Clock pin slew, typical corner | at most 150 ps | 116 ps | sign-off `clocks` |
+| Static IR drop, functional burst | 1.6% at the burst peak | 0.23% (2.78 mV) on VDD, 0.24% (2.92 mV) on VSS at 89.7 mW | sign-off `ir` |
 | Static IR drop, shift | 2% at 1.25 x the larger peak | 0.24% (2.62 mV) at 112.0 mW | `make ir-shift` |
 | Burst and shift peaks | stated | 89.6 mW burst, 37.9 mW shift | sign-off `power`, `make ir-shift` |
-| Burst power, release 1.3 goal | at most 87.4 mW | 89.64 mW, open | sign-off `goals` |
-| Cell area, release 1.3 goal | at most 1,160,000 um2 | 1,179,554 um2, open | sign-off `goals` |
-| DRC, LVS, routing | clean | 0 DRC markers, LVS clean, 0 router violations | sign-off `drc`, `lvs`, `routing` |
-| Antennas | none | 0 nets over the ratio | sign-off `antenna` |
+| Burst power, release 1.3 goal | at most 87.4 mW | 89.68 mW, open | sign-off `goals` |
+| Cell area, release 1.3 goal | at most 1,160,000 um2 | 1,191,507 um2, open | sign-off `goals` |
+| DRC, LVS, routing | clean | 0 DRC markers from the kit's main and extra rules (862 rules), LVS clean, 0 router violations | sign-off `drc`, `lvs`, `routing` |
+| Antennas | none | 0 nets over the ratio by the technology LEF; 0 markers in the GDS with the SRAMs' gates and wire, a driver or diode counted only from the metal that joins it | sign-off `antenna`, `make antenna-gds` |
 | Die area | at most 3,725,000 um2 | 3,709,069 um2 (2,428.80 x 1,527.12 um) | sign-off `goals` |
-| Utilization | 54% at the floorplan | 54.0% at the floorplan, 58.4% routed | sign-off `placement` |
-| Placed instances | about 33,000 (estimate) | 79,071 standard cells placed with the ten macros, 65,438 synthesized | sign-off `placement`, `size` |
+| Utilization | 54% at the floorplan | 54.0% at the floorplan, 58.8% routed | sign-off `placement` |
+| Placed instances | about 33,000 (estimate) | 81,260 standard cells placed with the ten macros, 2,392 of them antenna diodes, 65,438 synthesized | sign-off `placement`, `size` |
 
 The estimate of about 33,000 instances is set against the synthesized
 netlist in the specification's table of cells by unit. `INTERP_TAPS` is at
@@ -191,6 +196,7 @@ unless noted, and each has been seen to fail on a bad input, as noted.
 | Shift IR drop, both peaks stated | `make ir-shift` | 0.20% (2.12 mV) on VDD, 0.24% (2.62 mV) on VSS | the old grid (2.4% and 2.7%), a missing activity file |
 | Clock insertion and skew per clock and group | `make clock-skew` | clk 2.412 ns mean, 0.745 ns spread at slow, 0.40 to 0.61 ns within the groups; macros 0.78 to 1.07 ns ahead (run F18: 2.434 ns, 0.83 ns, 0.85 to 1.07 ns) | the tree without early macro taps |
 | Floorplan, pins, layers and chains | `make check-final` | targets met | its own fault test (`make check-floorplan`) |
+| Antenna ratios of the final GDS, the SRAMs' own gates and wire included, a driver or diode counted only from the metal that joins it | `make antenna-gds` | ANTENNA GDS PASS: 31 rules read, 0 markers (1,926 s) | the same GDS with its 2,392 diodes taken out (`make antenna-gds-bad`, run on F20's GDS beside its sign-off: 670 markers on 176 gate polygons, ratios up to 1,713); a hand-drawn layout of an inverter with 200 x 10 um of Metal2 on its input, not kept (12 markers, ratio 8,672), which passed with a diode joined on Metal1 |
 | Four-state reset simulation | `bash scripts/xcheck.sh` | 357 cycles checked, 0 with an unknown control output | a copy whose `m_llr_tvalid` keeps its value in reset (19 cycles unknown) |
 | Abstract against the final database | `make check-abstract` | 237 pins, sides, layers and size equal; the pin tables are identical to release 1.4's | a moved pin, an open TopMetal1, pins under obstructions, a wider block |
 | Timing models against the block's port timing | `make check-model` | largest difference 0.084 ns slow, 0.052 ns typ, 0.036 ns fast; 0.167 ns allowed | the fast models timed at slow, an LLR arc 0.3 ns early |
@@ -236,14 +242,16 @@ project's sign-off; only its verdict SIGNOFF PASS counts as signed off.
 |---|---|
 | `make ci` | the test command that CI calls (`.ci/run`) |
 | `make place` | synthesis, floorplan, scan, power grid and placement |
-| `make gds` | clock trees, test-mode hold, routing, ECO, final database and GDS |
+| `make gds` | clock trees, test-mode hold, routing, ECO, antenna stage, final database and GDS |
 | `make views` | the hand-off views from `build/final`: abstract, netlists, timing models, SPEF and SDC for each corner and mode, and the shift-group map |
 | `make check-views` | the views against the final database, the block's timing and the shift simulation, then each check's planted faults |
-| `make signoff` | the whole `signoff run` of `signoff/bareilly_ceq.toml` on the final database, then the views, the own checks and both memory BIST fault targets |
+| `make signoff` | the whole `signoff run` of `signoff/bareilly_ceq.toml` on the final database, then the views, the own checks and both memory BIST fault targets, with `make antenna-gds` beside them |
 | `make checks` | the project's own checks on the final database, `check-views` among them |
 | `make early` | `signoff run --early` on the placed database |
-| `make check-scan-enable` | setup and hold from `scan_en` to every test enable and group gate enable in shift and capture, at both corners (`SCAN_ENABLE_STAGE` names the stage, `eco` in `make checks`) |
+| `make check-scan-enable` | setup and hold from `scan_en` to every test enable and group gate enable in shift and capture, at both corners (`SCAN_ENABLE_STAGE` names the stage, `antenna` in `make checks`) |
 | `make check-floorplan` | floorplan and scan targets, with the check's own fault test |
+| `make antenna-gds` | antenna ratios of the final GDS by the kit's antenna deck, made stricter at run time (in `make signoff`) |
+| `make antenna-gds-bad` | the same on the final GDS with every diode taken out, which must fail |
 | `make picture` | unit map and placement density of the final database (`PICTURE_ODB` names another) |
 | `make cell-table` | synthesized cells and area by unit |
 | `make cell-kinds` | cells that the flow added, by kind (`KINDS_INSTANCES` also writes the kind of every cell) |
