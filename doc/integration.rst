@@ -229,7 +229,7 @@ rises in the period after it. Each change is made 0 to 4 ns after a rising
 ``test_clk`` edge at the pin (section 6.2), and no idle test-clock cycle is
 needed around the capture pulse.
 
-The chains of run F19 are listed below. Chains ``2g`` and ``2g + 1`` lie in
+The chains of run F20 are listed below. Chains ``2g`` and ``2g + 1`` lie in
 group ``g``.
 
 =====  =====  ======  ==============  ===============
@@ -253,7 +253,7 @@ order and each chain's length and ports.
 --------------------
 
 The windows below count from the ``test_clk`` edge at the pin that pulses
-the group, in shift, from the tester files of run F19's views
+the group, in shift, from the tester files of run F20's views
 (``bareilly_ceq_tester_CORNER.txt``). A scan input must not change inside
 its window, and a scan output changes inside its window. Each window spans
 both chains of the group and is rounded outward. The tree delay is the
@@ -263,10 +263,10 @@ ns.
 =====  ==========  ==================  ==================  ==========  ==================  ==================
 Group  Tree, slow  scan_in held, slow  scan_out, slow      Tree, fast  scan_in held, fast  scan_out, fast
 =====  ==========  ==================  ==================  ==========  ==================  ==================
-0      2.70        1.05 to 2.09        3.34 to 4.01        1.11        0.26 to 0.89        1.38 to 1.64
-1      2.79        1.43 to 2.10        3.57 to 4.35        1.14        0.45 to 0.88        1.41 to 1.76
-2      2.82        1.52 to 2.25        3.48 to 3.91        1.15        0.48 to 0.99        1.39 to 1.58
-3      2.69        1.30 to 1.98        3.35 to 3.78        1.12        0.42 to 0.86        1.41 to 1.58
+0      2.73        1.13 to 2.21        3.39 to 4.13        1.12        0.32 to 0.94        1.40 to 1.69
+1      2.81        1.44 to 2.13        3.59 to 4.35        1.15        0.46 to 0.90        1.42 to 1.77
+2      2.79        1.52 to 2.23        3.46 to 3.88        1.14        0.49 to 0.99        1.38 to 1.59
+3      2.69        1.36 to 2.02        3.37 to 3.82        1.13        0.45 to 0.88        1.42 to 1.61
 =====  ==========  ==================  ==================  ==========  ==================  ==================
 
 A tester that changes each chain's input at the falling ``test_clk`` edge
@@ -278,28 +278,28 @@ from every rising ``test_clk`` edge at the pin, in shift and in capture
 alike. It must not change from its setup time before an edge until its hold
 time after it, and a negative hold time means that the window closes
 before the edge. The figures below come from the same tester files of run
-F19, timed on the final database with its extraction, and the window is
+F20, timed on the final database with its extraction, and the window is
 rounded inward. All times
 are in ns.
 
 ======  ======  ======  =================================
 Corner  Setup   Hold    ``scan_en`` may change
 ======  ======  ======  =================================
-slow    4.86    -1.04   from 1.04 before to 5.14 after
-typ     2.99    -0.60   from 0.59 before to 7.01 after
-fast    1.94    -0.36   from 0.36 before to 8.05 after
+slow    4.98    -1.04   from 1.04 before to 5.02 after
+typ     3.05    -0.60   from 0.59 before to 6.95 after
+fast    1.98    -0.36   from 0.36 before to 8.02 after
 ======  ======  ======  =================================
 
 A tester that changes ``scan_en`` 0 to 4 ns after a rising ``test_clk``
 edge meets every corner by at least 0.36 ns. Changed at the falling edge,
 as the scan inputs can be, it would meet the slow corner's setup by only
-0.14 ns.
+0.02 ns.
 
 6.3 Shift current
 -----------------
 
 Each group draws its shift current in the test-clock periods in which it
-pulses. The figures below were taken on run F19's database from the scan
+pulses. The figures below were taken on run F20's database from the scan
 simulation's shift activity, in which every other pulse of a group toggles
 each of its flip-flops, split by the group that pulses. The draw of a group
 is its power over its own periods, which is four times its share of the
@@ -309,9 +309,9 @@ whole window.
 Group  Flops   Slow draw (mW)    Slow (mA)       Fast draw (mW)    Fast (mA)
 =====  ======  ================  ==============  ================  ==============
 0      2,297   44.5              41.2            65.4              49.6
-1      1,980   41.2              38.2            60.9              46.1
-2      1,409   32.7              30.2            49.9              37.8
-3      2,409   34.3              31.8            49.5              37.5
+1      1,980   41.3              38.2            60.9              46.2
+2      1,409   32.7              30.3            49.9              37.8
+3      2,409   34.4              31.8            49.6              37.5
 =====  ======  ================  ==============  ================  ==============
 
 Averaged over the four groups the shift draws 38.1 mW at the slow corner
@@ -546,3 +546,26 @@ the chain lengths, scan port windows and shift currents of section 6 are
 those of run F19. The burst power rose from 88.4 mW (run F18) to 89.6 mW,
 with static drops of 0.18% (2.2 mV) in the burst and 0.24% (2.6 mV) in
 shift at 1.25 times the burst (run F19).
+
+12 Release 1.5.1
+================
+
+Release 1.5.1 builds release 1.5's RTL again (run F20, commit b5fdb2d)
+with the same outline, pins, pin order, macro slots and clock
+distribution. The pin tables generated from run F20's abstract are
+identical to release 1.5's, so section 2 and the pin tables hold as they
+stand. Two things change inside the block. The TopMetal1 trunk under each
+tap is now three straps of 24 um with 4 um slits per rail, still 80 um
+wide with the 20 x 20 um supply pin inside one strap, and the slits and
+tap gaps are closed to routing (specification, section 15); the supply
+pins and the chip's taps above them are unchanged. Every SRAM input and
+every gate that an SRAM output drives has an antenna diode, and the
+antenna ratios of the GDS are measured with the SRAMs' gates and wire
+counted (section 16.4).
+
+The timing models were built anew from run F20's database and checked
+against its port timing (``make check-model``). They were not set against
+run F19's models, whose views were not at hand. The scan chains keep run
+F19's lengths, and the chains, scan port windows and shift currents of
+section 6 are run F20's. The burst power is 89.7 mW, with static drops of
+0.23% (2.78 mV) on VDD and 0.24% (2.92 mV) on VSS in the burst (run F20).

@@ -1240,8 +1240,8 @@ clocked by the test clock at the hub, about 0.7 ns after the pin at the
 slow corner, so its setup has less room, and it gets one delay cell of its
 own.
 
-The worst ``scan_en`` paths of run F19 (``make check-scan-enable`` on the
-ECO's database with its extraction) are given below in ns. Shift and
+The worst ``scan_en`` paths of run F20 (``make check-scan-enable`` on the
+antenna stage's database with its extraction) are given below in ns. Shift and
 capture give the same figures, and hold repair added no buffer in either
 mode.
 
@@ -1249,10 +1249,10 @@ mode.
 Endpoint             Pins    Setup,      Hold,      Setup,      Hold,
                              slow        slow       fast        fast
 ===================  ======  ==========  =========  ==========  =========
-Scan flop ``SCE``    8,095   0.987       1.581      3.989       0.591
-Clock gate ``SCE``   581     1.437       2.009      4.133       0.739
-Group gate ``GATE``  4       3.423       1.359      4.914       0.445
-Shift phase ``D``    2       3.866       1.185      5.033       0.422
+Scan flop ``SCE``    8,095   0.866       1.703      3.956       0.621
+Clock gate ``SCE``   581     1.368       2.127      4.130       0.770
+Group gate ``GATE``  4       3.420       1.364      4.917       0.442
+Shift phase ``D``    2       3.869       1.183      5.034       0.422
 ===================  ======  ==========  =========  ==========  =========
 
 The slew of the tree counts in these paths, which keep at least 0.42 ns,

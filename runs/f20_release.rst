@@ -95,8 +95,9 @@ b5fdb2d, which adds the antenna stage and changes no input of any stage
 before it, and ``make signoff RECORD=--record`` was started again there:
 it kept every stage up to the ECO, as their inputs' content was
 unchanged, and ran the antenna stage, the final stage, the GDS, sign-off,
-the views and the own checks. The flow took FLOWTIME minutes to the ECO and
-the second part STAGETIME minutes.
+the views and the own checks. The first part took 106 minutes to the end
+of the ECO, beside probe P20 and P19's checks, which loaded the machine to
+about twice its cores; the second part took SECOND minutes.
 
 Global routing read -1.206 ns before repair and +0.141 ns after it, with
 the SRAM diodes in place:
@@ -124,3 +125,66 @@ marked one cell:
 antenna-gds-bad``'s steps, run by hand beside sign-off) the deck marked
 176 gate polygons with 670 markers, at ratios up to 1,713.4, and the
 check failed as it must.
+
+Sign-off ended in SIGNOFF OPEN with 26 checks passed and two open, both
+on rows of ``signoff/pending``:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 6382 s
+   OPEN  clocks       41 of 42 items passed, 5574 s
+           fail port_skew/capture/slow_1p08V_125C/capture_g3: 0.57595 ns (at most 0.5), u_regs.settings[21]$_SDFFE_PP1P_/CLK at 2.119, mean 2.695; 21 of 2409 port registers over
+   OPEN  goals        8 of 10 items passed, 0 s
+           fail power_mw: 89.679 (at most 87.4)
+           fail cell_area_um2: 1.1915e+06 (at most 1.16e+06)
+   SIGNOFF OPEN bareilly_ceq (not signed off): 26 passed; open: clocks, goals; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+``drc`` ran the kit's main deck and its extra rules (862 KLayout rules,
+the extra ones in five parts) with no marker; it was the longest check.
+
+The table sets run F20 against run F19 (release 1.5).
+
+===========================================  ========================  ========================
+Figure                                       Run F19                   Run F20
+===========================================  ========================  ========================
+Setup, slow, func / shift / capture (ns)     +0.181 / +0.987 / +0.987  +0.219 / +0.866 / +0.866
+Hold, fast, func / shift / capture (ns)      +0.028 / +0.066 / +0.066  +0.047 / +0.069 / +0.069
+Burst power (mW)                             89.64                     89.68
+Cell area (um2)                              1,179,554                 1,191,507
+Placed standard cells                        79,071                    81,260
+Antenna diodes                               --                        2,392
+Wire (um)                                    4,016,816                 4,028,089
+Static IR drop, VDD / VSS                    0.17% / 0.18%             0.23% / 0.24%
+                                             (2.00 / 2.17 mV)          (2.78 / 2.92 mV)
+``clk`` mean insertion, slow (ns)            2.412                     2.411
+``clk`` spread, all registers (ns)           0.75                      0.74
+``scan_en`` port skew, capture group 3 (ns)  0.573                     0.576
+Mutants, all / control                       29 of 30 / 17 of 20       29 of 30 / 17 of 20
+===========================================  ========================  ========================
+
+The cell area rose by 11,953 um2, about the 13,020 um2 of the diodes
+(2,200 at the SRAMs, 189 from the router's repair, one from the antenna
+stage and two from the ECO's rounds). The static drop rose by about a
+third on both rails, with the trunks' TopMetal1 cut from one strap of
+80 um to three of 24 um; where the current crowds was not analysed. The
+function checks gave release 1.5's results again: bench 17 of 17, the
+noise sets 79, 120, 32 and 128 disagreeing LLRs, gatesim 24 of 24,
+coverage 99.84% of lines and 99.82% of branches, the same four surviving
+mutants (23, 90, 94 and 100).
+
+4 Not run or left
+=================
+
+- Release 1.5's GDS was not measured again with the kit's extra rules or
+  the stricter antenna deck; the faults of release 1.5 are described as
+  they were found on it.
+- The antenna stage measures the ECO's database once; a net that its own
+  reroute pushes over the ratio is found only by ``make antenna-gds`` on
+  the final GDS, which found none in run F20.
+- A marker on a gate whose pins all have diodes already is left by the
+  stage and fails ``make antenna-gds``; none occurred.
+- The rise of the static drop with the slit trunks was not traced.
+- ``make cell-kinds``, ``power-units``, ``repair-nets``,
+  ``power-estimate`` and ``sim-ones`` were not run on run F20.
+- ``signoff run --release`` was not run, because its bars allow nothing
+  open.

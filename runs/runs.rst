@@ -65,7 +65,7 @@ P18  release 1.5 RTL, development build     sign-off (probe)    +0.181    0     
 F19  5a623ed, release 1.5                    sign-off            +0.181    0      +0.028     0         0        79,071           1,179,554
 P19  d28035b, slit trunks and SRAM diodes    routed, stopped     +0.120    0      +0.087     0         0        --               --
 P20  P19 with the trunk gaps closed          sign-off (partial)  +0.182    0      +0.040     0         0        81,313           1,192,725
-F20  F20ROW
+F20  b5fdb2d, release 1.5.1                  sign-off            +0.219    0      +0.047     0         0        81,260           1,191,507
 ===  ======================================  ==================  ========  =====  =========  ========  =======  ===============  =====================
 
 2 Records

@@ -167,7 +167,7 @@ the specification.
 | Memory BIST, every read reported | every planted fault | 37 of 37 planted coupling faults in a pilot and a work bank | `make mbist-faults` |
 | Setup, slow corner, 3 modes | met | +0.219 ns func, +0.866 ns shift, +0.866 ns capture | sign-off `slack` |
 | Hold, fast corner, 3 modes | met | +0.047 ns func, +0.069 ns shift, +0.069 ns capture | sign-off `slack` |
-| Scan ports, `scan_en` included | 4 ns | met in shift and capture at every corner; `scan_en` at worst 0.987 ns of setup (slow) and 0.422 ns of hold (fast) at its 8,682 endpoints | sign-off `slack`, `make check-scan-enable` |
+| Scan ports, `scan_en` included | 4 ns | met in shift and capture at every corner; `scan_en` at worst 0.866 ns of setup (slow) and 0.422 ns of hold (fast) at its 8,682 endpoints | sign-off `slack`, `make check-scan-enable` |
 | Clock pin slew, typical corner | at most 150 ps | 116 ps | sign-off `clocks` |
 | Static IR drop, functional burst | 1.6% at the burst peak | 0.23% (2.78 mV) on VDD, 0.24% (2.92 mV) on VSS at 89.7 mW | sign-off `ir` |
 | Static IR drop, shift | 2% at 1.25 x the larger peak | 0.24% (2.62 mV) at 112.0 mW | `make ir-shift` |
@@ -186,19 +186,19 @@ its smallest value, 4, and nothing was added or cut to reach a size.
 
 ## Project's own checks
 
-Each was run on the final database and views of run F19 by `make signoff`,
+Each was run on the final database and views of run F20 by `make signoff`,
 unless noted, and each has been seen to fail on a bad input, as noted.
 
-| Check | Command | Result on F19 | Seen failing on |
+| Check | Command | Result on F20 | Seen failing on |
 |---|---|---|---|
 | Scan shift through all eight chains, group pulses in turn, capture of one group | `make scan-sim` | SCAN PASS, 2,410 pulses a group through chains of 704 to 1,205 flops | a swapped chain, a capture gate fault, a mid-pattern test reset |
-| `scan_en` timing at every test enable and group gate enable | `make check-scan-enable` | PASS in shift and capture at slow and fast on the ECO's extraction: 8,095 scan flops, 581 clock gates, 4 group gates and 2 other endpoints, worst setup 0.987 ns (slow) and hold 0.422 ns (fast) | release 1.3's constraints (no path to 8,581 pins), release 1.3's tree (hold -0.965 ns) |
+| `scan_en` timing at every test enable and group gate enable | `make check-scan-enable` | PASS in shift and capture at slow and fast on the antenna stage's extraction: 8,095 scan flops, 581 clock gates, 4 group gates and 2 other endpoints, worst setup 0.866 ns (slow) and hold 0.422 ns (fast) | release 1.3's constraints (no path to 8,581 pins), release 1.3's tree (hold -0.965 ns) |
 | Shift IR drop, both peaks stated | `make ir-shift` | 0.20% (2.12 mV) on VDD, 0.24% (2.62 mV) on VSS | the old grid (2.4% and 2.7%), a missing activity file |
-| Clock insertion and skew per clock and group | `make clock-skew` | clk 2.412 ns mean, 0.745 ns spread at slow, 0.40 to 0.61 ns within the groups; macros 0.78 to 1.07 ns ahead (run F18: 2.434 ns, 0.83 ns, 0.85 to 1.07 ns) | the tree without early macro taps |
+| Clock insertion and skew per clock and group | `make clock-skew` | clk 2.411 ns mean, 0.742 ns spread at slow, 0.39 to 0.60 ns within the groups; macros 0.77 to 1.06 ns ahead (run F19: 2.412 ns, 0.745 ns, 0.78 to 1.07 ns) | the tree without early macro taps |
 | Floorplan, pins, layers and chains | `make check-final` | targets met | its own fault test (`make check-floorplan`) |
 | Antenna ratios of the final GDS, the SRAMs' own gates and wire included, a driver or diode counted only from the metal that joins it | `make antenna-gds` | ANTENNA GDS PASS: 31 rules read, 0 markers (1,926 s) | the same GDS with its 2,392 diodes taken out (`make antenna-gds-bad`, run on F20's GDS beside its sign-off: 670 markers on 176 gate polygons, ratios up to 1,713); a hand-drawn layout of an inverter with 200 x 10 um of Metal2 on its input, not kept (12 markers, ratio 8,672), which passed with a diode joined on Metal1 |
 | Four-state reset simulation | `bash scripts/xcheck.sh` | 357 cycles checked, 0 with an unknown control output | a copy whose `m_llr_tvalid` keeps its value in reset (19 cycles unknown) |
-| Abstract against the final database | `make check-abstract` | 237 pins, sides, layers and size equal; the pin tables are identical to release 1.4's | a moved pin, an open TopMetal1, pins under obstructions, a wider block |
+| Abstract against the final database | `make check-abstract` | 237 pins, sides, layers and size equal; the pin tables are identical to release 1.5's | a moved pin, an open TopMetal1, pins under obstructions, a wider block |
 | Timing models against the block's port timing | `make check-model` | largest difference 0.084 ns slow, 0.052 ns typ, 0.036 ns fast; 0.167 ns allowed | the fast models timed at slow, an LLR arc 0.3 ns early |
 | Shift-group map against the shift simulation | `make check-scan-map` | 8,095 flops on 8 chains, every position, group and the pulse order | two swapped positions, a missing flop, a wrong pulse order |
 | Shift power of each group | `make shift-groups` | largest group 0 at 44.5 mW (41.2 mA) while it pulses, slow corner | group activity files whose macros lost their enables' states |
