@@ -97,7 +97,9 @@ it kept every stage up to the ECO, as their inputs' content was
 unchanged, and ran the antenna stage, the final stage, the GDS, sign-off,
 the views and the own checks. The first part took 106 minutes to the end
 of the ECO, beside probe P20 and P19's checks, which loaded the machine to
-about twice its cores; the second part took SECOND minutes.
+about twice its cores; the second part took 173 minutes (the antenna
+stage 42, sign-off 106 with ``drc`` the longest check, then the views and
+the own checks) and exited 0.
 
 Global routing read -1.206 ns before repair and +0.141 ns after it, with
 the SRAM diodes in place:
@@ -162,10 +164,20 @@ Static IR drop, VDD / VSS                    0.17% / 0.18%             0.23% / 0
 Mutants, all / control                       29 of 30 / 17 of 20       29 of 30 / 17 of 20
 ===========================================  ========================  ========================
 
+Every project check that ``make signoff`` runs passed on its outputs:
+SCAN PASS, the scan map and its planted faults (9 caught, 0 missed),
+CLOCK TREE PASS, the final floorplan targets, the abstract (237 pins),
+the models (0.084, 0.052 and 0.036 ns), ``scan_en`` in both modes at both
+corners (worst setup 0.866 ns slow, hold 0.422 ns fast), the shift IR
+drop (0.30% on VDD and 0.33% on VSS at 112.1 mW), MBIST FAULTS PASS (39
+marches) and MBIST FAULTS BAD. ``bash scripts/xcheck.sh`` passed in the
+development checkout (357 cycles, 0 unknown).
+
 The cell area rose by 11,953 um2, about the 13,020 um2 of the diodes
 (2,200 at the SRAMs, 189 from the router's repair, one from the antenna
 stage and two from the ECO's rounds). The static drop rose by about a
-third on both rails, with the trunks' TopMetal1 cut from one strap of
+third on both rails, in the burst and in shift (shift 0.20% / 0.24% in
+run F19), with the trunks' TopMetal1 cut from one strap of
 80 um to three of 24 um; where the current crowds was not analysed. The
 function checks gave release 1.5's results again: bench 17 of 17, the
 noise sets 79, 120, 32 and 128 disagreeing LLRs, gatesim 24 of 24,

@@ -127,6 +127,13 @@ F8, and by the region trials R1 to R6 and runs F9 to F11
 
 These are known limits that no sign-off check fails on:
 
+- With the slit trunks the static drop rose by about a third: 0.24% on
+  VSS in the burst (limit 1.6%) and 0.33% in shift (limit 2%), against
+  0.18% and 0.24% in run F19. Where the current crowds was not traced.
+- The antenna stage measures the ECO's database once. A net that its own
+  reroute pushes over the ratio would be found only by `make antenna-gds`
+  on the final GDS, which found none in run F20.
+
 - Beside a dead branch the result follows the block's own estimates, as
   maximal ratio does. Where the dead branch's change-power code lies far
   below its real noise, its CSI is comparable to the live branch's and it
@@ -170,8 +177,8 @@ the specification.
 | Scan ports, `scan_en` included | 4 ns | met in shift and capture at every corner; `scan_en` at worst 0.866 ns of setup (slow) and 0.422 ns of hold (fast) at its 8,682 endpoints | sign-off `slack`, `make check-scan-enable` |
 | Clock pin slew, typical corner | at most 150 ps | 116 ps | sign-off `clocks` |
 | Static IR drop, functional burst | 1.6% at the burst peak | 0.23% (2.78 mV) on VDD, 0.24% (2.92 mV) on VSS at 89.7 mW | sign-off `ir` |
-| Static IR drop, shift | 2% at 1.25 x the larger peak | 0.24% (2.62 mV) at 112.0 mW | `make ir-shift` |
-| Burst and shift peaks | stated | 89.6 mW burst, 37.9 mW shift | sign-off `power`, `make ir-shift` |
+| Static IR drop, shift | 2% at 1.25 x the larger peak | 0.33% (3.59 mV) at 112.1 mW | `make ir-shift` |
+| Burst and shift peaks | stated | 89.7 mW burst, 37.9 mW shift | sign-off `power`, `make ir-shift` |
 | Burst power, release 1.3 goal | at most 87.4 mW | 89.68 mW, open | sign-off `goals` |
 | Cell area, release 1.3 goal | at most 1,160,000 um2 | 1,191,507 um2, open | sign-off `goals` |
 | DRC, LVS, routing | clean | 0 DRC markers from the kit's main and extra rules (862 rules), LVS clean, 0 router violations | sign-off `drc`, `lvs`, `routing` |
@@ -193,7 +200,7 @@ unless noted, and each has been seen to fail on a bad input, as noted.
 |---|---|---|---|
 | Scan shift through all eight chains, group pulses in turn, capture of one group | `make scan-sim` | SCAN PASS, 2,410 pulses a group through chains of 704 to 1,205 flops | a swapped chain, a capture gate fault, a mid-pattern test reset |
 | `scan_en` timing at every test enable and group gate enable | `make check-scan-enable` | PASS in shift and capture at slow and fast on the antenna stage's extraction: 8,095 scan flops, 581 clock gates, 4 group gates and 2 other endpoints, worst setup 0.866 ns (slow) and hold 0.422 ns (fast) | release 1.3's constraints (no path to 8,581 pins), release 1.3's tree (hold -0.965 ns) |
-| Shift IR drop, both peaks stated | `make ir-shift` | 0.20% (2.12 mV) on VDD, 0.24% (2.62 mV) on VSS | the old grid (2.4% and 2.7%), a missing activity file |
+| Shift IR drop, both peaks stated | `make ir-shift` | 0.30% (3.25 mV) on VDD, 0.33% (3.59 mV) on VSS | the old grid (2.4% and 2.7%), a missing activity file |
 | Clock insertion and skew per clock and group | `make clock-skew` | clk 2.411 ns mean, 0.742 ns spread at slow, 0.39 to 0.60 ns within the groups; macros 0.77 to 1.06 ns ahead (run F19: 2.412 ns, 0.745 ns, 0.78 to 1.07 ns) | the tree without early macro taps |
 | Floorplan, pins, layers and chains | `make check-final` | targets met | its own fault test (`make check-floorplan`) |
 | Antenna ratios of the final GDS, the SRAMs' own gates and wire included, a driver or diode counted only from the metal that joins it | `make antenna-gds` | ANTENNA GDS PASS: 31 rules read, 0 markers (1,926 s) | the same GDS with its 2,392 diodes taken out (`make antenna-gds-bad`, run on F20's GDS beside its sign-off: 670 markers on 176 gate polygons, ratios up to 1,713); a hand-drawn layout of an inverter with 200 x 10 um of Metal2 on its input, not kept (12 markers, ratio 8,672), which passed with a diode joined on Metal1 |
@@ -204,7 +211,7 @@ unless noted, and each has been seen to fail on a bad input, as noted.
 | Shift power of each group | `make shift-groups` | largest group 0 at 44.5 mW (41.2 mA) while it pulses, slow corner | group activity files whose macros lost their enables' states |
 | Memory BIST against planted coupling faults | `make mbist-faults` | 39 of 39 marches as expected, no listed miss (in `make signoff` and CI) | the controller of release 1.1.1, which misses four cases (`make mbist-faults-bad`, in `make signoff` and CI) |
 | RTL bench from an all-ones start | `make sim-ones` | all twelve runs pass on release 1.5's RTL and testbench, run in the development build (not part of `make signoff`) | the bank port's client check before the reset fix |
-| Cells added by the flow, by kind; power by unit and kind; repair buffers by root net; power estimate at global route | `make cell-kinds`, `make power-units`, `make repair-nets`, `make power-estimate` | not run on run F19; run F14's results stand in the record of run F14 | as listed in the record of run F14 |
+| Cells added by the flow, by kind; power by unit and kind; repair buffers by root net; power estimate at global route | `make cell-kinds`, `make power-units`, `make repair-nets`, `make power-estimate` | not run on run F20; run F14's results stand in the record of run F14 | as listed in the record of run F14 |
 
 The planted faults of the view checks ran too: 9 faults caught, 0 missed.
 
@@ -229,7 +236,7 @@ takes the compare flags of the march's last read into `mbist_fail`
 signal and the order of the snapshot copy (design review V2 to V4).
 Release 1.5 mends the combining beside a branch of noise alone (design
 review V6). The block now synthesizes to 65,438 cells (sign-off `size`,
-run F19).
+runs F19 and F20).
 
 ## Using the repository
 
